@@ -1,0 +1,659 @@
+#!/usr/bin/env python3
+# Templemore-CTE reference model
+
+import argparse
+import math
+import os
+import sys
+
+STEPS_PER_CYCLE = 7200
+LANES = 2
+CYLINDERS_PER_LANE = 8
+CYLINDERS = LANES * CYLINDERS_PER_LANE
+SUB_STEPS = 8
+
+ID_VALUE = 0x43544531
+REVISION = 1
+
+ADDR_ID = 0x000
+ADDR_REVISION = 0x001
+ADDR_CONTROL = 0x002
+ADDR_STATUS = 0x003
+ADDR_START_ANGLE = 0x004
+ADDR_START_PRESSURE = 0x005
+ADDR_WALL_TEMPERATURE = 0x006
+ADDR_WOSCHNI_CONSTANT = 0x007
+ADDR_GAS_CONSTANT_LOG = 0x008
+ADDR_STEP_COUNT = 0x009
+ADDR_EVENT_COUNT = 0x00A
+ADDR_PILOT_COUNT = 0x00B
+ADDR_RESULT_COUNT = 0x00C
+ADDR_ENGINE_ANGLE = 0x00D
+ADDR_TABLE_SELECT = 0x040
+ADDR_TABLE_STATUS = 0x041
+ADDR_PARAMS = 0x100
+ADDR_WINDOW = 0x400
+
+CONSTANT_WIDTH = {
+    ADDR_START_ANGLE: 13,
+    ADDR_START_PRESSURE: 32,
+    ADDR_WALL_TEMPERATURE: 24,
+    ADDR_WOSCHNI_CONSTANT: 24,
+    ADDR_GAS_CONSTANT_LOG: 24,
+}
+
+PARAM_OFFSET = 0
+PARAM_IVC = 1
+PARAM_EVO = 2
+PARAM_WIEBE_LOG_A = 3
+PARAM_WIEBE_M1 = 4
+PARAM_WIEBE_RATE = 5
+PARAM_KERNEL = 6
+PARAM_MASS_SCALE = 7
+PARAM_GAS_MASS = 8
+PARAM_PRESSURE = 9
+PARAM_NAMES = ("OFFSET", "IVC", "EVO", "WIEBE_LOG_A", "WIEBE_M1", "WIEBE_RATE",
+               "KERNEL", "MASS_SCALE", "GAS_MASS")
+PARAM_WIDTH = (13, 13, 13, 16, 12, 18, 16, 16, 18)
+
+TABLE_UNBURNED = 0
+TABLE_BURNED = 1
+TABLE_PROPERTY = 2
+TABLE_GEOMETRY = 3
+TABLE_LOG_EXP = 4
+TABLE_NAMES = ("unburned", "burned", "property", "geometry", "log_exp")
+TABLE_DEPTH = (64, 64, 512, 512, 256)
+
+RESULT_ORDER = [cylinder for slot in range(CYLINDERS_PER_LANE)
+                for cylinder in (slot, CYLINDERS_PER_LANE + slot)]
+
+STEP_VALUE_NAMES = ("f", "fqL", "mRu", "mRb", "wb", "hAm", "rRp")
+STEP_TRACE_NAMES = ("Tu0", "Tb0", "p0k", "Tm0", "burning", "u", "xb_next", "dxb", "mb",
+                    "Lp", "LT", "Ln", "W") + STEP_VALUE_NAMES
+
+MASK32 = 0xFFFFFFFF
+S24_MAX = (1 << 23) - 1
+S24_MIN = -(1 << 23)
+S18_MAX = (1 << 17) - 1
+S18_MIN = -(1 << 17)
+U18_MAX = (1 << 18) - 1
+U24_MAX = (1 << 24) - 1
+
+
+def to_signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def ssat(value, width):
+    high = (1 << (width - 1)) - 1
+    low = -(1 << (width - 1))
+    return high if value > high else low if value < low else value
+
+
+def usat(value, width):
+    high = (1 << width) - 1
+    return high if value > high else 0 if value < 0 else value
+
+
+def log2_fixed(x, fraction_bits, table, used):
+    if x == 0:
+        return S24_MIN
+    lead = x.bit_length() - 1
+    normal = (x << (31 - lead)) & MASK32
+    index = (normal >> 24) & 127
+    fraction = (normal >> 8) & 0xFFFF
+    used.add(index)
+    base, slope = table[index]
+    mantissa = base + ((slope * fraction) >> 16)
+    result = ((lead - fraction_bits) << 17) + (mantissa >> 7)
+    return S24_MAX if result > S24_MAX else S24_MIN if result < S24_MIN else result
+
+
+def exp2_fixed(y, out_fraction_bits, width, table, used):
+    integer = y >> 17
+    fraction = y & 0x1FFFF
+    index = 128 + (fraction >> 10)
+    used.add(index)
+    base, slope = table[index]
+    mantissa = base + ((slope * (fraction & 1023)) >> 10)
+    shift = integer + out_fraction_bits - 23
+    if shift >= 0:
+        value = mantissa << shift
+    elif -shift > 30:
+        value = 0
+    else:
+        value = mantissa >> -shift
+    limit = (1 << width) - 1
+    return limit if value > limit else value
+
+
+def tmean(unburned, burned, weight):
+    top_unburned = unburned >> 8
+    value = top_unburned + ((weight * (((burned >> 8) - top_unburned) >> 1)) >> 15)
+    return U24_MAX if value > U24_MAX else 0 if value < 0 else value
+
+
+def decode_geometry(word):
+    return (word >> 40) & 0xFFFFFF, to_signed(word >> 24, 16), to_signed(word, 24)
+
+
+def decode_property(word):
+    return (word >> 46) & 0x3FFFF, to_signed(word >> 30, 16)
+
+
+def decode_log_exp(word):
+    # Both slope fields are unsigned 18-bit because the first log rows exceed 2^17.
+    return (word >> 40) & 0xFFFFFF, (word >> 22) & 0x3FFFF
+
+
+DECODERS = (lambda word: word & MASK32, lambda word: word & MASK32,
+            decode_property, decode_geometry, decode_log_exp)
+
+
+class CteModel:
+    def __init__(self):
+        self.memory = [[[0] * depth for depth in TABLE_DEPTH] for _ in range(LANES)]
+        self.decoded = [[[DECODERS[table](0)] * depth for table, depth in enumerate(TABLE_DEPTH)]
+                        for _ in range(LANES)]
+        self.loaded = [[set() for _ in TABLE_DEPTH] for _ in range(LANES)]
+        self.reads = [[set() for _ in TABLE_DEPTH] for _ in range(LANES)]
+        self.trace_cylinder = None
+        self.trace_steps = range(0)
+        self.trace = []
+        self.reset()
+
+    # Core reset: registers and event state, memories kept
+    def reset(self):
+        self.constants = {address: 0 for address in CONSTANT_WIDTH}
+        self.params = [[0] * len(PARAM_WIDTH) for _ in range(CYLINDERS)]
+        self.running = False
+        self.table_error = False
+        self.table_select = 0
+        self.window_low = 0
+        self.step_count = 0
+        self.event_count = 0
+        self.pilot_count = 0
+        self.result_count = 0
+        self.engine_angle = 0
+        self.next_angle = 0
+        self.event_queue = []
+        self.armed = [0] * CYLINDERS
+        self.soc = [0] * CYLINDERS
+        self.heat = [0] * CYLINDERS
+        self.pressure = [0] * CYLINDERS
+        self._clear_run_state()
+
+    def _clear_run_state(self):
+        self.dp_prev = [0] * CYLINDERS
+        self.step_values = [(0,) * len(STEP_VALUE_NAMES) for _ in range(CYLINDERS)]
+        self.burning = [0] * CYLINDERS
+        self.u = [0] * CYLINDERS
+        self.xb = [0] * CYLINDERS
+        self.heat_burn = [0] * CYLINDERS
+
+    # Direct table load, bypassing the register port
+    def load_table(self, lane, table, words):
+        for index, word in enumerate(words):
+            self.store(lane, table, index, word)
+
+    def store(self, lane, table, index, word):
+        self.memory[lane][table][index] = word
+        self.decoded[lane][table][index] = DECODERS[table](word)
+        self.loaded[lane][table].add(index)
+
+    def _selected_table(self):
+        if 1 <= self.table_select <= 10:
+            return (self.table_select - 1) // 5, (self.table_select - 1) % 5
+        return None
+
+    def _window_allowed(self):
+        return not self.running and self._selected_table() is not None
+
+    # Register port
+    def write(self, address, data):
+        address &= 0xFFF
+        data &= MASK32
+        if address == ADDR_CONTROL:
+            if data & 1 and not self.running:
+                self._start_run()
+            elif not data & 1:
+                self.running = False
+        elif address == ADDR_STATUS:
+            if data & 2:
+                self.table_error = False
+        elif address in CONSTANT_WIDTH:
+            self.constants[address] = data & ((1 << CONSTANT_WIDTH[address]) - 1)
+        elif address == ADDR_TABLE_SELECT:
+            self.table_select = data & 0xF
+        elif ADDR_PARAMS <= address < ADDR_PARAMS + 16 * CYLINDERS:
+            cylinder, index = divmod(address - ADDR_PARAMS, 16)
+            if index == PARAM_PRESSURE:
+                self.pressure[cylinder] = data
+            elif index < len(PARAM_WIDTH):
+                self.params[cylinder][index] = data & ((1 << PARAM_WIDTH[index]) - 1)
+        elif address >= ADDR_WINDOW:
+            if not self._window_allowed():
+                self.table_error = True
+                return
+            lane, table = self._selected_table()
+            index = ((address >> 1) & 511) % TABLE_DEPTH[table]
+            if address & 1:
+                self.store(lane, table, index, (data << 32) | self.window_low)
+            else:
+                self.window_low = data
+
+    def read(self, address):
+        address &= 0xFFF
+        if address == ADDR_ID:
+            return ID_VALUE
+        if address == ADDR_REVISION:
+            return REVISION
+        if address == ADDR_CONTROL:
+            return int(self.running)
+        if address == ADDR_STATUS:
+            return int(self.running) | (int(self.table_error) << 1)
+        if address in CONSTANT_WIDTH:
+            return self.constants[address]
+        if address == ADDR_STEP_COUNT:
+            return self.step_count & MASK32
+        if address == ADDR_EVENT_COUNT:
+            return self.event_count & MASK32
+        if address == ADDR_PILOT_COUNT:
+            return self.pilot_count & MASK32
+        if address == ADDR_RESULT_COUNT:
+            return self.result_count & MASK32
+        if address == ADDR_ENGINE_ANGLE:
+            return self.engine_angle
+        if address == ADDR_TABLE_SELECT:
+            return self.table_select
+        if address == ADDR_TABLE_STATUS:
+            return int(self.table_error)
+        if ADDR_PARAMS <= address < ADDR_PARAMS + 16 * CYLINDERS:
+            cylinder, index = divmod(address - ADDR_PARAMS, 16)
+            if index == PARAM_PRESSURE:
+                return self.pressure[cylinder]
+            return self.params[cylinder][index] if index < len(PARAM_WIDTH) else 0
+        if address >= ADDR_WINDOW:
+            if not self._window_allowed():
+                self.table_error = True
+                return 0
+            lane, table = self._selected_table()
+            index = ((address >> 1) & 511) % TABLE_DEPTH[table]
+            word = self.memory[lane][table][index]
+            return (word >> 32) & MASK32 if address & 1 else word & MASK32
+        return 0
+
+    def _start_run(self):
+        self.running = True
+        self.step_count = 0
+        self.next_angle = self.constants[ADDR_START_ANGLE] % STEPS_PER_CYCLE
+        self.engine_angle = self.next_angle
+        self._clear_run_state()
+
+    # Stream inputs
+    def event(self, word):
+        if (word >> 27) & 1:
+            self.pilot_count += 1
+        else:
+            self.event_count += 1
+        self.event_queue.append(word & MASK32)
+
+    def _apply_event(self, word):
+        if (word >> 27) & 1:
+            return
+        cylinder = (word >> 28) & 0xF
+        self.armed[cylinder] = 1
+        self.soc[cylinder] = (word >> 12) & 0x1FFF
+        self.heat[cylinder] = word & 0xFFF
+
+    def crank(self, word):
+        if not self.running:
+            raise RuntimeError("crank word given while the sequencer is halted")
+        if self.event_queue:
+            self._apply_event(self.event_queue.pop(0))
+        rpm = word & 0xFFFF
+        angle = self.next_angle
+        self.next_angle = (angle + 1) % STEPS_PER_CYCLE
+        self.engine_angle = angle
+        step = self.step_count
+        self.step_count += 1
+        results = [0] * CYLINDERS
+        for cylinder in range(CYLINDERS):
+            results[cylinder] = self._cylinder_step(cylinder, step, angle, self.next_angle, rpm)
+        self.result_count += CYLINDERS
+        return [results[cylinder] for cylinder in RESULT_ORDER]
+
+    def _cylinder_step(self, cylinder, step, angle, next_angle, rpm):
+        lane = cylinder >> 3
+        base_index = 8 * (cylinder & 7)
+        tables = self.decoded[lane]
+        reads = self.reads[lane]
+        unburned_state = tables[TABLE_UNBURNED]
+        burned_state = tables[TABLE_BURNED]
+        property_map = tables[TABLE_PROPERTY]
+        geometry = tables[TABLE_GEOMETRY]
+        log_exp = tables[TABLE_LOG_EXP]
+        log_exp_used = reads[TABLE_LOG_EXP]
+        params = self.params[cylinder]
+        constants = self.constants
+        tracing = cylinder == self.trace_cylinder and step in self.trace_steps
+
+        # Find the activity window
+        offset, ivc, evo = params[PARAM_OFFSET], params[PARAM_IVC], params[PARAM_EVO]
+        window = (evo - ivc) % STEPS_PER_CYCLE
+        phi = (angle - offset) % STEPS_PER_CYCLE
+        phi_next = (next_angle - offset) % STEPS_PER_CYCLE
+        active = (phi - ivc) % STEPS_PER_CYCLE < window
+        active_next = (phi_next - ivc) % STEPS_PER_CYCLE < window
+
+        f, fqL, mRu, mRb, wb, hAm, rRp = self.step_values[cylinder]
+        word_index = base_index if active else base_index + 1
+        reads[TABLE_UNBURNED].add(word_index)
+        reads[TABLE_BURNED].add(word_index)
+        start_pressure = constants[ADDR_START_PRESSURE]
+        wall = constants[ADDR_WALL_TEMPERATURE]
+        p0k = self.pressure[cylinder]
+        tu0 = unburned_state[word_index]
+        tb0 = burned_state[word_index]
+
+        # Run the eight sub-steps
+        tu, tb = tu0, tb0
+        p = p0k
+        dp_prev = self.dp_prev[cylinder]
+        torque = 0
+        geometry_used = reads[TABLE_GEOMETRY]
+        property_used = reads[TABLE_PROPERTY]
+        for sub in range(SUB_STEPS):
+            q = (8 * phi + sub) % 28800
+            negative = q >= 14400
+            if negative:
+                q = 28800 - q
+            position = (q * 4660) >> 8
+            row = position >> 9
+            fr9 = position & 511
+            if row > 511:
+                row, fr9 = 511, 511
+            geometry_used.add(row)
+
+            property_rows = []
+            for zone_offset, temperature in ((0, tu), (256, tb)):
+                if temperature >> 31:
+                    prow, fr12 = 255, 4095
+                else:
+                    prow, fr12 = (temperature >> 23) & 255, (temperature >> 11) & 4095
+                property_used.add(zone_offset + prow)
+                property_rows.append((zone_offset + prow, fr12))
+
+            if not active:
+                p = start_pressure
+                dp_prev = 0
+                if tracing:
+                    self.trace.append(("sub", step, sub, dict(row=row, fr9=fr9, p=p, Tu=tu, Tb=tb)))
+                continue
+
+            inv_base, inv_slope, dv_word = geometry[row]
+            inv_v = inv_base + ((inv_slope * fr9) >> 5)
+            inv_v18 = inv_v >> 6
+            inv_v18 = U18_MAX if inv_v18 > U18_MAX else 0 if inv_v18 < 0 else inv_v18
+            dv18 = dv_word >> 6
+            if negative:
+                dv18 = -dv18
+            dv18 = S18_MAX if dv18 > S18_MAX else S18_MIN if dv18 < S18_MIN else dv18
+
+            rdl = (dp_prev * rRp) >> 15
+            rdl = S18_MAX if rdl > S18_MAX else S18_MIN if rdl < S18_MIN else rdl
+
+            zone_terms = []
+            for zone, temperature in ((0, tu), (1, tb)):
+                top = temperature >> 8
+                a1 = (top * rdl) >> 19
+                dtw = (top - wall) >> 1
+                a2 = (hAm * dtw) >> 21
+                s = a1 - a2 + (fqL if zone else 0)
+                s = S24_MAX if s > S24_MAX else S24_MIN if s < S24_MIN else s
+                prow, fr12 = property_rows[zone]
+                icp_base, icp_slope = property_map[prow]
+                icp = icp_base + ((icp_slope * fr12) >> 12)
+                icp = U18_MAX if icp > U18_MAX else 0 if icp < 0 else icp
+                product = icp * s
+                dt32 = product >> 15
+                dtp = product >> 17
+                dtp = S24_MAX if dtp > S24_MAX else S24_MIN if dtp < S24_MIN else dtp
+                zone_terms.append((a1, a2, s, icp, dt32, dtp))
+            dt32u, dtpu = zone_terms[0][4], zone_terms[0][5]
+            dt32b, dtpb = zone_terms[1][4], zone_terms[1][5]
+
+            mix = (f * (((tu >> 8) - (tb >> 8)) >> 1)) >> 9
+            tu = usat(tu + dt32u, 32)
+            tb = usat(tb + dt32b + mix, 32)
+
+            b1 = mRu * dtpu
+            b2 = mRb * dtpb
+            b3 = (p >> 8) * dv18
+            total = (b1 + b2 - (b3 >> 2)) >> 20
+            total = S24_MAX if total > S24_MAX else S24_MIN if total < S24_MIN else total
+            dprod = inv_v18 * total
+            increment = dprod >> 14
+            p = usat(p + increment, 32)
+            dp_prev = S24_MAX if increment > S24_MAX else S24_MIN if increment < S24_MIN else increment
+            torque += b3 >> 21
+
+            if tracing:
+                values = dict(row=row, fr9=fr9, invV18=inv_v18, dV18=dv18, Rdl=rdl)
+                for suffix, terms in zip("ub", zone_terms):
+                    for name, value in zip(("a1", "a2", "s", "icp", "dT32", "dTp"), terms):
+                        values[name + suffix] = value
+                values.update(mix=mix, b1=b1, b2=b2, b3=b3, S=total, dprod=dprod, p=p, Tu=tu, Tb=tb)
+                self.trace.append(("sub", step, sub, values))
+
+        # Write back state and form the result
+        unburned_state[base_index] = tu
+        burned_state[base_index] = tb
+        self.memory[lane][TABLE_UNBURNED][base_index] = tu
+        self.memory[lane][TABLE_BURNED][base_index] = tb
+        self.pressure[cylinder] = p
+        self.dp_prev[cylinder] = dp_prev
+        mean = tmean(tu, tb, wb)
+        result = ((cylinder << 60) | (usat(p >> 12, 20) << 40) | (usat(mean >> 8, 16) << 24)
+                  | (ssat(torque, 24) & 0xFFFFFF))
+
+        # Compute the next step's values
+        tm0 = tmean(tu0, tb0, wb)
+        xb_cur = self.xb[cylinder]
+        if phi_next == ivc:
+            self.burning[cylinder] = 0
+            self.u[cylinder] = 0
+            xb_cur = 0
+        if self.armed[cylinder] and not self.burning[cylinder] and phi_next == self.soc[cylinder] and active_next:
+            self.burning[cylinder] = 1
+            self.armed[cylinder] = 0
+            self.u[cylinder] = 0
+            self.heat_burn[cylinder] = self.heat[cylinder]
+        if self.burning[cylinder]:
+            u = min(self.u[cylinder] + params[PARAM_WIEBE_RATE], U24_MAX)
+            self.u[cylinder] = u
+            xb_next = self._wiebe(u, params, log_exp, log_exp_used)
+        else:
+            xb_next = xb_cur
+        dxb = max(xb_next - xb_cur, 0)
+        mb = xb_cur + (params[PARAM_KERNEL] << 7)
+        if dxb == 0:
+            f_next = 0
+        else:
+            ratio = (log2_fixed(dxb, 23, log_exp, log_exp_used)
+                     - log2_fixed(mb, 23, log_exp, log_exp_used) - (3 << 17))
+            f_next = exp2_fixed(ssat(ratio, 24), 18, 18, log_exp, log_exp_used)
+        fqL_next = ssat((f_next * self.heat_burn[cylinder]) >> 1, 24)
+        x17 = ((1 << 23) - xb_cur) >> 6
+        k17 = mb >> 6
+        gas_mass = params[PARAM_GAS_MASS]
+        mRu_next = usat((gas_mass * x17) >> 17, 18)
+        mRb_next = usat((gas_mass * k17) >> 17, 18)
+        wb_next = usat((k17 * params[PARAM_MASS_SCALE]) >> 17, 16)
+        lp = log2_fixed(p0k, 22, log_exp, log_exp_used)
+        lt = log2_fixed(tm0, 11, log_exp, log_exp_used)
+        ln = log2_fixed(rpm, 0, log_exp, log_exp_used)
+        woschni = ssat(to_signed(constants[ADDR_WOSCHNI_CONSTANT], 24) + ((205 * lp) >> 8)
+                       + ((-136 * lt) >> 8) + ((-51 * ln) >> 8), 24)
+        hAm_next = exp2_fixed(woschni, 28, 18, log_exp, log_exp_used)
+        gas_log = to_signed(constants[ADDR_GAS_CONSTANT_LOG], 24)
+        rRp_next = exp2_fixed(ssat(gas_log - lp, 24), 18, 18, log_exp, log_exp_used)
+        self.xb[cylinder] = xb_next
+        self.step_values[cylinder] = (f_next, fqL_next, mRu_next, mRb_next, wb_next, hAm_next, rRp_next)
+
+        if tracing:
+            self.trace.append(("step", step, angle, dict(
+                phi=phi, active=int(active), Tu0=tu0, Tb0=tb0, p0k=p0k, Tm0=tm0,
+                burning=self.burning[cylinder], u=self.u[cylinder], xb_next=xb_next, dxb=dxb, mb=mb,
+                Lp=lp, LT=lt, Ln=ln, W=woschni, f=f_next, fqL=fqL_next, mRu=mRu_next, mRb=mRb_next,
+                wb=wb_next, hAm=hAm_next, rRp=rRp_next, used=(f, fqL, mRu, mRb, wb, hAm, rRp),
+                result=result)))
+        return result
+
+    @staticmethod
+    def _wiebe(u, params, log_exp, used):
+        if u == 0:
+            return 0
+        lu = log2_fixed(u, 22, log_exp, used)
+        log_a = to_signed(params[PARAM_WIEBE_LOG_A], 16)
+        t = ssat(((params[PARAM_WIEBE_M1] * lu) >> 9) + (log_a << 5), 24)
+        y = exp2_fixed(t, 16, 24, log_exp, used)
+        z = exp2_fixed(ssat(-(y << 1), 24), 23, 24, log_exp, used)
+        return max((1 << 23) - z, 0)
+
+
+# Register values from physical figures
+def cylinder_registers(offset, ivc, evo, wiebe_a, wiebe_m, burn_steps, kernel, mass, gas_constant):
+    """Per-cylinder register values r0..r8; wiebe_a is the natural-log Wiebe efficiency factor."""
+    log_a = round(math.log2(wiebe_a / math.log(2.0)) * 2 ** 12)
+    return [offset, ivc, evo, log_a & 0xFFFF, round((wiebe_m + 1.0) * 2 ** 9),
+            round(2 ** 22 / burn_steps), round(kernel * 2 ** 16), min(round(2 ** 16 / (1.0 + kernel)), 0xFFFF),
+            round(mass * gas_constant * 10.0 * 2 ** 16)]
+
+
+def constant_registers(start_angle, start_pressure, wall_temperature, woschni_constant, gas_constant):
+    return {
+        ADDR_START_ANGLE: start_angle,
+        ADDR_START_PRESSURE: round(start_pressure * 2 ** 22),
+        ADDR_WALL_TEMPERATURE: round(wall_temperature * 2 ** 11),
+        ADDR_WOSCHNI_CONSTANT: round(woschni_constant * 2 ** 17) & 0xFFFFFF,
+        ADDR_GAS_CONSTANT_LOG: round(math.log2(gas_constant) * 2 ** 17) & 0xFFFFFF,
+    }
+
+
+def event_word(cylinder, soc, heat, pilot=False):
+    return (cylinder << 28) | (int(pilot) << 27) | (soc << 12) | heat
+
+
+# Case files
+def read_hex(path):
+    with open(path) as handle:
+        lines = [line.strip() for line in handle if line.strip() and not line.startswith("//")]
+    count = int(lines[0], 16)
+    words = [int(line, 16) for line in lines[1:]]
+    if len(words) != count:
+        raise ValueError(f"{path}: header says {count} words, file holds {len(words)}")
+    return words
+
+
+def write_hex(path, words):
+    with open(path, "w") as handle:
+        handle.write(f"{len(words):016x}\n")
+        for word in words:
+            handle.write(f"{word:016x}\n")
+
+
+def apply_setup(model, setup_words):
+    for word in setup_words:
+        op = word >> 60
+        address = (word >> 32) & 0xFFF
+        data = word & MASK32
+        if op == 1:
+            model.write(address, data)
+        elif op == 2:
+            value = model.read(address)
+            if value != data:
+                raise ValueError(f"setup read of 0x{address:03x} gave 0x{value:08x}, expected 0x{data:08x}")
+        else:
+            raise ValueError(f"unknown setup op {op}")
+
+
+def run_stream(model, stream_words):
+    results = []
+    for word in stream_words:
+        kind = word >> 60
+        if kind == 1:
+            results.extend(model.crank(word & MASK32))
+        elif kind == 2:
+            model.event(word & MASK32)
+        else:
+            raise ValueError(f"unknown stream kind {kind}")
+    return results
+
+
+def replay_case(case_dir, model=None):
+    model = model or CteModel()
+    apply_setup(model, read_hex(os.path.join(case_dir, "setup.hex")))
+    model.write(ADDR_CONTROL, 1)
+    return model, run_stream(model, read_hex(os.path.join(case_dir, "stream.hex")))
+
+
+def case_directory(name):
+    if os.path.isdir(name):
+        return name
+    return os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", name)
+
+
+def format_trace(entry):
+    kind, step, position, values = entry
+    if kind == "step":
+        used = dict(zip(STEP_VALUE_NAMES, values["used"]))
+        head = (f"step {step} E={position} phi={values['phi']} active={values['active']} "
+                f"result={values['result']:016x}")
+        uses = "  P(k)   " + " ".join(f"{name}={used[name]}" for name in STEP_VALUE_NAMES)
+        computed = "  P(k+1) " + " ".join(
+            f"{name}={values[name]}" for name in STEP_TRACE_NAMES)
+        return "\n".join((head, uses, computed))
+    return f"  sub {position} " + " ".join(f"{name}={value}" for name, value in values.items())
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Templemore-CTE reference model")
+    parser.add_argument("--trace", metavar="CASE", help="case name or directory to replay with a trace")
+    parser.add_argument("--check", metavar="CASE", help="replay a case and compare with its expect.hex")
+    parser.add_argument("--cylinder", type=int, default=0)
+    parser.add_argument("--steps", default="0:4", help="step range A:B (B excluded)")
+    args = parser.parse_args()
+
+    if args.check:
+        directory = case_directory(args.check)
+        _, results = replay_case(directory)
+        expected = read_hex(os.path.join(directory, "expect.hex"))
+        mismatches = sum(1 for got, want in zip(results, expected) if got != want)
+        print(f"{args.check}: {len(results)} results, {len(expected)} expected, {mismatches} mismatches")
+        return 0 if mismatches == 0 and len(results) == len(expected) else 1
+
+    if args.trace:
+        first, _, last = args.steps.partition(":")
+        model = CteModel()
+        model.trace_cylinder = args.cylinder
+        model.trace_steps = range(int(first or 0), int(last) if last else int(first or 0) + 1)
+        replay_case(case_directory(args.trace), model)
+        pending = []
+        for entry in model.trace:
+            if entry[0] == "sub":
+                pending.append(entry)
+            else:
+                print(format_trace(entry))
+                for sub_entry in pending:
+                    print(format_trace(sub_entry))
+                pending = []
+        return 0
+
+    parser.print_help()
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
