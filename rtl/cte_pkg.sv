@@ -52,5 +52,6 @@ package cte_pkg;
   localparam logic [3:0] PARAM_KERNEL = 4'd6;
   localparam logic [3:0] PARAM_MASS_SCALE = 4'd7;
   localparam logic [3:0] PARAM_GAS_MASS = 4'd8;
+  localparam logic [3:0] PARAM_PRESSURE = 4'd9;
 
 endpackage

@@ -1,0 +1,1268 @@
+=============================
+Templemore-CTE specification
+=============================
+
+Templemore-CTE integrates the two-zone thermodynamics of sixteen engine
+cylinders for the engine hardware-in-the-loop simulator ASIC. On every crank
+step it gives each cylinder eight sub-steps of a mass and energy balance for
+its unburned and burned zones, and it reports the pressure, the mean gas
+temperature and the indicated torque of each cylinder. The block is one flat
+hardened partition in IHP SG13G2. It runs at 117.5 MHz, contains ten
+single-port SRAMs, and is built in two revisions from one RTL tree, ``base``
+with one Wiebe function and ``diesel`` with two.
+
+The ports, registers and word formats are given in Templemore-CTE interface.
+The Python model in ``model/`` implements the arithmetic below bit for bit and
+is the reference for the testbench.
+
+
+Operation
+=========
+
+Terms
+-----
+
+Crank step
+   One 0.1-degree step of engine angle. The engine angle *E* runs from 0 to
+   7199 over the 720-degree cycle. Each crank word accepted on ``crank_``
+   starts one step, and step *k* of a run has
+   *E*\ :sub:`k` = (``START_ANGLE`` + *k*) mod 7200.
+
+Sub-step
+   One eighth of a crank step. Each cylinder is integrated in eight sub-steps
+   *j* = 0 to 7 per crank step, in order.
+
+Slot
+   Two ``clk`` cycles in which a lane processes one sub-step of one cylinder,
+   the unburned zone in the first cycle and the burned zone in the second.
+
+Lane
+   Eight cylinders that share five units and five SRAMs. Cylinder *n* is
+   in lane *n* >> 3 at local index *n* & 7, so lane 0 holds cylinders 0 to 7
+   and lane 1 holds cylinders 8 to 15.
+
+A crank step takes 8 sub-steps x 8 cylinders x 2 cycles = 128 cycles, with
+both lanes working in lockstep. At 15,000 rpm a 0.1-degree step lasts
+1.111 us, which is 130.56 cycles of ``clk``, so the block keeps up with the
+engine model up to that speed.
+
+Cylinder angles
+---------------
+
+Each cylinder sees the engine angle through its firing offset. Its local
+angle is *phi* = (*E* - ``OFFSET``) mod 7200, where *phi* = 0 is the firing
+top dead centre. The cylinder is active from intake valve closing to exhaust
+valve opening::
+
+    d      = (phi - IVC) mod 7200
+    len    = (EVO - IVC) mod 7200
+    active = (d < len)
+
+While a cylinder is inactive its zone temperatures are reloaded from the
+start-of-cycle words of the state memories and its pressure from
+``START_PRESSURE``, so each engine cycle begins at ``IVC`` from the same
+state. The cylinder geometry repeats every 3600 steps (one revolution) and is
+symmetric about *phi* = 0.
+
+Running
+-------
+
+You load the five tables of each lane through the register port while the
+block is halted, then the constants and the per-cylinder parameters, and then
+set ``CONTROL.RUN``. Each cylinder starts from the pressure that you write
+to its ``PRESSURE`` register,
+with zero per-step values and cleared burn state, and with the step counter at
+zero and the angle at ``START_ANGLE``. From then on each crank word starts
+one step, which delivers sixteen results. Combustion events arm a
+cylinder for a burn that starts at its start-of-combustion angle.
+Clearing ``RUN`` lets the step in progress finish and then halts the
+sequencer.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Step sequencer
+     - ``cte_sequencer``
+     - Accepts crank words and combustion events, keeps the event state of
+       all sixteen cylinders, issues slots to both lanes, and holds issue
+       when the result FIFO lacks credit.
+   * - Lane (two)
+     - ``cte_lane``
+     - Eight cylinders, the five units below and five SRAMs.
+   * - Geometry unit
+     - ``cte_geometry``
+     - Reciprocal volume and volume change of each cylinder sub-step,
+       interpolated from the half-revolution table one slot ahead.
+   * - Burn-rate unit
+     - ``cte_burn_rate``
+     - Wiebe burn state and the per-step burn and mass values, once per
+       crank step and cylinder, in the log domain. Holds the lane's
+       per-cylinder parameters.
+   * - Wall-heat unit
+     - ``cte_wall_heat``
+     - Woschni coefficient and the gas constant over pressure once per
+       crank step and cylinder, in the log domain, and the zone wall-heat
+       term on each sub-step.
+   * - Log/exp engine
+     - ``cte_log_exp``
+     - Base-2 logarithm and exponential from the log/exp table, shared by
+       the burn-rate and wall-heat units of the lane.
+   * - Property unit
+     - ``cte_property``
+     - Reciprocal specific heat of each zone, interpolated from the
+       property map by temperature and zone.
+   * - Integrator
+     - ``cte_integrator``
+     - Zone temperatures, cylinder pressure and torque, write-back of the
+       zone state and the cylinder result.
+   * - Result FIFO
+     - ``cte_result``
+     - Sixteen 64-bit entries that merge both lanes onto ``result_``.
+   * - Register port
+     - ``cte_host_port``, ``cte_regfile``
+     - Request and acknowledge across the clock domains (``host_clk`` side
+       and ``clk`` side), control, status, constants, parameters and
+       table access.
+   * - Wrappers
+     - ``cte_sram_64x64``, ``cte_sram_256x64``, ``cte_sram_512x64``,
+       ``cte_clock_gate``, ``cte_sync``, ``cte_reset_sync``
+     - Kit macros and cells, one module each.
+
+
+Arithmetic
+==========
+
+All values are integers with a fixed binary point. In the equations below
+``>>`` is an arithmetic shift right, which rounds toward minus infinity, and
+``<<`` a shift left. Products and sums are exact until a shift or a clamp is
+applied. ``usat(x, w)`` clamps *x* to [0, 2^w - 1] and ``ssat(x, w)`` clamps
+it to [-2^(w-1), 2^(w-1) - 1]. A format Qm.n is unsigned with *m* integer and
+*n* fraction bits, and sQm.n is two's complement with a sign bit in addition.
+
+Quantities
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 18 14 16
+
+   * - Name
+     - Meaning
+     - Format
+     - Unit
+     - LSB
+   * - *p*
+     - cylinder pressure (also ``START_PRESSURE``)
+     - Q10.22
+     - bar
+     - 2^-22
+   * - *dp_prev*
+     - pressure increment of the previous sub-step
+     - sQ1.22
+     - bar
+     - 2^-22
+   * - *Tu*, *Tb*
+     - unburned and burned zone temperature (state word)
+     - Q13.19
+     - K
+     - 2^-19
+   * - top(*T*), *Tm*, *Tw*
+     - temperature T >> 8, mass-weighted mean temperature,
+       ``WALL_TEMPERATURE``
+     - Q13.11
+     - K
+     - 2^-11
+   * - *dTw*
+     - zone temperature above the wall, (top(T) - Tw) >> 1
+     - sQ13.10
+     - K
+     - 2^-10
+   * - *dT32*
+     - zone temperature step added to the state word
+     - signed
+     - K
+     - 2^-19
+   * - *dTp*
+     - zone temperature step used for the pressure
+     - signed, 24 bits
+     - K
+     - 2^-17
+   * - *mix*
+     - burned-zone temperature change by the mass entering it
+     - signed
+     - K
+     - 2^-19
+   * - *invV18*
+     - reciprocal cylinder volume
+     - unsigned, 18 bits
+     - 1/cm3
+     - 2^-23
+   * - *dV18*
+     - volume change over the sub-step
+     - signed, 18 bits
+     - cm3
+     - 2^-21
+   * - *icp*
+     - reciprocal specific heat at constant pressure
+     - Q1.17
+     - g K/J
+     - 2^-17
+   * - *s*, *a1*, *a2*, *fqL*
+     - zone energy per gram over the sub-step, its pressure, wall-heat and
+       combustion terms
+     - sQ6.17
+     - J/g
+     - 2^-17
+   * - *Rdl*
+     - gas constant times the relative pressure change, R dp/p
+     - signed, 18 bits
+     - J/(g K)
+     - 2^-25
+   * - *S*
+     - pressure work sum of both zones less p dV
+     - signed, 24 bits
+     - bar cm3
+     - 2^-13
+   * - *tq*
+     - torque accumulator, sum of p dV over the step
+     - signed
+     - bar cm3
+     - 2^-14
+   * - *u*
+     - Wiebe progress (burn time over burn duration)
+     - Q2.22
+     - 1
+     - 2^-22
+   * - ``WIEBE_RATE``
+     - increment of *u* per crank step
+     - unsigned, 18 bits
+     - 1/step
+     - 2^-22
+   * - *xb*, *mb*
+     - mass fraction burned, burned-zone mass fraction with the kernel
+     - Q1.23
+     - 1
+     - 2^-23
+   * - *x17*, *k17*
+     - unburned and burned zone mass fraction
+     - Q1.17
+     - 1
+     - 2^-17
+   * - *f*
+     - mass entering the burned zone per sub-step over the burned mass
+     - Q0.18
+     - 1
+     - 2^-18
+   * - *mRu*, *mRb*, ``GAS_MASS``
+     - zone mass times gas constant, trapped mass times gas constant
+     - Q2.16
+     - bar cm3/K
+     - 2^-16
+   * - *wb*
+     - burned share of the cylinder mass
+     - Q0.16
+     - 1
+     - 2^-16
+   * - ``KERNEL``, ``MASS_SCALE``
+     - kernel mass over trapped mass (kappa), 1 / (1 + kappa)
+     - Q0.16
+     - 1
+     - 2^-16
+   * - *hAm*
+     - wall-heat coefficient times area over mass, per sub-step
+     - unsigned, 18 bits
+     - J/(g K)
+     - 2^-28
+   * - *rRp*
+     - gas constant over pressure, R/p
+     - Q0.18
+     - J/(g K bar)
+     - 2^-18
+   * - *L*, *W*, ``WOSCHNI_CONSTANT`` (*cw*), ``GAS_CONSTANT_LOG`` (*lR*)
+     - base-2 logarithms
+     - sQ6.17
+     - log2
+     - 2^-17
+   * - ``WIEBE_LOG_A``
+     - log2 of the Wiebe efficiency parameter *a*
+     - sQ3.12
+     - log2
+     - 2^-12
+   * - ``WIEBE_M1``
+     - Wiebe shape parameter plus one, *m* + 1
+     - Q3.9
+     - 1
+     - 2^-9
+   * - *heat*, *qL_burn*
+     - heat released per gram of charge, from the event word
+     - unsigned, 12 bits
+     - J/g
+     - 1
+
+The loop equations are the usual two-zone energy balance. Each zone's
+temperature step is dT = (R T dp/p - hA (T - Tw)/m + q)/cp, where dp is the
+pressure increment of the previous sub-step and q is the combustion heat,
+which goes to the burned zone only. The mass entering the burned zone brings
+the unburned temperature with it. The pressure step follows from the gas law
+as dp = (mRu dTu + mRb dTb - p dV)/V.
+
+Log2 and exp2 engine
+--------------------
+
+Each lane has one log/exp engine on its log/exp table. ``log_base[i]`` and
+``log_slope[i]`` are rows 0 to 127 of the table, and ``exp_base[i]`` and
+``exp_slope[i]`` are rows 128 + *i*. ``log2(x, xf)`` takes an unsigned *x* of
+up to 32 bits with *xf* fraction bits and returns log2 of its value in
+sQ6.17::
+
+    log2(x, xf):
+        if x = 0: return -2^23
+        e   = position of the leading one of x (0 to 31)
+        n   = (x << (31 - e)) mod 2^32
+        idx = (n >> 24) mod 128
+        fr  = (n >> 8) mod 2^16
+        m   = log_base[idx] + ((log_slope[idx] * fr) >> 16)     (Q0.24)
+        return ssat(((e - xf) << 17) + (m >> 7), 24)
+
+``exp2(y, of, w)`` takes *y* in sQ6.17 and returns 2^y as an unsigned *w*-bit
+integer with an LSB of 2^-of::
+
+    exp2(y, of, w):
+        ip  = y >> 17
+        fr  = y mod 2^17
+        idx = fr >> 10
+        f10 = fr mod 1024
+        m   = exp_base[idx] + ((exp_slope[idx] * f10) >> 10)    (Q1.23)
+        sh  = ip + of - 23
+        if sh >= 0:       v = m << sh
+        else if -sh > 30: v = 0
+        else:             v = m >> -sh
+        return usat(v, w)
+
+Per-step path
+-------------
+
+Values that change once per crank step are computed a step ahead, outside the
+state loop. During step *k* each lane computes, for each of its cylinders,
+the per-step values P(k+1) that the cylinder's sub-steps use in step *k* + 1.
+A cylinder's computation runs in a 16-cycle window of the step and
+takes about eleven reads of the log/exp table. The masses and the reciprocals
+of the burned mass and of the pressure come from this path, in the log
+domain, so the loop itself holds no division.
+
+The inputs are taken at the cylinder's sub-step 0 of step *k*, before that
+sub-step's update: the state words *Tu0* and *Tb0* as read and the pressure
+*p0k* from the pressure flops. *rpm* is ``crank_data[15:0]`` of step *k*, and
+*phi_n* is the cylinder's local angle in step *k* + 1. The burn state
+(*burning*, *u*, *xb_cur*, *qL_burn*) is kept per cylinder and cleared when a
+run starts. The event state (*armed*, *soc*, *heat*) is set by combustion
+events (see Templemore-CTE interface, Combustion events) and cleared by the
+core reset only. The steps below are carried out in this order::
+
+    Tm0 = tmean(Tu0, Tb0, wb of P(k))
+
+    if phi_n = IVC:
+        burning = 0;  u = 0;  xb_cur = 0
+    if armed and phi_n = soc and active(phi_n):
+        burning = 1;  armed = 0;  u = 0;  qL_burn = heat
+    if burning:
+        u = min(u + WIEBE_RATE, 2^24 - 1)
+        xb_next = wiebe(u)
+    else:
+        xb_next = xb_cur
+
+    dxb = max(xb_next - xb_cur, 0)
+    mb  = xb_cur + (KERNEL << 7)
+    if dxb = 0: f = 0
+    else:       f = exp2(ssat(log2(dxb, 23) - log2(mb, 23) - (3 << 17), 24),
+                         18, 18)
+    fqL = ssat((f * qL_burn) >> 1, 24)
+
+    x17 = (2^23 - xb_cur) >> 6
+    k17 = mb >> 6
+    mRu = usat((GAS_MASS * x17) >> 17, 18)
+    mRb = usat((GAS_MASS * k17) >> 17, 18)
+    wb  = usat((k17 * MASS_SCALE) >> 17, 16)
+
+    Lp  = log2(p0k, 22)
+    LT  = log2(Tm0, 11)
+    Ln  = log2(rpm, 0)
+    W   = ssat(cw + ((205 * Lp) >> 8) + ((-136 * LT) >> 8)
+                  + ((-51 * Ln) >> 8), 24)
+    hAm = exp2(W, 28, 18)
+    rRp = exp2(ssat(lR - Lp, 24), 18, 18)
+
+    xb_cur = xb_next
+    P(k+1) = {f, fqL, mRu, mRb, wb, hAm, rRp}
+
+The Wiebe function is evaluated in base 2 as xb = 1 - 2^(-a u^(m+1)), with
+the factor ln 2 taken into ``WIEBE_LOG_A``::
+
+    wiebe(u):
+        if u = 0: return 0
+        Lu = log2(u, 22)
+        t  = ssat(((WIEBE_M1 * Lu) >> 9) + (WIEBE_LOG_A << 5), 24)
+        y  = exp2(t, 16, 24)
+        z  = exp2(ssat(-(y << 1), 24), 23, 24)
+        return max(2^23 - z, 0)
+
+The wall-heat coefficient follows the Woschni form p^0.8 T^-0.53 w^0.8 with
+the gas speed proportional to the engine speed. Taken over a sub-step, whose
+length goes as 1/rpm, this gives the exponents 205/256, -136/256 and -51/256
+of pressure, mean temperature and speed. ``WOSCHNI_CONSTANT`` carries the
+rest, including the wall area over the trapped mass. The division by 8 in *f*
+(the term 3 << 17) spreads the step's burned mass over its eight sub-steps.
+P(0), which the first step of a run uses, is all zero.
+
+State loop
+----------
+
+Sub-step *j* of step *k* updates cylinder *c* in both zones with P(k). The
+geometry unit finds the cylinder's volume terms one slot ahead from its local
+angle *phi* in step *k*. The half-revolution table is indexed in 1/80-degree
+units and folded about bottom dead centre::
+
+    phi8 = 8 * phi + j
+    q    = phi8 mod 28800
+    neg  = (q >= 14400)
+    if neg: q = 28800 - q
+    pos  = (q * 4660) >> 8
+    if pos >> 9 > 511: row = 511;  fr9 = 511
+    else:              row = pos >> 9;  fr9 = pos mod 512
+
+    invV   = invV_base[row] + ((invV_slope[row] * fr9) >> 5)
+                                                          (LSB 2^-29)
+    invV18 = usat(invV >> 6, 18)
+    dV     = dV_word[row] >> 6
+    if neg: dV = -dV
+    dV18   = ssat(dV, 18)
+
+An active cylinder reads its live words (*w* = 0) from both state memories,
+and an inactive one reads its start-of-cycle words (*w* = 1). The property
+unit returns the reciprocal specific heat of zone *z* (0 unburned,
+1 burned)::
+
+    property(z, T):
+        if T >= 2^31: row = 255;  fr12 = 4095
+        else:         row = (T >> 23) mod 256;  fr12 = (T >> 11) mod 4096
+        i = 256 * z + row
+        return usat(icp_base[i] + ((icp_slope[i] * fr12) >> 12), 18)
+
+For an active cylinder the integrator then computes, with top(T) = T >> 8::
+
+    Rdl = ssat((dp_prev * rRp) >> 15, 18)
+
+    for each zone z in (u, b):
+        a1     = (top(Tz) * Rdl) >> 19
+        dTw    = (top(Tz) - Tw) >> 1
+        a2     = (hAm * dTw) >> 21
+        s      = ssat(a1 - a2 + (fqL if z = b, else 0), 24)
+        prod   = property(z, Tz) * s                      (LSB 2^-34)
+        dT32z  = prod >> 15
+        dTpz   = ssat(prod >> 17, 24)
+
+    mix = (f * ((top(Tu) - top(Tb)) >> 1)) >> 9
+    Tu' = usat(Tu + dT32u, 32)
+    Tb' = usat(Tb + dT32b + mix, 32)
+
+    b1 = mRu * dTpu                                       (LSB 2^-33)
+    b2 = mRb * dTpb                                       (LSB 2^-33)
+    b3 = (p >> 8) * dV18                                  (LSB 2^-35)
+    S  = ssat((b1 + b2 - (b3 >> 2)) >> 20, 24)
+    dprod   = invV18 * S                                  (LSB 2^-36)
+    p'      = usat(p + (dprod >> 14), 32)
+    dp_prev = ssat(dprod >> 14, 24)
+    tq      = tq + (b3 >> 21)
+
+The mixing term uses the unburned temperature read in the same sub-step. For
+an inactive cylinder the start-of-cycle words are written to the live words
+unchanged, *p'* is ``START_PRESSURE``, *dp_prev* is zero and *tq* does not
+change. In both cases the write goes to the live word.
+
+After sub-step 7 the integrator forms the cylinder's result from the values
+just written and clears *tq* for the next step::
+
+    pressure    = usat(p' >> 12, 20)                      (Q10.10 bar)
+    Tm          = tmean(Tu', Tb', wb)
+    temperature = usat(Tm >> 8, 16)                       (Q13.3 K)
+    torque      = ssat(tq, 24)                            (2^-14 bar cm3)
+
+    tmean(Tu, Tb, wb) =
+        usat(top(Tu) + ((wb * ((top(Tb) - top(Tu)) >> 1)) >> 15), 24)
+
+When a run starts, each cylinder keeps *p* as written to its ``PRESSURE``
+register and gets *dp_prev* = 0, *tq* = 0 and P = 0, and its burn state is
+cleared. Event state is not cleared by a run start.
+
+The live words and the pressure of a cylinder inside its window must agree
+with the gas law, *p V* = mRu *Tu* + mRb *Tb* with the masses at xb = 0, when
+the run starts. The temperature step feeds back the previous sub-step's
+pressure increment through *Rdl*, with a gain of about *R*/*cp* (0.25) on a
+consistent state. A pressure far from the gas law raises that gain above one,
+and the loop then diverges until *p* or *Rdl* saturates. The model's case
+generator writes consistent pressures, except in the ``gaps`` case, which
+starts off the gas law on purpose to drive the saturation paths.
+
+
+State-loop rules
+================
+
+A cylinder's next sub-step is issued 16 cycles after its last one, so the
+recurrence from a zone-state read through the property map, the wall heat and
+the integrator back to the write has 16 cycles and cannot be pipelined away.
+The loop is arranged to fit in that time by these rules:
+
+* Each lane keeps the pressures of its eight cylinders in flops, not in a
+  memory. A pressure is read as the unburned word arrives and written by
+  edge 17 of the stage table, so the next sub-step's unburned word finds
+  it.
+* The pressure advances by an energy-based increment from both zones'
+  temperature steps. It is not recomputed from the gas law after the new
+  temperatures are known.
+* A zone's temperature step uses the pressure increment of the previous
+  sub-step (*dp_prev*, as R dp/p through *rRp*). This removes the pressure
+  from the path between a state word and its write data.
+* The loop has no divider and no iterative reciprocal. The reciprocal volume
+  comes from the geometry table and the reciprocal specific heat from the
+  property map. The zone masses follow the Wiebe function alone, so they and
+  the division by the burned mass are computed in the per-step path.
+* The burned zone is born at the start of combustion with a kernel mass, the
+  per-cylinder ``KERNEL`` parameter, so the burned mass is never zero where
+  the per-step path takes its logarithm.
+* No path from a state word to its write data holds more than four products
+  in series. Operands are at most 24 by 18 bits, and there are no
+  multicycle paths.
+
+
+Slot schedule
+=============
+
+Slots are issued on a free-running two-cycle phase. The even cycle is the
+unburned phase. For each of the eight sub-steps each lane takes its eight
+cylinders in turn, and each cylinder takes one slot, so the order is sub-step
+major. Both lanes issue in the same cycles, lane 0 for cylinders 0 to 7 and
+lane 1 for cylinders 8 to 15.
+
+The unburned state memory is read on even edges and written on odd edges,
+and the burned state memory the other way round. A crank step therefore
+starts only on the unburned phase. A step that started one cycle off would
+put its reads on the edges where the previous step still writes. At
+15,000 rpm, for example, crank words arrive every 130.56 cycles, and a step
+starting on an odd cycle would meet six writes per lane on the same single
+port. A step that arrives at an arbitrary time waits at most one cycle for
+the phase, and steps held back to back still take 128 cycles each.
+
+A step starts when ``RUN`` is set, a crank word waits in the input register
+and all 64 slots of the previous step have been issued. Consecutive steps
+follow with no gap while ``crank_valid`` is held high and the result FIFO has
+credit.
+
+The result FIFO has sixteen entries and the sequencer holds sixteen credits.
+Two credits are taken when the slot of a cylinder's eighth sub-step is
+issued, one for each lane, and a credit returns when an entry leaves the FIFO
+for the output register. If credits are short, issue is held for whole slots
+and restarts on the unburned phase, so the FIFO can never overflow and no
+result is lost. With the result sink always ready, the previous step's
+results have drained long before the next eighth sub-step, and sixteen
+credits are enough for full rate. Lane 1 delivers its result one cycle after
+lane 0, which gives the port order 0, 8, 1, 9 and so on up to 7, 15.
+
+
+State-loop stage table
+======================
+
+The stage table lists, edge by edge from the start of a sub-step, the
+register stages of both zones from the state word to the write data, and
+from both property words to the pressure flops. Edge 0 is the edge at which
+the unburned state memory samples the cylinder's read address. The burned
+zone runs one edge later than the unburned zone.
+
+.. note::
+
+   The list below is the stage budget that the loop must meet. The stage
+   table of the lane RTL replaces it, with the operation held in each stage.
+
+* Edge 0. Unburned read address sampled by the memory.
+* Edge 1. Unburned word in flops, with no logic after the macro pins. Burned
+  read address sampled. The cylinder's *p* and *dp_prev* are read from the
+  pressure flops.
+* Edge 2. Burned word in flops. Unburned property address sampled.
+  Unburned products that do not need the property word (*a1*, *a2*) may
+  start.
+* Edge 3. Unburned property word in flops. Burned property address sampled.
+* Edge 4. Burned property word in flops.
+* Edges 5 to 13. Zone arithmetic of both zones. Each product takes two
+  stages (partial products and compression, then the carry-propagate add).
+  A path from a state word to its write data may hold at most four products
+  in series, which leaves stages for the sums and a spare.
+* Edges 5 to 17. Pressure arithmetic from both zones' temperature steps. The
+  longest path runs from the burned property word through four products in
+  series (interpolation, ``icp`` times *s*, *mRb* times *dTpb* and *invV18*
+  times *S*).
+* Edge 14. Unburned write data in flops. If a stage is short, the write data
+  may come from the last adder instead of a flop, since the SRAM's data
+  setup is negative at the slow corner.
+* Edge 15. Unburned write sampled by the memory. Burned write data in flops.
+* Edge 16. Burned write sampled. The cylinder's next unburned read address
+  is sampled (edge 0 of its next sub-step).
+* Edge 17. Pressure flops written with *p'* and *dp_prev*, thirteen stages
+  after the burned property word, in time for the next sub-step's unburned
+  word at its edge 1.
+
+
+Memories
+========
+
+Each lane contains five single-port SRAMs from the kit
+(``RM_IHPSG13_1P_*_c2_bm_bist``, 784.48 um wide, pins on one long edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 30 26
+
+   * - Memory
+     - Size
+     - Height (um)
+     - Contents
+     - Accesses while running
+   * - Unburned state
+     - 64x64
+     - 64.36
+     - live and start-of-cycle word of each cylinder
+     - one read and one write every two cycles
+   * - Burned state
+     - 64x64
+     - 64.36
+     - the same for the burned zone
+     - one read and one write every two cycles
+   * - Property map
+     - 512x64
+     - 191.34
+     - two zones by 256 temperature rows
+     - one read every cycle
+   * - Geometry table
+     - 512x64
+     - 191.34
+     - 512 points over half a revolution
+     - one read every two cycles
+   * - Log/exp table
+     - 256x64
+     - 118.78
+     - 128 log2 and 128 exp2 segments
+     - about eleven reads per cylinder per crank step
+
+The state memories and the property map are fully used while a step runs, so
+the register port reaches the tables only while the sequencer is halted. You
+load the tables through the table window, and the model generates their
+contents (``model/tables.py``). The wrappers tie the BIST pins off, hold
+the bit-mask pins high and tie ``A_DLY`` high. Every SRAM input is driven by
+a flop without reset, fed by logic that is idle in reset, so that a reset
+asserted at any moment leaves the memory only complete accesses at clock
+edges. Each read is captured in flops at the macro's output pins with no
+logic in between.
+
+At the slow corner the 512x64 read takes 6.4 to 6.6 ns of the 8.51 ns period,
+and the 64x64 and 256x64 reads about 5.2 ns. The inputs need up to 1.06 ns
+of hold at the slow corner and 0.41 ns at the fast one. The SRAM clock pins
+get an early branch of the clock tree, which helps both the read paths and
+the input hold.
+
+Word layouts
+------------
+
+Unburned and burned state (64x64). The word index is 8 *c* + *w* for local
+cylinder *c*. Word *w* = 0 is the live word and *w* = 1 the start-of-cycle
+word. Words 2 to 7 are unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 63:32
+     - zero (the integrator writes zero)
+   * - 31:0
+     - zone temperature *T*, Q13.19 K
+
+Property map (512x64). The word index is 256 *z* + *row* for zone *z*
+(0 unburned, 1 burned), and *row* covers 16 K of temperature.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 63:46
+     - ``icp_base``, reciprocal specific heat at the row, Q1.17 g K/J
+   * - 45:30
+     - ``icp_slope``, change of ``icp`` over the row, signed 16 bits,
+       LSB 2^-17 g K/J
+   * - 29:0
+     - reserved, zero
+
+Geometry table (512x64). The word index is the row, and the 512 rows cover
+0 to 180 degrees of local angle from firing top dead centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 63:40
+     - ``invV_base``, reciprocal volume at the row, unsigned 24 bits,
+       LSB 2^-29 /cm3
+   * - 39:24
+     - ``invV_slope``, change of the reciprocal volume over the row,
+       signed 16 bits, LSB 2^-25 /cm3
+   * - 23:0
+     - ``dV_word``, volume change per sub-step at the row, signed 24 bits,
+       LSB 2^-27 cm3 (not interpolated)
+
+Log/exp table (256x64). Rows 0 to 127 hold log2 segments and rows 128 to 255
+exp2 segments. Bits 21:0 are zero in all rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Rows
+     - Bits
+     - Field
+   * - *i* = 0 to 127
+     - 63:40
+     - ``log_base`` = round(log2(1 + i/128) * 2^24)
+   * -
+     - 39:22
+     - ``log_slope`` = round((log2(1 + (i+1)/128) - log2(1 + i/128)) * 2^24)
+   * - 128 + *i*
+     - 63:40
+     - ``exp_base`` = round(2^(i/128) * 2^23)
+   * -
+     - 39:22
+     - ``exp_slope`` = round((2^((i+1)/128) - 2^(i/128)) * 2^23)
+
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Drives
+   * - ``clk``
+     - 117.5 MHz (8.51 ns)
+     - 25 MHz (40 ns)
+     - everything except the host front end
+   * - ``host_clk``
+     - 50 MHz (20 ns)
+     - 25 MHz (40 ns)
+     - ``cte_host_port`` only
+
+The two clocks are asynchronous. Setup uncertainty is 250 ps on ``clk`` and
+600 ps on ``host_clk``, hold uncertainty 50 ps on both. Setup is met at the
+slow corner (1.08 V, 125 C) with 5% OCV, and hold at the slow and fast
+corners.
+
+The only crossing is the register port. It is a four-phase level handshake.
+The host side captures the command in a holding register and raises a
+request level, which is synchronized into the core domain. The core performs
+the access, captures the read data in a holding register and raises an
+acknowledge level, which is synchronized back. The command and read-data
+buses are qualified by these levels and stay stable while they are sampled.
+In the SDC the crossing paths are bounded by ``set_max_delay
+-ignore_clock_latency`` at 8.5 ns with ``set_false_path -hold``, never by
+clock groups, so their skew stays checked. These are the design's only
+timing exceptions.
+
+The inputs from the engine-cycle model and the outputs to the sensor-
+synthesis block have a budget of 3.4 ns, and the register port, the scan
+ports and the resets have 11 ns. Every output comes straight from a flop
+next to its pin, and every input goes into a flop next to its pin with no
+logic but that flop's load enable. ``result_ready`` drives the load enable
+of the output stage directly, which leaves it 8.51 - 3.4 - 0.25 = 4.86 ns.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``host_rst_n`` the host front end. Both
+are asserted asynchronously and released through a two-flop synchronizer in
+their domain. A reset of one domain alone leaves the other running.
+
+* Core reset. ``crank_ready``, ``event_ready`` and ``result_valid`` are low.
+  The sequencer halts and drops the slots in flight. The registers (``RUN``
+  included), parameters, counters, event state and result FIFO return to
+  their reset values, and the acknowledge level drops. A register request
+  that is pending, or arrives, during the reset waits and is carried out
+  once the reset ends.
+* Host reset. ``reg_ack`` is low and the request level is dropped. An access
+  that the core has already started is completed, and its acknowledge is
+  ignored. After the reset, the front end accepts a new request only once
+  its synchronizer has been clocked through and shows the acknowledge level
+  low. The core keeps running.
+
+SRAM contents survive both resets. Each window access carries its word
+index, and the table select resets to none, so a request that is carried out
+again after a reset cannot land in the wrong place. What you see at the
+ports in each case is given in Templemore-CTE interface, Resets.
+
+Scan and clock gating
+---------------------
+
+The design has full scan with eight chains, shifted at 25 MHz. Chains 0 to 6
+hold the ``clk`` flops and chain 7 the ``host_clk`` flops. No chain mixes the
+two clocks, so no lock-up latch is needed. The scan ports stand in the RTL
+with ``scan_out`` tied low, and the flow stitches the chains. In
+``test_mode`` the reset ports bypass the reset synchronizers, so shifting
+cannot reset flops.
+
+The clock gates are ``sg13g2_slgcp_1`` cells behind ``cte_clock_gate``, with
+``scan_en`` on the test enable. They gate:
+
+* each lane's pipeline when no slot is in flight in the lane
+* the burn-rate and wall-heat units outside their per-step windows
+* the parameter banks except on a write
+* the result FIFO storage except on a push
+
+
+Size
+====
+
+Unit areas are priced from the unit's products, its pipeline flops, its
+parameter and state flops, and its other logic. The kit has no full-adder
+cells, and each flop becomes a scan flop of about 64 um2, so a cell count
+says little about area. A 24 by 18 product with its 84 stage flops is priced
+at 24,000 um2 and 1,000 to 1,800 cells. Smaller products are priced in
+proportion to their partial-product bits (a 16 by 12 product counts as 0.44).
+The flop counts come from the widths in this specification.
+
+.. note::
+
+   All figures in this section are estimates from the prices above. The
+   measured figures of the first synthesis (cells and area per unit,
+   without the synthesis buffers) and of the first placement (density of
+   each band and span, congestion map) are recorded in ``runs/`` and correct
+   this table.
+
+Area by unit
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 11 11 9 11 11 11 12
+
+   * - Unit (per lane unless stated)
+     - Products
+     - Product area (um2)
+     - Other flops
+     - Flop area (um2)
+     - Other logic (um2)
+     - Total (um2)
+     - Placed in
+   * - Integrator
+     - 8.89
+     - 213,000
+     - 1,440
+     - 92,000
+     - 30,000
+     - 335,000
+     - lane band
+   * - Property unit
+     - 0.44
+     - 11,000
+     - 60
+     - 4,000
+     - 2,000
+     - 17,000
+     - lane band
+   * - Geometry unit
+     - 0.33
+     - 8,000
+     - 80
+     - 5,000
+     - 4,000
+     - 17,000
+     - lane band
+   * - Log/exp engine
+     - 1.08
+     - 26,000
+     - 150
+     - 10,000
+     - 6,000
+     - 42,000
+     - open centre
+   * - Burn-rate unit
+     - 1.00
+     - 24,000
+     - 688
+     - 44,000
+     - 10,000
+     - 78,000
+     - open centre
+   * - Wall-heat unit, per-step part
+     - 0
+     - 0
+     - 548
+     - 35,000
+     - 5,000
+     - 40,000
+     - open centre
+   * - Parameter bank
+     - 0
+     - 0
+     - 1,080
+     - 69,000
+     - 10,000
+     - 79,000
+     - open centre
+   * - Per-step values
+     - 0
+     - 0
+     - 2,340
+     - 150,000
+     - 9,000
+     - 159,000
+     - open centre
+   * - **Lane total**
+     - **11.75**
+     - **282,000**
+     - **6,386**
+     - **409,000**
+     - **76,000**
+     - **767,000**
+     -
+   * - Step sequencer (block)
+     - 0
+     - 0
+     - 661
+     - 42,000
+     - 15,000
+     - 57,000
+     - north free span
+   * - Register port (block)
+     - 0
+     - 0
+     - 307
+     - 20,000
+     - 10,000
+     - 30,000
+     - open centre
+   * - Result FIFO (block)
+     - 0
+     - 0
+     - 1,024
+     - 66,000
+     - 14,500
+     - 80,000
+     - open centre
+   * - Output registers (block)
+     - 0
+     - 0
+     - 65
+     - 4,000
+     - 500
+     - 5,000
+     - south free span
+   * - **Block total (two lanes)**
+     - **23.5**
+     - **564,000**
+     - **14,829**
+     - **949,000**
+     - **192,000**
+     - **1,705,000**
+     -
+
+The rows are built as follows:
+
+* Integrator. Eight 24 by 18 class products in the loop (*Rdl*, *a1*, *a2*,
+  ``icp`` times *s*, *b1* and *b2* on alternate cycles, *mix*, *b3* and
+  *dprod*) and one 16 by 24 product for the mean temperature. Its flops are
+  the pressure state of eight cylinders (*p* 32, *dp_prev* 24 and *tq*
+  24 bits, 640 flops), the temperature word carried to its write (13 stages
+  of 32 bits), slot control along the pipeline (136) and the per-step and
+  geometry operands carried to their stages (248).
+* Property and geometry units. A 16 by 12 and a 16 by 9 interpolation
+  product. The geometry unit's other logic includes the constant product
+  by 4660 and the angle folding.
+* Log/exp engine. An 18 by 16 and an 18 by 10 interpolation product, the
+  leading-one detector and the two shifters.
+* Burn-rate unit. One 24 by 18 product, shared over the cylinder's window by
+  the per-step products (``WIEBE_M1`` times *Lu*, *f* times *qL*, the two
+  zone masses and *wb*), and the burn state of eight cylinders (61 bits
+  each) with 200 pipeline flops.
+* Wall-heat unit. The sub-step-0 captures of eight cylinders (mean
+  temperature and pressure, 56 bits each) and 100 pipeline flops. Its
+  constant products are shift-and-add logic. Its per-sub-step product is
+  counted with the integrator, beside which it is placed.
+* Parameter bank. The nine parameters of eight cylinders at their stored
+  widths (13 + 13 + 13 + 16 + 12 + 18 + 16 + 16 + 18 = 135 bits per
+  cylinder).
+* Per-step values. P(k) and P(k+1) of eight cylinders at 130 bits each
+  (*f* 18, *fqL* 24, *mRu* 18, *mRb* 18, *wb* 16, *hAm* 18, *rRp* 18),
+  double-banked, and two register stages of 130 bits that carry the current
+  cylinder's values east to the integrator.
+* Step sequencer. The crank and event input registers (66), the event state
+  of sixteen cylinders (26 bits each), four 32-bit counters, the step angle
+  and speed, and the slot, credit and run control.
+* Register port. The host holding register and read data, the crossing
+  levels, the core-side registers and constants (156 bits), the window's
+  low-half holding register and the read-data holding register.
+* Result FIFO. Sixteen entries of 64 bits with the read multiplexer.
+
+At this estimate the block needs about 1.7 mm2 of standard cells and about
+51,000 to 70,000 cells, against the specification's ceiling of 64,000 cells.
+Flops account for more than half the area, and the flops of the per-step
+values and parameters alone for about 0.44 mm2.
+
+Local density
+-------------
+
+The first sizing example of the floorplan is a core of 2,770 by 790 um,
+which holds 0.6 mm2 of cells at 50% utilization. Utilization is the
+standard-cell area of the base netlist at floorplan, after scan flops are
+swapped in, over the core area less the 0.989 mm2 of the ten macros. The
+table compares each region's estimated logic with its area in that outline,
+and in an outline of the same aspect sized to 50% from this estimate (3,924
+by 1,121 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 14 14 13 13
+
+   * - Region
+     - Logic placed there
+     - Estimate (um2)
+     - Region at 2,770 x 790 (um2)
+     - Density at 2,770 x 790
+     - Density at 3,924 x 1,121
+   * - North free span (417 x 191 um)
+     - step sequencer
+     - 57,000
+     - 79,700
+     - 72%
+     - 19%
+   * - Lane 0 band (1,569 x 139 um)
+     - lane 0 integrator, property and geometry units
+     - 369,000
+     - 218,600
+     - 169%
+     - 77%
+   * - Lane 1 band (1,569 x 139 um)
+     - lane 1 integrator, property and geometry units
+     - 369,000
+     - 218,600
+     - 169%
+     - 77%
+   * - Open centre (1,201 x 407 um, with the strips beside the log/exp
+       tables)
+     - per-step units, parameters and per-step values of both lanes,
+       register port, result FIFO
+     - 905,000
+     - 603,100
+     - 150%
+     - 49%
+   * - South free span (417 x 191 um)
+     - output registers
+     - 5,000
+     - 79,700
+     - 6%
+     - 2%
+   * - Whole core
+     -
+     - 1,705,000
+     - 1,199,600
+     - 142%
+     - 50%
+
+At this estimate the example outline does not hold, and even in an outline
+sized to 50% the lane bands stay above the 65% local density that the
+floorplan allows. The first synthesis corrects the estimate before the
+outline is set. If the lanes then still land far from the planned 32,000
+cells, the operand widths are reviewed against the accuracy of the model,
+and the planned size is corrected, not the lane count. The loop needs twelve
+products per slot, which six multipliers can serve when each is used on both
+phases, against the eight priced here. If a band still exceeds about 65%,
+the arrangement changes.
+
+
+Floorplan
+=========
+
+The core is a rectangle of about 3.5 to 1 between the engine-cycle model to
+the north and the sensor-synthesis block to the south. It is sized at RTL
+freeze to 50% utilization with the base netlist. The ten macros cover 0.989
+mm2. A cell area of 0.6 mm2 gives a core of about 2,770 by 790 um, and 0.9
+mm2 gives about 3,130 by 895 um. The sizes below are those of the 2,770 by
+790 um example.
+
+Macro rows
+----------
+
+The macros lie in three rows with their pins facing the logic. In ``R0`` a
+macro's pins face south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - Row
+     - Macros, west to east
+     - Orientation
+     - Placement
+   * - North
+     - lane 0 log/exp, geometry, property
+     - ``R0``
+     - flush with the north edge, east of the north free span
+   * - Centre, upper
+     - lane 0 burned state, unburned state
+     - ``MX``
+     - flush with the east edge, pins toward the lane 0 band
+   * - Centre, lower
+     - lane 1 burned state, unburned state
+     - ``R0``
+     - flush with the east edge, pins toward the lane 1 band
+   * - South
+     - lane 1 log/exp, geometry, property
+     - ``MX``
+     - flush with the south edge, east of the south free span
+
+The north and south rows are 3 x 784.48 = 2,353 um long, which leaves a free
+span of 417 by 191 um at their west ends. The centre row holds the four
+state memories as two back-to-back pairs, 1,569 um long and 128.7 um high,
+centred between the outer rows. Each lane's band lies between its outer row
+and the centre row, (790 - 2 x 191.34 - 2 x 64.36) / 2 = 139.3 um high and
+1,569 um long. Each lane's loop closes at the east end of its band, between
+its property map and its two state memories.
+
+No signal can cross a macro north to south. The SRAMs block Metal1 to
+Metal4, Metal5 runs east to west and TopMetal1 carries the grid. The west
+part of the core is therefore kept free of macros from the north edge to the
+south edge, and all paths between the north and south halves passes through
+it. It holds the sequencer under the north free span, the host front end at
+the west edge, the register file, both lanes' burn-rate and wall-heat units
+facing the log/exp tables, and the result FIFO above the south free span,
+which itself holds the output registers. Per-step values travel east to the
+integrators through pipeline registers, which they can afford because they
+are computed a step ahead. The positions along each row are set at the first
+placement from the congestion map, keeping the three rows, the pin-facing
+rule and each lane's loop corner.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 12 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - Position
+   * - North
+     - ``clk``, ``rst_n``, ``crank_*``, ``event_*``
+     - 70
+     - over the north free span
+   * - South
+     - ``result_*``
+     - 66
+     - over the south free span
+   * - West
+     - ``host_clk``, ``host_rst_n``, ``reg_*``, ``scan_*``, ``test_mode``
+     - 99
+     - along the edge
+   * - East
+     - none
+     - 0
+     -
+
+The north pins sit at a pitch of about 6 um over the 417 um span, and the
+west pins at about 8 um. The clock enters over the north free span, and its
+trunk runs east through the bands, with early branches to the SRAM clock
+pins. ``host_clk`` enters at the west edge beside the host front end.
+
+
+Power grid
+==========
+
+The grid uses the Metal1 cell rails, Metal5 and TopMetal1. TopMetal1 straps
+run north to south and are the block's supply pins. Metal5 straps run east
+to west and cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
+``VSS!``), to which they connect. ``VDDARRAY!`` joins the core supply.
+Signals use Metal2 to Metal5, and TopMetal2 is left to the chip. The chip's
+TopMetal2 straps feed the block from above, and their pitch, given in the
+integration notes, sets the feed points for the IR-drop analysis.
+
+The static IR drop must stay within 3% of the supply on each rail, from the
+TopMetal1 pins at those feed points to the cell rails. The drop of the chip
+grid above the pins adds to it and belongs to the chip's share of the
+budget. The analysis uses the activity of the sustained-workload testbench
+run, and its result is recorded in ``runs/``.
+
+
+Diesel revision
+===============
+
+The ``diesel`` revision adds a second Wiebe function for pilot and main
+injection. It uses the same RTL tree, selected by a define in the
+revision's design file, and the same flow, floorplan, macro and pin scripts
+and die. The second function runs on the same burn-rate datapath in the
+spare cycles of each cylinder's window, which raises the log/exp reads to
+about fourteen per cylinder per step. Its burn-rate sum joins the
+integrator's energy balance through one adder beside each integrator.
+
+Pilot events then arm the second function, and the four per-cylinder
+registers 12 to 15 hold its parameters (see Templemore-CTE interface,
+Per-cylinder registers). The register map and the ports are the same as in
+``base``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15 20
+
+   * - Addition (both lanes)
+     - Flops
+     - Area (um2)
+     - Remark
+   * - Four parameters of sixteen cylinders (16 + 12 + 18 + 12 bits)
+     - 928
+     - 59,000
+     - 768 flops, 49,000 um2, if each is stored at 12 bits
+   * - Second burn state of sixteen cylinders (49 bits each)
+     - 784
+     - 50,000
+     -
+   * - Pilot event state of sixteen cylinders (26 bits each)
+     - 416
+     - 27,000
+     -
+   * - Sum and share product beside each integrator
+     -
+     - 48,000
+     -
+   * - **Total (estimate)**
+     - **2,128**
+     - **184,000**
+     - about 11% of ``base``
+
+At this estimate ``diesel`` lands at about 55% utilization in an outline
+sized to 50% for ``base``, against the planned 54%. Its area is estimated
+again at RTL freeze, and a placement of the ``diesel`` netlist in the
+``base`` outline, recorded in ``runs/``, gives its measured utilization. A
+short script compares the two final layouts' outlines and pin shapes.

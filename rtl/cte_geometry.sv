@@ -1,0 +1,240 @@
+// Geometry unit
+
+module cte_geometry (
+  input  logic                clk,
+  input  logic                scan_en,
+  input  logic                pipeline_enable,
+  input  logic [13:0]         unburned_stage,
+  input  logic [2:0]          slot_cylinder,
+  input  logic [2:0]          slot_sub,
+  input  logic [12:0]         step_angle,
+  input  logic [7:0][12:0]    firing_offset,
+  input  logic [7:0][12:0]    valve_closing,
+  input  logic [7:0][12:0]    valve_opening,
+
+  output logic                active_early,
+  output logic                active,
+
+  output logic                table_enable,
+  output logic [8:0]          table_addr,
+  input  logic [63:0]         table_rdata,
+  output logic [63:0]         table_word,
+
+  output logic signed [17:0]  volume_step,
+  output logic [17:0]         inverse_volume
+);
+
+  logic                gated_clk;
+
+  logic [12:0]         phase;
+  logic [12:0]         span;
+  logic [12:0]         closing;
+  logic [2:0]          sub_step;
+  logic [12:0]         distance;
+
+  logic [15:0]         crank_position;
+  logic [15:0]         cycle_position;
+  logic                falling;
+  logic [13:0]         fold;
+  logic [13:0]         fold_register;
+  logic                negative;
+
+  logic [25:0]         scaled;
+  logic [8:0]          row;
+  logic [8:0]          row_fraction;
+  logic                row_negative;
+  logic [8:0]          held_fraction;
+  logic                held_negative;
+
+  logic signed [23:0]  step_word;
+  logic signed [17:0]  step_scaled;
+  logic signed [18:0]  step_signed;
+  logic signed [17:0]  volume_step_early;
+  logic signed [17:0]  volume_step_held;
+  logic [1:0][30:0]    interpolation;
+  logic signed [30:0]  inverse_sum;
+  logic [17:0]         inverse_early;
+  logic [17:0]         inverse_first;
+  logic [17:0]         inverse_held;
+
+  localparam int MULTIPLICAND_BITS = 16;
+  localparam int MULTIPLIER_BITS = 10;
+  localparam int PRODUCT_BITS = 31;
+
+  // Multiply into carry-save form: radix-4 Booth rows with complemented sign bits, one row holding
+  // the negation bits and the sign constants, one row for the addend, reduced by 3:2 compressors
+  function automatic logic [1:0][PRODUCT_BITS-1:0] carry_save_product(
+    input logic signed [MULTIPLICAND_BITS-1:0] wide_factor,
+    input logic signed [MULTIPLIER_BITS-1:0]   narrow_factor,
+    input logic [PRODUCT_BITS-1:0]             addend
+  );
+    localparam int DIGITS = (MULTIPLIER_BITS + 1) / 2;
+    localparam int ROWS = DIGITS + 2;
+    logic [ROWS-1:0][PRODUCT_BITS-1:0] rows;
+    logic [ROWS-1:0][PRODUCT_BITS-1:0] reduced;
+    logic [2*DIGITS:0]                 triplets;
+    logic [MULTIPLICAND_BITS:0]        selected;
+    logic [PRODUCT_BITS-1:0]           constant;
+    logic                              one;
+    logic                              two;
+    logic                              subtract;
+    int                                count;
+    int                                next;
+
+    // Recode the multiplier and select each row
+    triplets = {{(2 * DIGITS - MULTIPLIER_BITS){narrow_factor[MULTIPLIER_BITS-1]}}, narrow_factor, 1'b0};
+    rows = '0;
+    constant = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      one = triplets[2*digit+1] ^ triplets[2*digit];
+      two = (triplets[2*digit+2] & ~triplets[2*digit+1] & ~triplets[2*digit]) | (~triplets[2*digit+2] & triplets[2*digit+1] & triplets[2*digit]);
+      subtract = triplets[2*digit+2];
+      selected = one ? {wide_factor[MULTIPLICAND_BITS-1], wide_factor} : (two ? {wide_factor, 1'b0} : '0);
+      selected = selected ^ {(MULTIPLICAND_BITS + 1){subtract}};
+      for (int position = 0; position <= MULTIPLICAND_BITS; position++) begin
+        if (2 * digit + position < PRODUCT_BITS) begin
+          rows[digit][2*digit+position] = (position == MULTIPLICAND_BITS) ? ~selected[position] : selected[position];
+        end
+      end
+      rows[DIGITS][2*digit] = subtract;
+      constant = constant - (PRODUCT_BITS'(1) << (2 * digit + MULTIPLICAND_BITS));
+    end
+    rows[DIGITS] = rows[DIGITS] | constant;
+    rows[DIGITS+1] = addend;
+
+    // Reduce three rows to two until two remain
+    count = ROWS;
+    while (count > 2) begin
+      reduced = '0;
+      next = 0;
+      for (int group = 0; group < count / 3; group++) begin
+        reduced[next] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
+        reduced[next+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2]) | (rows[3*group+1] & rows[3*group+2])) << 1;
+        next = next + 2;
+      end
+      for (int index = 3 * (count / 3); index < count; index++) begin
+        reduced[next] = rows[index];
+        next = next + 1;
+      end
+      rows = reduced;
+      count = next;
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  function automatic logic [12:0] wrap_angle(input logic signed [14:0] angle);
+    logic signed [14:0] wrapped;
+    if (angle >= 15'sd7200) begin
+      wrapped = angle - 15'sd7200;
+    end else if (angle >= 15'sd0) begin
+      wrapped = angle;
+    end else if (angle >= -15'sd7200) begin
+      wrapped = angle + 15'sd7200;
+    end else begin
+      wrapped = angle + 15'sd14400;
+    end
+    return wrapped[12:0];
+  endfunction
+
+  cte_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(pipeline_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // Find the local angle and the valve span of the slot
+  always_ff @(posedge gated_clk) begin
+    if (unburned_stage[0]) begin
+      phase <= wrap_angle($signed({2'b00, step_angle}) - $signed({2'b00, firing_offset[slot_cylinder]}));
+      span <= wrap_angle($signed({2'b00, valve_opening[slot_cylinder]}) - $signed({2'b00, valve_closing[slot_cylinder]}));
+      closing <= valve_closing[slot_cylinder];
+      sub_step <= slot_sub;
+    end
+  end
+
+  // Decide between the live and the start-of-cycle word
+  assign distance = wrap_angle($signed({2'b00, phase}) - $signed({2'b00, closing}));
+  assign active_early = distance < span;
+
+  // Fold the sub-step angle onto half a revolution
+  assign crank_position = {phase, sub_step};
+  assign cycle_position = (crank_position >= 16'd28800) ? crank_position - 16'd28800 : crank_position;
+  assign falling = cycle_position >= 16'd14400;
+  assign fold = falling ? 14'(16'd28800 - cycle_position) : cycle_position[13:0];
+
+  always_ff @(posedge gated_clk) begin
+    if (unburned_stage[1]) begin
+      active <= active_early;
+      negative <= falling;
+      fold_register <= fold;
+    end
+  end
+
+  // Scale the fold to table rows. The fold is at most 14400, so the row never passes 511.
+  assign scaled = fold_register * 26'd4660;
+
+  always_ff @(posedge gated_clk) begin
+    if (unburned_stage[3]) begin
+      row <= scaled[25:17];
+      row_fraction <= scaled[16:8];
+      row_negative <= negative;
+    end
+  end
+
+  // Read the table row
+  assign table_enable = unburned_stage[4];
+  assign table_addr = row;
+
+  always_ff @(posedge gated_clk) begin
+    if (unburned_stage[5]) begin
+      held_fraction <= row_fraction;
+      held_negative <= row_negative;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    table_word <= table_rdata;
+  end
+
+  // Apply the sign of the half revolution to the volume step
+  assign step_word = $signed(table_word[23:0]);
+  assign step_scaled = 18'(step_word >>> 6);
+  assign step_signed = held_negative ? -19'(step_scaled) : 19'(step_scaled);
+  assign volume_step_early = (step_signed > 19'sd131071) ? 18'sd131071 : 18'(step_signed);
+
+  always_ff @(posedge gated_clk) begin
+    if (unburned_stage[7]) begin
+      volume_step_held <= volume_step_early;
+      interpolation <= carry_save_product($signed(table_word[39:24]), $signed({1'b0, held_fraction}), {2'b00, table_word[63:40], 5'd0});
+    end
+  end
+
+  // Finish the inverse volume interpolation, whose addend carries the row base
+  assign inverse_sum = $signed(interpolation[0] + interpolation[1]);
+
+  always_comb begin
+    if (inverse_sum < 31'sd0) begin
+      inverse_early = 18'd0;
+    end else if (inverse_sum[30:11] > 20'd262143) begin
+      inverse_early = 18'h3FFFF;
+    end else begin
+      inverse_early = inverse_sum[28:11];
+    end
+  end
+
+  // Hold the results until the integrator stages that use them
+  always_ff @(posedge gated_clk) begin
+    if (unburned_stage[9]) begin
+      volume_step <= volume_step_held;
+      inverse_first <= inverse_early;
+    end
+    if (unburned_stage[11]) begin
+      inverse_held <= inverse_first;
+    end
+    if (unburned_stage[13]) begin
+      inverse_volume <= inverse_held;
+    end
+  end
+
+endmodule

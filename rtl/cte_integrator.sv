@@ -1,0 +1,583 @@
+// Integrator
+
+module cte_integrator #(
+  parameter int LANE_ID = 0
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                pipeline_enable,
+
+  input  logic [16:0]         stage_valid,
+  input  logic [16:0]         stage_zone,
+  input  logic [16:0][2:0]    stage_cylinder,
+  input  logic [16:0][2:0]    stage_sub,
+  input  logic [16:3]         stage_active,
+  input  logic                read_active,
+
+  input  logic                run_start,
+  input  logic [31:0]         start_pressure,
+  input  logic                host_pressure_write,
+  input  logic [2:0]          host_cylinder,
+  input  logic [31:0]         host_pressure,
+  output logic [31:0]         host_pressure_read,
+  input  logic [23:0]         wall_temperature,
+
+  input  logic [7:0][17:0]    next_burn_fraction,
+  input  logic [7:0][23:0]    next_burn_heat,
+  input  logic [7:0][17:0]    next_unburned_gas,
+  input  logic [7:0][17:0]    next_burned_gas,
+  input  logic [7:0][15:0]    next_burned_weight,
+  input  logic [7:0][17:0]    next_wall_coefficient,
+  input  logic [7:0][17:0]    next_gas_ratio,
+
+  output logic                unburned_enable,
+  output logic                unburned_write,
+  output logic [5:0]          unburned_addr,
+  output logic [63:0]         unburned_wdata,
+  input  logic [63:0]         unburned_rdata,
+  output logic [63:0]         unburned_word,
+  output logic                burned_enable,
+  output logic                burned_write,
+  output logic [5:0]          burned_addr,
+  output logic [63:0]         burned_wdata,
+  input  logic [63:0]         burned_rdata,
+  output logic [63:0]         burned_word,
+
+  output logic [31:0]         zone_temperature,
+  input  logic [17:0]         inverse_heat_capacity,
+  input  logic signed [17:0]  volume_step,
+  input  logic [17:0]         inverse_volume,
+
+  output logic                bank_taken,
+  output logic                capture_pressure_valid,
+  output logic [2:0]          capture_pressure_cylinder,
+  output logic [31:0]         capture_pressure,
+  output logic                capture_temperature_valid,
+  output logic [2:0]          capture_temperature_cylinder,
+  output logic [23:0]         capture_temperature,
+
+  output logic                result_load,
+  output logic [63:0]         result_word
+);
+
+  logic                      gated_clk;
+  logic [16:0]               unburned_at;
+  logic [16:0]               burned_at;
+
+  // Per-cylinder bank, pressure and torque
+  logic [7:0]                bank_load;
+  logic [7:0]                bank_clk;
+  logic [7:0]                pressure_load;
+  logic [7:0]                pressure_clk;
+  logic [7:0]                change_load;
+  logic [7:0]                change_clk;
+  logic [7:0]                torque_load;
+  logic [7:0]                torque_clk;
+  logic [7:0][17:0]          burn_fraction;
+  logic [7:0][23:0]          burn_heat;
+  logic [7:0][17:0]          unburned_gas;
+  logic [7:0][17:0]          burned_gas;
+  logic [7:0][15:0]          burned_weight;
+  logic [7:0][17:0]          wall_coefficient;
+  logic [7:0][17:0]          gas_ratio;
+  logic [7:0][31:0]          pressure;
+  logic [7:0][23:0]          pressure_change;
+  logic [7:0][23:0]          torque;
+
+  // Shared product of pressure work and volume work
+  logic signed [24:0]        work_multiplicand;
+  logic signed [18:0]        work_multiplier;
+  logic [1:0][41:0]          work_product;
+  logic signed [41:0]        work_sum;
+  logic signed [17:0]        pressure_work;
+  logic signed [41:0]        volume_work;
+
+  // Zone temperature pipeline
+  logic [11:5][31:0]         temperature;
+  logic [13:12][23:0]        temperature_top;
+  logic [23:0]               word_top;
+  logic signed [23:0]        wall_difference;
+  logic [1:0][41:0]          compression_product;
+  logic signed [22:0]        compression_term;
+  logic signed [22:0]        compression_held;
+  logic [1:0][41:0]          wall_product;
+  logic signed [20:0]        wall_term;
+  logic signed [23:0]        zone_heat;
+  logic signed [23:0]        zone_heat_held;
+  logic [1:0][41:0]          heat_product;
+  logic signed [26:0]        temperature_step;
+  logic signed [23:0]        pressure_temperature_step;
+  logic [31:0]               new_temperature;
+  logic [23:0]               new_temperature_top;
+  logic [1:0][41:0]          gas_product;
+  logic signed [41:0]        zone_work;
+
+  // Shared product of mixing and pressure change
+  logic signed [23:0]        mixing_difference;
+  logic signed [23:0]        mix_multiplicand;
+  logic [17:0]               mix_multiplier;
+  logic [1:0][41:0]          mix_product;
+  logic signed [41:0]        mix_sum;
+  logic signed [32:0]        mixing_term;
+  logic signed [27:0]        pressure_step;
+
+  // Pressure update
+  logic signed [43:0]        work_partial;
+  logic signed [23:0]        energy_sum;
+
+  // Mean temperature
+  logic signed [23:0]        mean_difference;
+  logic [23:0]               mean_base;
+  logic [1:0][41:0]          mean_product;
+  logic [23:0]               mean_temperature;
+
+  // Combinational values
+  logic signed [24:0]        wall_offset;
+  logic signed [25:0]        zone_sum;
+  logic signed [33:0]        temperature_sum;
+  logic signed [41:0]        compression_sum;
+  logic signed [41:0]        wall_sum;
+  logic [17:0]               zone_gas;
+  logic signed [24:0]        mixing_span;
+  logic signed [24:0]        mean_span;
+  logic [23:0]               mean_upper;
+  logic [23:0]               mean_lower;
+  logic signed [41:0]        mean_total;
+  logic signed [44:0]        energy_total;
+  logic signed [24:0]        torque_step;
+  logic [23:0]               torque_next;
+  logic [31:0]               pressure_held;
+  logic [23:0]               torque_held;
+  logic signed [33:0]        pressure_total;
+  logic [31:0]               pressure_next;
+  logic signed [23:0]        change_next;
+  logic [31:0]               volume_pressure;
+
+  localparam int MULTIPLICAND_BITS = 25;
+  localparam int MULTIPLIER_BITS = 19;
+  localparam int PRODUCT_BITS = 42;
+
+  // Multiply into carry-save form: radix-4 Booth rows with complemented sign bits, one row holding
+  // the negation bits and the sign constants, one row for the addend, reduced by 3:2 compressors
+  function automatic logic [1:0][PRODUCT_BITS-1:0] carry_save_product(
+    input logic signed [MULTIPLICAND_BITS-1:0] wide_factor,
+    input logic signed [MULTIPLIER_BITS-1:0]   narrow_factor,
+    input logic [PRODUCT_BITS-1:0]             addend
+  );
+    localparam int DIGITS = (MULTIPLIER_BITS + 1) / 2;
+    localparam int ROWS = DIGITS + 2;
+    logic [ROWS-1:0][PRODUCT_BITS-1:0] rows;
+    logic [ROWS-1:0][PRODUCT_BITS-1:0] reduced;
+    logic [2*DIGITS:0]                 triplets;
+    logic [MULTIPLICAND_BITS:0]        selected;
+    logic [PRODUCT_BITS-1:0]           constant;
+    logic                              one;
+    logic                              two;
+    logic                              subtract;
+    int                                count;
+    int                                next;
+
+    // Recode the multiplier and select each row
+    triplets = {{(2 * DIGITS - MULTIPLIER_BITS){narrow_factor[MULTIPLIER_BITS-1]}}, narrow_factor, 1'b0};
+    rows = '0;
+    constant = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      one = triplets[2*digit+1] ^ triplets[2*digit];
+      two = (triplets[2*digit+2] & ~triplets[2*digit+1] & ~triplets[2*digit]) | (~triplets[2*digit+2] & triplets[2*digit+1] & triplets[2*digit]);
+      subtract = triplets[2*digit+2];
+      selected = one ? {wide_factor[MULTIPLICAND_BITS-1], wide_factor} : (two ? {wide_factor, 1'b0} : '0);
+      selected = selected ^ {(MULTIPLICAND_BITS + 1){subtract}};
+      for (int position = 0; position <= MULTIPLICAND_BITS; position++) begin
+        if (2 * digit + position < PRODUCT_BITS) begin
+          rows[digit][2*digit+position] = (position == MULTIPLICAND_BITS) ? ~selected[position] : selected[position];
+        end
+      end
+      rows[DIGITS][2*digit] = subtract;
+      constant = constant - (PRODUCT_BITS'(1) << (2 * digit + MULTIPLICAND_BITS));
+    end
+    rows[DIGITS] = rows[DIGITS] | constant;
+    rows[DIGITS+1] = addend;
+
+    // Reduce three rows to two until two remain
+    count = ROWS;
+    while (count > 2) begin
+      reduced = '0;
+      next = 0;
+      for (int group = 0; group < count / 3; group++) begin
+        reduced[next] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
+        reduced[next+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2]) | (rows[3*group+1] & rows[3*group+2])) << 1;
+        next = next + 2;
+      end
+      for (int index = 3 * (count / 3); index < count; index++) begin
+        reduced[next] = rows[index];
+        next = next + 1;
+      end
+      rows = reduced;
+      count = next;
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  function automatic logic signed [23:0] saturate_24(input logic signed [44:0] value);
+    if (value > 45'sd8388607) begin
+      return 24'sd8388607;
+    end else if (value < -45'sd8388608) begin
+      return -24'sd8388608;
+    end else begin
+      return value[23:0];
+    end
+  endfunction
+
+  assign unburned_at = stage_valid & ~stage_zone;
+  assign burned_at = stage_valid & stage_zone;
+
+  cte_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(pipeline_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // Read both zone words, and write the new temperatures eleven stages later
+  always_comb begin
+    unburned_enable = unburned_at[1] | unburned_at[12];
+    unburned_write = unburned_at[12];
+    unburned_addr = unburned_at[12] ? {stage_cylinder[12], 3'd0} : {stage_cylinder[1], 2'd0, ~read_active};
+    unburned_wdata = {32'd0, new_temperature};
+    burned_enable = burned_at[1] | burned_at[12];
+    burned_write = burned_at[12];
+    burned_addr = burned_at[12] ? {stage_cylinder[12], 3'd0} : {stage_cylinder[1], 2'd0, ~read_active};
+    burned_wdata = {32'd0, new_temperature};
+  end
+
+  always_ff @(posedge gated_clk) begin
+    unburned_word <= unburned_rdata;
+    burned_word <= burned_rdata;
+  end
+
+  // Take the per-step values of a cylinder as its first sub-step issues
+  always_comb begin
+    for (int cylinder = 0; cylinder < 8; cylinder++) begin
+      bank_load[cylinder] = unburned_at[1] && stage_sub[1] == 3'd0 && stage_cylinder[1] == 3'(cylinder);
+      pressure_load[cylinder] = (host_pressure_write && host_cylinder == 3'(cylinder)) || (burned_at[16] && stage_cylinder[16] == 3'(cylinder));
+      change_load[cylinder] = run_start || (burned_at[16] && stage_cylinder[16] == 3'(cylinder));
+      torque_load[cylinder] = unburned_at[13] && stage_cylinder[13] == 3'(cylinder);
+    end
+  end
+
+  assign bank_taken = bank_load[7];
+
+  for (genvar cylinder = 0; cylinder < 8; cylinder++) begin : g_cylinder
+    logic [17:0] fraction_register;
+    logic [23:0] heat_register;
+    logic [17:0] unburned_register;
+    logic [17:0] burned_register;
+    logic [15:0] weight_register;
+    logic [17:0] coefficient_register;
+    logic [17:0] ratio_register;
+    logic [31:0] pressure_register;
+    logic [23:0] change_register;
+    logic [23:0] torque_register;
+
+    cte_clock_gate u_bank_gate (
+      .clk(clk),
+      .enable(bank_load[cylinder]),
+      .test_enable(scan_en),
+      .gated_clk(bank_clk[cylinder])
+    );
+
+    cte_clock_gate u_pressure_gate (
+      .clk(clk),
+      .enable(pressure_load[cylinder]),
+      .test_enable(scan_en),
+      .gated_clk(pressure_clk[cylinder])
+    );
+
+    cte_clock_gate u_change_gate (
+      .clk(clk),
+      .enable(change_load[cylinder]),
+      .test_enable(scan_en),
+      .gated_clk(change_clk[cylinder])
+    );
+
+    cte_clock_gate u_torque_gate (
+      .clk(clk),
+      .enable(torque_load[cylinder]),
+      .test_enable(scan_en),
+      .gated_clk(torque_clk[cylinder])
+    );
+
+    always_ff @(posedge bank_clk[cylinder]) begin
+      fraction_register <= next_burn_fraction[cylinder];
+      heat_register <= next_burn_heat[cylinder];
+      unburned_register <= next_unburned_gas[cylinder];
+      burned_register <= next_burned_gas[cylinder];
+      weight_register <= next_burned_weight[cylinder];
+      coefficient_register <= next_wall_coefficient[cylinder];
+      ratio_register <= next_gas_ratio[cylinder];
+    end
+
+    // Reset the pressure as a register, and let a register write win over the loop, which only meet while running
+    always_ff @(posedge pressure_clk[cylinder] or negedge rst_n) begin
+      if (!rst_n) begin
+        pressure_register <= 32'd0;
+      end else begin
+        pressure_register <= (host_pressure_write && host_cylinder == 3'(cylinder)) ? host_pressure : pressure_next;
+      end
+    end
+
+    always_ff @(posedge change_clk[cylinder]) begin
+      change_register <= run_start ? 24'd0 : change_next;
+    end
+
+    always_ff @(posedge torque_clk[cylinder]) begin
+      torque_register <= torque_next;
+    end
+
+    assign burn_fraction[cylinder] = fraction_register;
+    assign burn_heat[cylinder] = heat_register;
+    assign unburned_gas[cylinder] = unburned_register;
+    assign burned_gas[cylinder] = burned_register;
+    assign burned_weight[cylinder] = weight_register;
+    assign wall_coefficient[cylinder] = coefficient_register;
+    assign gas_ratio[cylinder] = ratio_register;
+    assign pressure[cylinder] = pressure_register;
+    assign pressure_change[cylinder] = change_register;
+    assign torque[cylinder] = torque_register;
+  end
+
+  assign host_pressure_read = pressure[host_cylinder];
+
+  // Hand the start-of-step pressure to the wall-heat unit
+  assign capture_pressure_valid = unburned_at[2] && stage_sub[2] == 3'd0;
+  assign capture_pressure_cylinder = stage_cylinder[2];
+  assign capture_pressure = pressure[stage_cylinder[2]];
+
+  // Multiply pressure change by R/p, and pressure by the volume step
+  assign volume_pressure = pressure[stage_cylinder[11]];
+
+  always_comb begin
+    if (unburned_at[2]) begin
+      work_multiplicand = 25'($signed(pressure_change[stage_cylinder[2]]));
+      work_multiplier = $signed({1'b0, gas_ratio[stage_cylinder[2]]});
+    end else begin
+      work_multiplicand = $signed({1'b0, volume_pressure[31:8]});
+      work_multiplier = 19'(volume_step);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    work_product <= carry_save_product(work_multiplicand, work_multiplier, '0);
+  end
+
+  assign work_sum = $signed(work_product[0] + work_product[1]);
+
+  always_ff @(posedge gated_clk) begin
+    if (unburned_at[3]) begin
+      if ((work_sum >>> 15) > 42'sd131071) begin
+        pressure_work <= 18'sd131071;
+      end else if ((work_sum >>> 15) < -42'sd131072) begin
+        pressure_work <= -18'sd131072;
+      end else begin
+        pressure_work <= 18'(work_sum >>> 15);
+      end
+    end
+    if (unburned_at[12]) begin
+      volume_work <= work_sum;
+    end
+  end
+
+  // Select the zone word and start the compression and wall terms
+  assign zone_temperature = stage_zone[4] ? burned_word[31:0] : unburned_word[31:0];
+  assign word_top = zone_temperature[31:8];
+  assign wall_offset = $signed({1'b0, word_top}) - $signed({1'b0, wall_temperature});
+
+  always_ff @(posedge gated_clk) begin
+    temperature[5] <= zone_temperature;
+    wall_difference <= 24'(wall_offset >>> 1);
+    compression_product <= carry_save_product($signed({1'b0, word_top}), 19'(pressure_work), '0);
+  end
+
+  // Finish the compression term and multiply the wall coefficient
+  assign compression_sum = $signed(compression_product[0] + compression_product[1]);
+
+  always_ff @(posedge gated_clk) begin
+    compression_term <= 23'(compression_sum >>> 19);
+    wall_product <= carry_save_product(25'(wall_difference), $signed({1'b0, wall_coefficient[stage_cylinder[5]]}), '0);
+  end
+
+  assign wall_sum = $signed(wall_product[0] + wall_product[1]);
+
+  always_ff @(posedge gated_clk) begin
+    compression_held <= compression_term;
+    wall_term <= 21'(wall_sum >>> 21);
+  end
+
+  // Sum the zone heat, with the burn heat in the burned zone
+  assign zone_sum = 26'(compression_held) - 26'(wall_term) + (stage_zone[7] ? 26'($signed(burn_heat[stage_cylinder[7]])) : 26'sd0);
+
+  always_ff @(posedge gated_clk) begin
+    zone_heat <= saturate_24(45'(zone_sum));
+    zone_heat_held <= zone_heat;
+  end
+
+  // Keep the temperature words until the new temperatures are formed
+  always_ff @(posedge gated_clk) begin
+    for (int index = 6; index <= 11; index++) begin
+      temperature[index] <= temperature[index - 1];
+    end
+    temperature_top[12] <= temperature[11][31:8];
+    temperature_top[13] <= temperature_top[12];
+  end
+
+  // Take the zone difference for mixing with the unburned word one stage ahead
+  assign mixing_span = $signed({1'b0, temperature[9][31:8]}) - $signed({1'b0, temperature[8][31:8]});
+
+  always_ff @(posedge gated_clk) begin
+    if (burned_at[8]) begin
+      mixing_difference <= 24'(mixing_span >>> 1);
+    end
+  end
+
+  // Multiply the zone heat by 1/cp
+  always_ff @(posedge gated_clk) begin
+    heat_product <= carry_save_product(25'(zone_heat_held), $signed({1'b0, inverse_heat_capacity}), '0);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    temperature_step <= 27'($signed(heat_product[0] + heat_product[1]) >>> 15);
+  end
+
+  // Multiply the burn fraction by the zone difference, and the net energy by 1/V
+  always_comb begin
+    if (burned_at[9]) begin
+      mix_multiplicand = mixing_difference;
+      mix_multiplier = burn_fraction[stage_cylinder[9]];
+    end else begin
+      mix_multiplicand = energy_sum;
+      mix_multiplier = inverse_volume;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    mix_product <= carry_save_product(25'(mix_multiplicand), $signed({1'b0, mix_multiplier}), '0);
+  end
+
+  assign mix_sum = $signed(mix_product[0] + mix_product[1]);
+
+  always_ff @(posedge gated_clk) begin
+    if (burned_at[10]) begin
+      mixing_term <= 33'(mix_sum >>> 9);
+    end
+    if (burned_at[15]) begin
+      pressure_step <= 28'(mix_sum >>> 14);
+    end
+  end
+
+  // Form the new temperature, or pass the start word through when inactive
+  assign temperature_sum = $signed({2'b00, temperature[11]}) + 34'(temperature_step) + (stage_zone[11] ? 34'(mixing_term) : 34'sd0);
+  assign pressure_temperature_step = saturate_24(45'(temperature_step >>> 2));
+  assign zone_gas = stage_zone[11] ? burned_gas[stage_cylinder[11]] : unburned_gas[stage_cylinder[11]];
+
+  always_ff @(posedge gated_clk) begin
+    if (!stage_active[11]) begin
+      new_temperature <= temperature[11];
+    end else if (temperature_sum < 34'sd0) begin
+      new_temperature <= 32'd0;
+    end else if (temperature_sum[33:32] != 2'b00) begin
+      new_temperature <= 32'hFFFF_FFFF;
+    end else begin
+      new_temperature <= temperature_sum[31:0];
+    end
+    gas_product <= carry_save_product(25'(pressure_temperature_step), $signed({1'b0, zone_gas}), '0);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    zone_work <= $signed(gas_product[0] + gas_product[1]);
+    new_temperature_top <= new_temperature[31:8];
+  end
+
+  // Subtract the volume work from the unburned zone's work and add the torque
+  assign torque_step = 25'(volume_work >>> 21);
+  assign torque_next = (stage_sub[13] == 3'd0 ? 24'd0 : torque[stage_cylinder[13]]) + (stage_active[13] ? 24'(torque_step) : 24'd0);
+
+  always_ff @(posedge gated_clk) begin
+    if (unburned_at[13]) begin
+      work_partial <= 44'(zone_work) - 44'(volume_work >>> 2);
+    end
+  end
+
+  // Take the mean temperature of the new zone words, or of the start-of-step words on the first sub-step
+  assign mean_upper = stage_sub[12] == 3'd0 ? temperature_top[12] : new_temperature[31:8];
+  assign mean_lower = stage_sub[12] == 3'd0 ? temperature_top[13] : new_temperature_top;
+  assign mean_span = $signed({1'b0, mean_upper}) - $signed({1'b0, mean_lower});
+
+  always_ff @(posedge gated_clk) begin
+    if (burned_at[12]) begin
+      mean_difference <= 24'(mean_span >>> 1);
+      mean_base <= mean_lower;
+    end
+  end
+
+  // Sum the zone work into the energy term and weight the mean temperature
+  assign energy_total = 45'(work_partial) + 45'(zone_work);
+
+  always_ff @(posedge gated_clk) begin
+    if (burned_at[13]) begin
+      energy_sum <= saturate_24(energy_total >>> 20);
+    end
+    mean_product <= carry_save_product(25'(mean_difference), $signed({3'b000, burned_weight[stage_cylinder[13]]}), {3'b000, mean_base, 15'd0});
+  end
+
+  assign mean_total = $signed(mean_product[0] + mean_product[1]) >>> 15;
+
+  always_ff @(posedge gated_clk) begin
+    if (burned_at[14]) begin
+      if (mean_total < 42'sd0) begin
+        mean_temperature <= 24'd0;
+      end else if (mean_total > 42'sd16777215) begin
+        mean_temperature <= 24'hFFFFFF;
+      end else begin
+        mean_temperature <= mean_total[23:0];
+      end
+    end
+  end
+
+  // Hand the start-of-step mean temperature to the wall-heat unit
+  assign capture_temperature_valid = burned_at[15] && stage_sub[15] == 3'd0;
+  assign capture_temperature_cylinder = stage_cylinder[15];
+  assign capture_temperature = mean_temperature;
+
+  // Select the cylinder's pressure and torque a stage ahead of their update
+  always_ff @(posedge gated_clk) begin
+    if (burned_at[15]) begin
+      pressure_held <= pressure[stage_cylinder[15]];
+      torque_held <= torque[stage_cylinder[15]];
+    end
+  end
+
+  // Advance the pressure, or restart it when the cylinder is inactive
+  assign pressure_total = $signed({2'b00, pressure_held}) + 34'(pressure_step);
+  assign change_next = stage_active[16] ? saturate_24(45'(pressure_step)) : 24'sd0;
+
+  always_comb begin
+    if (!stage_active[16]) begin
+      pressure_next = start_pressure;
+    end else if (pressure_total < 34'sd0) begin
+      pressure_next = 32'd0;
+    end else if (pressure_total[32]) begin
+      pressure_next = 32'hFFFF_FFFF;
+    end else begin
+      pressure_next = pressure_total[31:0];
+    end
+  end
+
+  // Assemble the result after the eighth sub-step
+  assign result_load = burned_at[16] && stage_sub[16] == 3'd7;
+
+  always_ff @(posedge gated_clk) begin
+    result_word <= {1'(LANE_ID), stage_cylinder[16], pressure_next[31:12], mean_temperature[23:8], torque_held};
+  end
+
+endmodule

@@ -1,0 +1,267 @@
+// Log and exp engine
+
+module cte_log_exp (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               table_active,
+
+  input  logic               burn_valid,
+  input  logic               burn_exp,
+  input  logic [31:0]        burn_operand,
+  input  logic [4:0]         burn_point,
+  input  logic               burn_narrow,
+  input  logic [5:0]         burn_tag,
+
+  input  logic               wall_valid,
+  output logic               wall_ready,
+  input  logic               wall_exp,
+  input  logic [31:0]        wall_operand,
+  input  logic [4:0]         wall_point,
+  input  logic               wall_narrow,
+  input  logic [5:0]         wall_tag,
+
+  output logic               table_enable,
+  output logic [7:0]         table_addr,
+  input  logic [63:0]        table_rdata,
+  output logic [63:0]        table_word,
+
+  output logic               burn_result_next,
+  output logic               wall_result_next,
+  output logic [5:0]         result_next_tag,
+  output logic               burn_result_valid,
+  output logic               wall_result_valid,
+  output logic signed [23:0] result_value,
+  output logic               result_zero,
+  output logic [5:0]         result_tag
+);
+
+  logic               gated_clk;
+  logic               clock_enable;
+
+  logic               request_valid;
+  logic               request_exp;
+  logic [31:0]        request_operand;
+  logic [4:0]         request_point;
+  logic               request_narrow;
+  logic [5:0]         request_tag;
+
+  logic [4:0]         leading_one;
+  logic [31:0]        normalized;
+  logic signed [7:0]  log_scale;
+  logic signed [7:0]  exp_scale;
+  logic [6:0]         request_index;
+  logic [15:0]        request_fraction;
+
+  logic [5:1]         burn_stage;
+  logic [5:1]         wall_stage;
+  logic [5:1]         stage_exp;
+  logic [3:1][15:0]   stage_fraction;
+  logic [5:1][7:0]    stage_scale;
+  logic [5:1]         stage_narrow;
+  logic [5:1]         stage_zero;
+  logic [5:1][5:0]    stage_tag;
+
+  logic [1:0][41:0]   interpolation;
+  logic [41:0]        interpolated;
+  logic [24:0]        mantissa;
+
+  logic signed [7:0]  scale;
+  logic signed [25:0] log_sum;
+  logic signed [23:0] log_value;
+  logic [7:0]         right_shift;
+  logic [24:0]        shifted;
+  logic [23:0]        exp_limit;
+  logic [23:0]        exp_value;
+
+  localparam int MULTIPLICAND_BITS = 19;
+  localparam int MULTIPLIER_BITS = 17;
+  localparam int PRODUCT_BITS = 42;
+
+  // Multiply into carry-save form: radix-4 Booth rows with complemented sign bits, one row holding
+  // the negation bits and the sign constants, one row for the addend, reduced by 3:2 compressors
+  function automatic logic [1:0][PRODUCT_BITS-1:0] carry_save_product(
+    input logic signed [MULTIPLICAND_BITS-1:0] wide_factor,
+    input logic signed [MULTIPLIER_BITS-1:0]   narrow_factor,
+    input logic [PRODUCT_BITS-1:0]             addend
+  );
+    localparam int DIGITS = (MULTIPLIER_BITS + 1) / 2;
+    localparam int ROWS = DIGITS + 2;
+    logic [ROWS-1:0][PRODUCT_BITS-1:0] rows;
+    logic [ROWS-1:0][PRODUCT_BITS-1:0] reduced;
+    logic [2*DIGITS:0]                 triplets;
+    logic [MULTIPLICAND_BITS:0]        selected;
+    logic [PRODUCT_BITS-1:0]           constant;
+    logic                              one;
+    logic                              two;
+    logic                              subtract;
+    int                                count;
+    int                                next;
+
+    // Recode the multiplier and select each row
+    triplets = {{(2 * DIGITS - MULTIPLIER_BITS){narrow_factor[MULTIPLIER_BITS-1]}}, narrow_factor, 1'b0};
+    rows = '0;
+    constant = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      one = triplets[2*digit+1] ^ triplets[2*digit];
+      two = (triplets[2*digit+2] & ~triplets[2*digit+1] & ~triplets[2*digit]) | (~triplets[2*digit+2] & triplets[2*digit+1] & triplets[2*digit]);
+      subtract = triplets[2*digit+2];
+      selected = one ? {wide_factor[MULTIPLICAND_BITS-1], wide_factor} : (two ? {wide_factor, 1'b0} : '0);
+      selected = selected ^ {(MULTIPLICAND_BITS + 1){subtract}};
+      for (int position = 0; position <= MULTIPLICAND_BITS; position++) begin
+        if (2 * digit + position < PRODUCT_BITS) begin
+          rows[digit][2*digit+position] = (position == MULTIPLICAND_BITS) ? ~selected[position] : selected[position];
+        end
+      end
+      rows[DIGITS][2*digit] = subtract;
+      constant = constant - (PRODUCT_BITS'(1) << (2 * digit + MULTIPLICAND_BITS));
+    end
+    rows[DIGITS] = rows[DIGITS] | constant;
+    rows[DIGITS+1] = addend;
+
+    // Reduce three rows to two until two remain
+    count = ROWS;
+    while (count > 2) begin
+      reduced = '0;
+      next = 0;
+      for (int group = 0; group < count / 3; group++) begin
+        reduced[next] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
+        reduced[next+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2]) | (rows[3*group+1] & rows[3*group+2])) << 1;
+        next = next + 2;
+      end
+      for (int index = 3 * (count / 3); index < count; index++) begin
+        reduced[next] = rows[index];
+        next = next + 1;
+      end
+      rows = reduced;
+      count = next;
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+
+  // Gate the engine while no request is in flight
+  assign clock_enable = request_valid | (|burn_stage) | (|wall_stage) | table_active;
+
+  cte_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // Select the request, burn-rate first
+  assign wall_ready = ~burn_valid;
+  assign request_valid = burn_valid | wall_valid;
+  assign request_exp = burn_valid ? burn_exp : wall_exp;
+  assign request_operand = burn_valid ? burn_operand : wall_operand;
+  assign request_point = burn_valid ? burn_point : wall_point;
+  assign request_narrow = burn_valid ? burn_narrow : wall_narrow;
+  assign request_tag = burn_valid ? burn_tag : wall_tag;
+
+  // Find the leading one of the log operand
+  always_comb begin
+    leading_one = 5'd0;
+    for (int position = 1; position < 32; position++) begin
+      if (request_operand[position]) begin
+        leading_one = 5'(position);
+      end
+    end
+  end
+
+  // Normalize the log operand and split the exp operand
+  assign normalized = request_operand << (5'd31 - leading_one);
+  assign log_scale = $signed({3'b000, leading_one}) - $signed({3'b000, request_point});
+  assign exp_scale = $signed({request_operand[23], request_operand[23:17]}) + $signed({3'b000, request_point}) - 8'sd23;
+  assign request_index = request_exp ? request_operand[16:10] : normalized[30:24];
+  assign request_fraction = request_exp ? {request_operand[9:0], 6'b000000} : normalized[23:8];
+
+  // Read the segment row, exp rows in the upper half
+  assign table_enable = request_valid;
+  assign table_addr = {request_exp, request_index};
+
+  // Announce each result one cycle ahead, so that its unit can select the operands that go with it
+  assign burn_result_next = burn_stage[5];
+  assign wall_result_next = wall_stage[5];
+  assign result_next_tag = stage_tag[5];
+
+  // Track requests in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burn_stage <= '0;
+      wall_stage <= '0;
+      burn_result_valid <= 1'b0;
+      wall_result_valid <= 1'b0;
+    end else begin
+      burn_stage <= {burn_stage[4:1], burn_valid};
+      wall_stage <= {wall_stage[4:1], wall_valid & ~burn_valid};
+      burn_result_valid <= burn_stage[5];
+      wall_result_valid <= wall_stage[5];
+    end
+  end
+
+  // Carry the request fields along the table read
+  always_ff @(posedge gated_clk) begin
+    stage_exp <= {stage_exp[4:1], request_exp};
+    stage_fraction <= {stage_fraction[2:1], request_fraction};
+    stage_scale <= {stage_scale[4:1], request_exp ? exp_scale : log_scale};
+    stage_narrow <= {stage_narrow[4:1], request_narrow};
+    stage_zero <= {stage_zero[4:1], ~|request_operand};
+    stage_tag <= {stage_tag[4:1], request_tag};
+  end
+
+  // Capture the table word straight from the macro
+  always_ff @(posedge gated_clk) begin
+    table_word <= table_rdata;
+  end
+
+  // Interpolate in carry-save form, with the segment base as the addend
+  always_ff @(posedge gated_clk) begin
+    interpolation <= carry_save_product($signed({1'b0, table_word[39:22]}), $signed({1'b0, stage_fraction[3]}), {2'b00, table_word[63:40], 16'd0});
+  end
+
+  assign interpolated = interpolation[0] + interpolation[1];
+
+  always_ff @(posedge gated_clk) begin
+    mantissa <= interpolated[40:16];
+  end
+
+  // Scale the log mantissa by the exponent
+  assign scale = $signed(stage_scale[5]);
+  assign log_sum = (26'(scale) <<< 17) + $signed({8'd0, mantissa[24:7]});
+
+  always_comb begin
+    if (stage_zero[5]) begin
+      log_value = -24'sd8388608;
+    end else if (log_sum > 26'sd8388607) begin
+      log_value = 24'sd8388607;
+    end else if (log_sum < -26'sd8388608) begin
+      log_value = -24'sd8388608;
+    end else begin
+      log_value = log_sum[23:0];
+    end
+  end
+
+  // Shift the exp mantissa into the output format
+  assign right_shift = 8'(-scale);
+  assign shifted = (right_shift > 8'd24) ? 25'd0 : (mantissa >> right_shift);
+  assign exp_limit = stage_narrow[5] ? 24'h03FFFF : 24'hFFFFFF;
+
+  always_comb begin
+    if (scale > 8'sd0) begin
+      exp_value = exp_limit;
+    end else if (shifted > {1'b0, exp_limit}) begin
+      exp_value = exp_limit;
+    end else begin
+      exp_value = shifted[23:0];
+    end
+  end
+
+  // Register the result
+  always_ff @(posedge gated_clk) begin
+    result_value <= stage_exp[5] ? $signed(exp_value) : log_value;
+    result_zero <= stage_zero[5] & ~stage_exp[5];
+    result_tag <= stage_tag[5];
+  end
+
+endmodule

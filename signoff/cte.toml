@@ -1,0 +1,32 @@
+# Templemore-CTE, level cte (flat block): sign-off configuration
+include = "signoff/cte.limits.toml"
+name = "cte-$revision"
+design = "designs/$revision.json"
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/cte/$revision/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/cte/$revision/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/cte/$revision/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/cte_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/cte_shift.sdc"]
+
+[power]
+workload = "test=workload"

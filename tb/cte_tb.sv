@@ -1,0 +1,1175 @@
+// Templemore-CTE top-level testbench
+
+`timescale 1ns / 1ps
+
+module cte_tb;
+  import cte_pkg::*;
+
+  localparam int SETUP_DEPTH = 16384;
+  localparam int STREAM_DEPTH = 4096;
+  localparam int EXPECT_DEPTH = 8192;
+  localparam int ERROR_LIMIT = 4;
+  localparam int ACK_TIMEOUT = 2000;
+  localparam int STATUS_POLLS = 400;
+  localparam int QUIET_CYCLES = 300;
+  localparam int FIGURE_FIRST_STEP = 4;
+  localparam int FIGURE_SPAN = 16;
+  localparam real HOST_PERIOD_NS = 20.0;
+
+  typedef enum int {READY_ALWAYS, READY_SPELLS, READY_RANDOM} ready_policy_t;
+  typedef enum int {GAP_NONE, GAP_RANDOM, GAP_EVENT_DELAY} gap_policy_t;
+
+  // Clocks and resets
+  real period_ns = 8.51;
+  realtime host_negedge_time = 0.0;
+  logic clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic host_rst_n = 1'b1;
+
+  // Engine and result ports
+  logic crank_valid = 1'b0;
+  logic crank_ready;
+  logic [31:0] crank_data = '0;
+  logic event_valid = 1'b0;
+  logic event_ready;
+  logic [31:0] event_data = '0;
+  logic result_valid;
+  logic result_ready = 1'b0;
+  logic [63:0] result_data;
+
+  // Register port
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  // Test pins
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  cte_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .crank_valid(crank_valid),
+    .crank_ready(crank_ready),
+    .crank_data(crank_data),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
+    .event_data(event_data),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_data(result_data),
+    .host_clk(host_clk),
+    .host_rst_n(host_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Generate the core clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.51;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Generate the host clock
+  // The host clock starts with an odd offset so that its edges drift across the core clock's.
+  initial begin
+    #3.7;
+    forever begin
+      #(HOST_PERIOD_NS / 2.0);
+      if (host_clk) host_negedge_time = $realtime;
+      host_clk = ~host_clk;
+    end
+  end
+
+  int cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Verdict
+  string test_name = "";
+  int seed = 1;
+  int error_count = 0;
+  int watchdog_cycles = 400000;
+
+  task automatic finish_bench();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("[%0.1f ns] ERROR: %s", $realtime, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("stopping after %0d errors", error_count);
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fail_now(input string message);
+    error_count++;
+    $display("[%0.1f ns] ERROR: %s", $realtime, message);
+    $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endfunction
+
+  always @(posedge clk)
+    if (cycle > watchdog_cycles)
+      fail_now($sformatf("watchdog expired after %0d core cycles", cycle));
+
+  // Random sources
+  // Each process draws from its own generator, so the stimulus does not depend on process order.
+  localparam int RANDOM_STREAM = 0;
+  localparam int RANDOM_SINK = 1;
+  localparam int RANDOM_HOST = 2;
+  logic [31:0] random_state [3] = '{32'h1, 32'h2, 32'h3};
+
+  function automatic int draw(input int source, input int range);
+    logic [31:0] x;
+    x = random_state[source];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    random_state[source] = x;
+    return (range <= 1) ? 0 : int'(x % range);
+  endfunction
+
+  function automatic void seed_random(input int value);
+    for (int k = 0; k < 3; k++) begin
+      random_state[k] = (32'h9E37_79B9 * (value + 1)) ^ (32'h85EB_CA6B * (k + 1));
+      if (random_state[k] == 0)
+        random_state[k] = 32'h1234_5678;
+    end
+  endfunction
+
+  // Case files
+  logic [63:0] setup_words [SETUP_DEPTH];
+  logic [63:0] stream_words [STREAM_DEPTH];
+  logic [63:0] expect_words [EXPECT_DEPTH];
+  int setup_count = 0;
+  int stream_count = 0;
+  int expect_count = 0;
+  int crank_total = 0;
+  int main_event_total = 0;
+  int pilot_event_total = 0;
+  logic [12:0] start_angle = '0;
+  logic [63:0] table_image [int];
+  int table_keys [$];
+
+  function automatic bit is_window(input logic [11:0] address);
+    return address[11:10] == 2'b01;
+  endfunction
+
+  function automatic int table_depth(input int select);
+    case (select)
+      1, 2, 6, 7: return 64;
+      3, 4, 8, 9: return 512;
+      5, 10: return 256;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit is_state_table(input int select);
+    return select == 1 || select == 2 || select == 6 || select == 7;
+  endfunction
+
+  function automatic string table_name(input int select);
+    string names [5] = '{"unburned state", "burned state", "property", "geometry", "log/exp"};
+    if (select < 1 || select > 10)
+      return "none";
+    return $sformatf("lane %0d %s", (select - 1) / 5, names[(select - 1) % 5]);
+  endfunction
+
+  function automatic logic [11:0] window_address(input int index, input bit half);
+    return 12'h400 | 12'(index << 1) | 12'(half);
+  endfunction
+
+  function automatic logic [11:0] cylinder_address(input int cylinder, input int register);
+    return 12'h100 + 12'(16 * cylinder + register);
+  endfunction
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  // Result cylinder order: lane 0 cylinder i, then lane 1 cylinder 8 + i
+  function automatic int port_cylinder(input int position);
+    int slot;
+    slot = position % 16;
+    return (slot % 2) * 8 + slot / 2;
+  endfunction
+
+  task automatic load_case(input string name);
+    string case_files [3] = '{"setup.hex", "stream.hex", "expect.hex"};
+    string directory;
+    int select;
+    logic [31:0] held_low;
+
+    directory = {"tests/cases/", name, "/"};
+    $display("loading case %s from %s", name, directory);
+
+    // Fill with markers that no valid entry uses
+    for (int i = 0; i < SETUP_DEPTH; i++) setup_words[i] = 64'hF000_0000_0000_0000;
+    for (int i = 0; i < STREAM_DEPTH; i++) stream_words[i] = 64'hF000_0000_0000_0000;
+    for (int i = 0; i < EXPECT_DEPTH; i++) expect_words[i] = 64'hFFFF_FFFF_FFFF_FFFF;
+
+    // Read the three files
+    foreach (case_files[k])
+      if (!file_exists({directory, case_files[k]})) begin
+        fail_now($sformatf("case file %s%s is missing", directory, case_files[k]));
+        return;
+      end
+    $readmemh({directory, "setup.hex"}, setup_words);
+    $readmemh({directory, "stream.hex"}, stream_words);
+    $readmemh({directory, "expect.hex"}, expect_words);
+
+    if (setup_words[0] >= 64'(SETUP_DEPTH) || stream_words[0] >= 64'(STREAM_DEPTH)
+        || expect_words[0] >= 64'(EXPECT_DEPTH))
+      fail_now($sformatf("case %s is larger than the bench's arrays", name));
+    setup_count = int'(setup_words[0]);
+    stream_count = int'(stream_words[0]);
+    expect_count = int'(expect_words[0]);
+
+    // Walk the setup and keep an image of every table word it loads
+    table_image.delete();
+    table_keys.delete();
+    select = 0;
+    held_low = '0;
+    start_angle = '0;
+    for (int i = 1; i <= setup_count; i++) begin
+      logic [3:0] op;
+      logic [11:0] address;
+      logic [31:0] data;
+      op = setup_words[i][63:60];
+      address = setup_words[i][43:32];
+      data = setup_words[i][31:0];
+      if (op != 4'd1 && op != 4'd2)
+        fail_now($sformatf("setup entry %0d has unknown operation %0h", i, op));
+      if (op == 4'd1 && address == ADDR_TABLE_SELECT)
+        select = int'(data[3:0]);
+      if (op == 4'd1 && address == ADDR_START_ANGLE)
+        start_angle = data[12:0];
+      if (op == 4'd1 && is_window(address) && table_depth(select) > 0) begin
+        if (!address[0])
+          held_low = data;
+        else begin
+          int key;
+          key = select * 1024 + int'(address[9:1]) % table_depth(select);
+          if (!table_image.exists(key))
+            table_keys.push_back(key);
+          table_image[key] = {data, held_low};
+        end
+      end
+    end
+
+    // Count the stream items
+    crank_total = 0;
+    main_event_total = 0;
+    pilot_event_total = 0;
+    for (int i = 1; i <= stream_count; i++) begin
+      case (stream_words[i][63:60])
+        4'd1: crank_total++;
+        4'd2: begin
+          if (stream_words[i][27])
+            pilot_event_total++;
+          else
+            main_event_total++;
+        end
+        default: fail_now($sformatf("stream entry %0d has unknown kind %0h", i, stream_words[i][63:60]));
+      endcase
+    end
+
+    // Check the expected results against the port order
+    if (expect_count != CYLINDERS * crank_total)
+      fail_now($sformatf("case %s has %0d results for %0d crank steps", name, expect_count, crank_total));
+    for (int i = 0; i < expect_count; i++)
+      if (int'(expect_words[i + 1][63:60]) != port_cylinder(i))
+        fail_now($sformatf("expected result %0d is for cylinder %0d, port order needs %0d",
+                           i, expect_words[i + 1][63:60], port_cylinder(i)));
+
+    $display("case %s: %0d setup accesses, %0d table words, %0d crank steps, %0d main and %0d pilot events, %0d results",
+             name, setup_count, table_keys.size(), crank_total, main_event_total, pilot_event_total, expect_count);
+  endtask
+
+  // Register port monitor
+  // The monitor drops reg_req in the cycle of the acknowledge, so a caller may issue the next access at once.
+  logic host_checks = 1'b0;
+  logic ack_forbidden_in_core_reset = 1'b0;
+  logic request_pending = 1'b0;
+  logic acknowledged = 1'b0;
+  logic [31:0] acknowledged_data = '0;
+  logic reg_ack_previous = 1'b0;
+  int request_wait = 0;
+
+  always @(negedge host_clk) begin
+    if (host_checks) begin
+      if (!host_rst_n && reg_ack)
+        fail("reg_ack high during host reset");
+      if (reg_ack && reg_ack_previous)
+        fail("reg_ack high for more than one host cycle");
+      if (reg_ack && host_rst_n && !request_pending)
+        fail($sformatf("reg_ack with no request outstanding (reg_rdata 0x%08h)", reg_rdata));
+      if (reg_ack && ack_forbidden_in_core_reset && !rst_n)
+        fail("register access acknowledged while the core is in reset");
+    end
+    if (reg_ack && host_rst_n && request_pending) begin
+      acknowledged_data = reg_rdata;
+      acknowledged = 1'b1;
+      request_pending = 1'b0;
+      reg_req = 1'b0;
+    end
+    if (request_pending) begin
+      request_wait++;
+      if (request_wait > ACK_TIMEOUT)
+        fail_now($sformatf("no acknowledge for the %s of 0x%03h after %0d host cycles",
+                           reg_write ? "write" : "read", reg_addr, ACK_TIMEOUT));
+    end else
+      request_wait = 0;
+    reg_ack_previous = reg_ack;
+  end
+
+  // Register access tasks
+  // Every access starts on a falling host clock edge. A random idle cycle is inserted before some
+  // accesses, so both back-to-back requests and requests after a low cycle are exercised.
+  task automatic host_align();
+    if (host_clk !== 1'b0 || $realtime != host_negedge_time)
+      @(negedge host_clk);
+  endtask
+
+  task automatic reg_issue(input logic write, input logic [11:0] address, input logic [31:0] data);
+    host_align();
+    if (draw(RANDOM_HOST, 4) == 0)
+      @(negedge host_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    acknowledged = 1'b0;
+    request_pending = 1'b1;
+    reg_req = 1'b1;
+  endtask
+
+  task automatic reg_complete(output logic [31:0] data);
+    wait (acknowledged);
+    acknowledged = 1'b0;
+    data = acknowledged_data;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_issue(1'b1, address, data);
+    reg_complete(ignored);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    reg_issue(1'b0, address, '0);
+    reg_complete(data);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  // Crank and event stream driver
+  logic stream_enable = 1'b0;
+  logic stream_presenting = 1'b0;
+  logic stream_committed = 1'b0;
+  int stream_position = 0;
+  int stream_gap = 0;
+  gap_policy_t gap_policy = GAP_NONE;
+
+  function automatic int next_gap(input int position);
+    logic is_event;
+    int choice;
+    if (position >= stream_count)
+      return 0;
+    is_event = stream_words[position + 1][63:60] == 4'd2;
+    case (gap_policy)
+      GAP_RANDOM: begin
+        if (is_event)
+          return draw(RANDOM_STREAM, 40);
+        choice = draw(RANDOM_STREAM, 10);
+        if (choice < 4)
+          return draw(RANDOM_STREAM, 4);
+        if (choice < 8)
+          return 4 + draw(RANDOM_STREAM, 147);
+        return 151 + draw(RANDOM_STREAM, 270);
+      end
+      GAP_EVENT_DELAY: return is_event ? 16 + draw(RANDOM_STREAM, 100) : 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    if (stream_committed) begin
+      stream_committed = 1'b0;
+      stream_presenting = 1'b0;
+      stream_position++;
+      crank_valid = 1'b0;
+      event_valid = 1'b0;
+      stream_gap = next_gap(stream_position);
+    end
+    if (!stream_enable) begin
+      crank_valid = 1'b0;
+      event_valid = 1'b0;
+      stream_presenting = 1'b0;
+    end else if (!stream_presenting && stream_position < stream_count) begin
+      if (stream_gap > 0)
+        stream_gap--;
+      else begin
+        if (stream_words[stream_position + 1][63:60] == 4'd1) begin
+          crank_data = stream_words[stream_position + 1][31:0];
+          crank_valid = 1'b1;
+        end else begin
+          event_data = stream_words[stream_position + 1][31:0];
+          event_valid = 1'b1;
+        end
+        stream_presenting = 1'b1;
+      end
+    end
+    if (stream_presenting)
+      stream_committed = crank_valid ? crank_ready : event_ready;
+  end
+
+  // Result sink and checker
+  logic core_checks = 1'b0;
+  logic sink_enable = 1'b0;
+  logic result_stalled = 1'b0;
+  logic [63:0] stalled_data = '0;
+  logic spell_level = 1'b1;
+  int spell_length = 0;
+  int result_index = 0;
+  int progress_interval = 64;
+  int result_cycle [EXPECT_DEPTH];
+  ready_policy_t ready_policy = READY_ALWAYS;
+
+  function automatic logic next_ready();
+    case (ready_policy)
+      READY_SPELLS: begin
+        if (spell_length == 0) begin
+          spell_level = !spell_level;
+          spell_length = spell_level ? 1 + draw(RANDOM_SINK, 160) : 40 + draw(RANDOM_SINK, 500);
+        end
+        spell_length--;
+        return spell_level;
+      end
+      READY_RANDOM: begin
+        if (spell_length > 0) begin
+          spell_length--;
+          return 1'b0;
+        end
+        if (draw(RANDOM_SINK, 100) < 2) begin
+          spell_length = 100 + draw(RANDOM_SINK, 700);
+          return 1'b0;
+        end
+        return draw(RANDOM_SINK, 2) == 1;
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic string describe_result(input logic [63:0] word);
+    return $sformatf("0x%016h (cylinder %0d, pressure 0x%05h, temperature 0x%04h, torque 0x%06h)",
+                     word, word[63:60], word[59:40], word[39:24], word[23:0]);
+  endfunction
+
+  function automatic void accept_result(input logic [63:0] word);
+    logic [63:0] expected;
+    if (!sink_enable) begin
+      fail($sformatf("result %s arrived while no run is active", describe_result(word)));
+      return;
+    end
+    if (result_index >= expect_count) begin
+      fail($sformatf("extra result %s after all %0d expected results", describe_result(word), expect_count));
+      return;
+    end
+    expected = expect_words[result_index + 1];
+    if (word !== expected)
+      fail($sformatf("result %0d (step %0d, cylinder %0d) mismatch\n    expected %s\n    got      %s",
+                     result_index, result_index / CYLINDERS, port_cylinder(result_index),
+                     describe_result(expected), describe_result(word)));
+    result_cycle[result_index] = cycle;
+    result_index++;
+    if (result_index % (CYLINDERS * progress_interval) == 0 || result_index == expect_count)
+      $display("[%0.1f ns] %0d of %0d crank steps received", $realtime, result_index / CYLINDERS, crank_total);
+  endfunction
+
+  always @(negedge clk) begin
+    result_ready = next_ready();
+    if (core_checks && rst_n) begin
+      if (result_stalled && !result_valid)
+        fail("result_valid dropped before its result was taken");
+      else if (result_stalled && result_data !== stalled_data)
+        fail("result_data changed while result_ready was low");
+      if (result_valid && result_ready)
+        accept_result(result_data);
+    end
+    result_stalled = rst_n && result_valid && !result_ready;
+    stalled_data = result_data;
+  end
+
+  // Port state during core reset
+  always @(negedge clk)
+    if (core_checks && !rst_n) begin
+      if (crank_ready !== 1'b0)
+        fail("crank_ready not low during core reset");
+      if (event_ready !== 1'b0)
+        fail("event_ready not low during core reset");
+      if (result_valid !== 1'b0)
+        fail("result_valid not low during core reset");
+    end
+
+  // Resets
+  task automatic power_on_reset();
+    #1;
+    rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    core_checks = 1'b1;
+    host_checks = 1'b1;
+    repeat (6) @(negedge host_clk);
+    host_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (8) @(negedge host_clk);
+    $display("[%0.1f ns] both resets released", $realtime);
+  endtask
+
+  // Release the core reset on a falling edge: the event port opens within three rising edges, and the
+  // crank port stays closed because the reset cleared RUN
+  task automatic release_core_reset();
+    int event_edges;
+    rst_n = 1'b1;
+    event_edges = 0;
+    for (int edge_count = 1; edge_count <= 16; edge_count++) begin
+      @(negedge clk);
+      if (crank_ready)
+        fail($sformatf("crank_ready high %0d clock edges after the core reset ended, with RUN clear", edge_count));
+      if (event_ready && event_edges == 0)
+        event_edges = edge_count;
+    end
+    if (event_edges == 0)
+      fail("event_ready did not rise within 16 clock edges after the core reset ended");
+    else if (event_edges > 3)
+      fail($sformatf("event_ready rose %0d clock edges after the core reset ended, at most 3 allowed", event_edges));
+  endtask
+
+  task automatic pulse_core_reset(input int cycles);
+    @(negedge clk);
+    #1 rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    release_core_reset();
+  endtask
+
+  // Setup and readback
+  task automatic setup_entry(input int entry);
+    logic [3:0] op;
+    op = setup_words[entry][63:60];
+    if (op == 4'd1)
+      write_register(setup_words[entry][43:32], setup_words[entry][31:0]);
+    else
+      expect_register(setup_words[entry][43:32], setup_words[entry][31:0], $sformatf("setup entry %0d", entry));
+  endtask
+
+  // Apply the case setup, or with live_only just its registers and live state words
+  task automatic apply_setup(input bit live_only);
+    int select;
+    int applied;
+    select = 0;
+    applied = 0;
+    for (int i = 1; i <= setup_count; i++) begin
+      logic [11:0] address;
+      address = setup_words[i][43:32];
+      if (setup_words[i][63:60] == 4'd1 && address == ADDR_TABLE_SELECT)
+        select = int'(setup_words[i][3:0]);
+      if (live_only && is_window(address) && !(is_state_table(select) && address[3:1] == 3'd0))
+        continue;
+      setup_entry(i);
+      applied++;
+    end
+    if (live_only)
+      $display("[%0.1f ns] setup applied: %0d register accesses, tables other than live state words left out",
+               $realtime, applied);
+    else
+      $display("[%0.1f ns] setup applied: %0d register accesses", $realtime, applied);
+  endtask
+
+  task automatic readback_tables(input bit include_live);
+    int select;
+    int checked;
+    select = -1;
+    checked = 0;
+    foreach (table_keys[k]) begin
+      int key;
+      int table_select;
+      int index;
+      logic [31:0] low;
+      logic [31:0] high;
+      key = table_keys[k];
+      table_select = key / 1024;
+      index = key % 1024;
+      if (!include_live && is_state_table(table_select) && index % 8 == 0)
+        continue;
+      if (table_select != select) begin
+        write_register(ADDR_TABLE_SELECT, 32'(table_select));
+        select = table_select;
+      end
+      read_register(window_address(index, 1'b0), low);
+      read_register(window_address(index, 1'b1), high);
+      if ({high, low} !== table_image[key])
+        fail($sformatf("%s word %0d reads 0x%016h, loaded 0x%016h", table_name(table_select), index,
+                       {high, low}, table_image[key]));
+      checked++;
+    end
+    $display("[%0.1f ns] table readback: %0d words checked", $realtime, checked);
+  endtask
+
+  // Run control
+  task automatic start_run(input gap_policy_t gaps, input ready_policy_t sink, input bit restart_stream = 1'b1);
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("STATUS.BUSY set before the run (STATUS 0x%08h)", status));
+    result_index = 0;
+    progress_interval = (crank_total >= 12) ? crank_total / 6 : 1;
+    ready_policy = sink;
+    spell_length = 0;
+    gap_policy = gaps;
+    if (restart_stream) begin
+      stream_position = 0;
+      stream_presenting = 1'b0;
+      stream_committed = 1'b0;
+      stream_gap = next_gap(0);
+    end
+    sink_enable = 1'b1;
+    write_register(ADDR_CONTROL, 32'h1);
+    stream_enable = 1'b1;
+    $display("[%0.1f ns] run started", $realtime);
+  endtask
+
+  task automatic wait_results(input int count);
+    while (result_index < count)
+      @(negedge host_clk);
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] status;
+    int polls;
+
+    wait_results(expect_count);
+    if (stream_position != stream_count)
+      fail($sformatf("%0d of %0d stream items accepted", stream_position, stream_count));
+
+    // Watch for extra results
+    ready_policy = READY_ALWAYS;
+    repeat (QUIET_CYCLES) @(negedge clk);
+
+    // Check the counters
+    expect_register(ADDR_STEP_COUNT, 32'(crank_total), "STEP_COUNT");
+    expect_register(ADDR_RESULT_COUNT, 32'(expect_count), "RESULT_COUNT");
+    expect_register(ADDR_EVENT_COUNT, 32'(main_event_total), "EVENT_COUNT");
+    expect_register(ADDR_PILOT_COUNT, 32'(pilot_event_total), "PILOT_COUNT");
+    expect_register(ADDR_ENGINE_ANGLE, 32'((int'(start_angle) + crank_total - 1) % STEPS_PER_CYCLE),
+                    "ENGINE_ANGLE");
+
+    // Halt the sequencer
+    write_register(ADDR_CONTROL, 32'h0);
+    polls = 0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      polls++;
+    end while (status[0] && polls < STATUS_POLLS);
+    if (status[0])
+      fail("STATUS.BUSY still set after RUN was cleared");
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after halt");
+    stream_enable = 1'b0;
+    sink_enable = 1'b0;
+    $display("[%0.1f ns] run finished: %0d results checked", $realtime, result_index);
+  endtask
+
+  task automatic run_case(input string name, input gap_policy_t gaps, input ready_policy_t sink);
+    load_case(name);
+    apply_setup(1'b0);
+    start_run(gaps, sink);
+    finish_run();
+  endtask
+
+  // Busy and counters while running
+  task automatic check_running();
+    logic [31:0] data;
+    read_register(ADDR_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("STATUS.BUSY clear while running (STATUS 0x%08h)", data));
+    expect_register(ADDR_CONTROL, 32'h1, "CONTROL while running");
+    read_register(ADDR_STEP_COUNT, data);
+    if (data > 32'(crank_total) || data < 32'(result_index / CYLINDERS))
+      fail($sformatf("STEP_COUNT reads %0d while running, %0d steps have full results", data,
+                     result_index / CYLINDERS));
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    int first;
+    int last;
+    load_case("workload");
+    if (crank_total < FIGURE_FIRST_STEP + FIGURE_SPAN + 1)
+      fail_now($sformatf("workload has %0d crank steps, the figure needs %0d", crank_total,
+                         FIGURE_FIRST_STEP + FIGURE_SPAN + 1));
+    apply_setup(1'b0);
+    start_run(GAP_NONE, READY_ALWAYS);
+    wait_results(2 * CYLINDERS);
+    check_running();
+    finish_run();
+
+    first = result_cycle[CYLINDERS * FIGURE_FIRST_STEP];
+    last = result_cycle[CYLINDERS * (FIGURE_FIRST_STEP + FIGURE_SPAN)];
+    $display("steps %0d to %0d: first results at cycles %0d and %0d", FIGURE_FIRST_STEP,
+             FIGURE_FIRST_STEP + FIGURE_SPAN, first, last);
+    if ((last - first) % FIGURE_SPAN == 0)
+      $display("FIGURE cycles_per_crank_step %0d", (last - first) / FIGURE_SPAN);
+    else
+      $display("FIGURE cycles_per_crank_step %0.4f", real'(last - first) / FIGURE_SPAN);
+  endtask
+
+  // Core reset in mid-traffic
+  task automatic test_core_reset();
+    logic [31:0] data;
+    int parameter_entry;
+    load_case("short");
+    apply_setup(1'b0);
+    start_run(GAP_NONE, READY_ALWAYS);
+    wait_results(5 * CYLINDERS / 2);
+    repeat (1 + draw(RANDOM_HOST, 64)) @(negedge clk);
+
+    // Assert the core reset alone
+    ack_forbidden_in_core_reset = 1'b1;
+    #1 rst_n = 1'b0;
+    $display("[%0.1f ns] core reset asserted after %0d results", $realtime, result_index);
+
+    // Issue a read while the core is in reset
+    reg_issue(1'b0, ADDR_ID, '0);
+    repeat (24) @(negedge clk);
+    stream_enable = 1'b0;
+    sink_enable = 1'b0;
+    @(negedge clk);
+
+    // Offer the first stream word of the rerun from the first cycle after the reset
+    // While RUN is clear the word is taken and waits, so it becomes the rerun's first step.
+    stream_position = 0;
+    stream_presenting = 1'b0;
+    stream_committed = 1'b0;
+    stream_gap = 0;
+    gap_policy = GAP_NONE;
+    stream_enable = 1'b1;
+    $display("[%0.1f ns] core reset released", $realtime);
+    release_core_reset();
+    reg_complete(data);
+    if (data !== ID_VALUE)
+      fail($sformatf("read of ID pending across the core reset returned 0x%08h", data));
+    ack_forbidden_in_core_reset = 1'b0;
+
+    // Check the reset values
+    expect_register(ADDR_TABLE_SELECT, 32'h0, "TABLE_SELECT after core reset");
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after core reset");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after core reset");
+    expect_register(ADDR_STEP_COUNT, 32'h0, "STEP_COUNT after core reset");
+    expect_register(ADDR_RESULT_COUNT, 32'h0, "RESULT_COUNT after core reset");
+    expect_register(ADDR_START_PRESSURE, 32'h0, "START_PRESSURE after core reset");
+    parameter_entry = 0;
+    for (int i = 1; i <= setup_count && parameter_entry == 0; i++)
+      if (setup_words[i][63:60] == 4'd1 && setup_words[i][43:40] == 4'h1 && setup_words[i][31:0] != 0)
+        parameter_entry = i;
+    if (parameter_entry != 0)
+      expect_register(setup_words[parameter_entry][43:32], 32'h0, "cylinder parameter after core reset");
+
+    // Check the tables that the run never writes
+    readback_tables(1'b0);
+
+    // Reload and rerun
+    apply_setup(1'b1);
+    start_run(GAP_NONE, READY_ALWAYS, 1'b0);
+    finish_run();
+  endtask
+
+  // Host reset in mid-access
+  // The reset lands while the access is in flight. Afterwards the access is issued again in the first
+  // host cycle, either the same access (variants 0 and 1) or the previous one first (variant 2).
+  // In variant 1 reg_req stays high through the reset.
+  task automatic host_reset_during_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                          input int delay, input int hold, input int variant,
+                                          input logic [11:0] previous_address, input logic [31:0] previous_data,
+                                          input logic previous_write);
+    logic [31:0] read_data;
+    reg_issue(write, address, data);
+    repeat (delay) @(negedge host_clk);
+    #2 host_rst_n = 1'b0;
+    request_pending = 1'b0;
+    acknowledged = 1'b0;
+    if (variant != 1)
+      reg_req = 1'b0;
+    $display("[%0.1f ns] host reset asserted during %s of 0x%03h, variant %0d", $realtime,
+             write ? "write" : "read", address, variant);
+    repeat (hold) @(negedge host_clk);
+    host_rst_n = 1'b1;
+    if (variant == 2) begin
+      reg_write = previous_write;
+      reg_addr = previous_address;
+      reg_wdata = previous_data;
+      request_pending = 1'b1;
+      reg_req = 1'b1;
+      reg_complete(read_data);
+    end
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    request_pending = 1'b1;
+    reg_req = 1'b1;
+    reg_complete(read_data);
+  endtask
+
+  task automatic test_host_reset();
+    int window_entries [$];
+    int points [3];
+    int delays [3] = '{1, 3, 4};
+    int holds [3] = '{3, 4, 6};
+    int point;
+    logic [31:0] data;
+
+    load_case("short");
+    for (int i = 2; i <= setup_count; i++)
+      if (setup_words[i][63:60] == 4'd1 && is_window(setup_words[i][43:32]))
+        window_entries.push_back(i);
+    if (window_entries.size() < 8)
+      fail_now("short case loads too few table words for the host reset test");
+    points[0] = window_entries[window_entries.size() / 5];
+    points[1] = window_entries[window_entries.size() / 2];
+
+    // Repeat the previous access only where it is the low half of the same word, because repeating
+    // another word's high half would pair it with whatever low half the core now holds.
+    points[2] = 0;
+    for (int k = window_entries.size() * 4 / 5; k < window_entries.size() && points[2] == 0; k++) begin
+      int i;
+      i = window_entries[k];
+      if (setup_words[i][32] && setup_words[i - 1][63:60] == 4'd1
+          && setup_words[i - 1][43:32] == (setup_words[i][43:32] & 12'hFFE))
+        points[2] = i;
+    end
+    if (points[2] == 0)
+      fail_now("short case has no low and high half pair for the host reset test");
+
+    // Load the tables with three host resets
+    point = 0;
+    for (int i = 1; i <= setup_count; i++) begin
+      if (point < 3 && i == points[point]) begin
+        host_reset_during_access(1'b1, setup_words[i][43:32], setup_words[i][31:0], delays[point], holds[point],
+                                 point, setup_words[i - 1][43:32], setup_words[i - 1][31:0],
+                                 setup_words[i - 1][63:60] == 4'd1);
+        point++;
+      end else
+        setup_entry(i);
+    end
+    $display("[%0.1f ns] setup applied with %0d host resets", $realtime, point);
+    readback_tables(1'b1);
+
+    // Reset the host side while the core runs
+    start_run(GAP_NONE, READY_ALWAYS);
+    wait_results(2 * CYLINDERS);
+    reg_issue(1'b0, ADDR_ID, '0);
+    repeat (3) @(negedge host_clk);
+    #2 host_rst_n = 1'b0;
+    request_pending = 1'b0;
+    acknowledged = 1'b0;
+    reg_req = 1'b0;
+    $display("[%0.1f ns] host reset asserted during a read of ID while running", $realtime);
+    repeat (4) @(negedge host_clk);
+    host_rst_n = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_CONTROL;
+    reg_wdata = '0;
+    request_pending = 1'b1;
+    reg_req = 1'b1;
+    reg_complete(data);
+    if (data !== 32'h1)
+      fail($sformatf("first access after host reset: CONTROL reads 0x%08h, expected 0x00000001", data));
+    finish_run();
+  endtask
+
+  // Table access rules and register map
+  task automatic test_tables();
+    int widths [9] = '{13, 13, 13, 16, 12, 18, 16, 16, 18};
+    int second_widths [4] = '{16, 12, 18, 12};
+    logic [11:0] unused [$] = '{12'h00E, 12'h00F, 12'h020, 12'h03F, 12'h042, 12'h04F, 12'h080, 12'h0FF,
+                                12'h10A, 12'h10B, 12'h1FA, 12'h200, 12'h3FF, 12'h800, 12'hABC, 12'hFFF};
+    logic [11:0] control_registers [$] = '{ADDR_START_ANGLE, ADDR_START_PRESSURE, ADDR_WALL_TEMPERATURE,
+                                           ADDR_WOSCHNI_CONSTANT, ADDR_GAS_CONSTANT_LOG, ADDR_TABLE_SELECT};
+    int control_widths [6] = '{13, 32, 24, 24, 24, 4};
+    int test_index [11];
+    logic [63:0] test_word [11];
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    int junk_key;
+    int probe_key;
+
+    load_case("short");
+
+    // Identification and reset values
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_REVISION, 32'(WIEBE_COUNT), "REVISION");
+    write_register(ADDR_ID, 32'h0BAD_0BAD);
+    write_register(ADDR_REVISION, 32'h0BAD_0BAD);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_register(ADDR_REVISION, 32'(WIEBE_COUNT), "REVISION after a write");
+    for (int a = 2; a <= 13; a++)
+      expect_register(12'(a), 32'h0, "reset value");
+    expect_register(ADDR_TABLE_SELECT, 32'h0, "TABLE_SELECT reset value");
+    expect_register(ADDR_TABLE_STATUS, 32'h0, "TABLE_STATUS reset value");
+
+    // Unused addresses
+    foreach (unused[k]) write_register(unused[k], 32'hFFFF_FFFF);
+    foreach (unused[k]) expect_register(unused[k], 32'h0, "unused address");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after unused accesses");
+    $display("[%0.1f ns] identification and unused addresses checked", $realtime);
+
+    // Register widths
+    foreach (control_registers[k]) write_register(control_registers[k], 32'hFFFF_FFFF);
+    foreach (control_registers[k])
+      expect_register(control_registers[k], 32'((64'h1 << control_widths[k]) - 1), "register width");
+    write_register(ADDR_CONTROL, 32'hFFFF_FFFE);
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL upper bits");
+    write_register(ADDR_STEP_COUNT, 32'hFFFF_FFFF);
+    write_register(ADDR_ENGINE_ANGLE, 32'hFFFF_FFFF);
+    expect_register(ADDR_STEP_COUNT, 32'h0, "STEP_COUNT after a write");
+    expect_register(ADDR_ENGINE_ANGLE, 32'h0, "ENGINE_ANGLE after a write");
+
+    // Cylinder registers, written with a distinct pattern each before any is read back
+    for (int n = 0; n < CYLINDERS; n++)
+      for (int r = 0; r < 16; r++)
+        write_register(cylinder_address(n, r), 32'hA5C3_96E1 ^ (32'(n) * 32'h0101_0101) ^ (32'(r) * 32'h1357_9BDF));
+    for (int n = 0; n < CYLINDERS; n++)
+      for (int r = 0; r < 16; r++) begin
+        logic [31:0] pattern;
+        int width;
+        pattern = 32'hA5C3_96E1 ^ (32'(n) * 32'h0101_0101) ^ (32'(r) * 32'h1357_9BDF);
+        if (r < 9)
+          width = widths[r];
+        else if (r == 9)
+          width = 32;
+        else if (r >= 12 && WIEBE_COUNT == 2)
+          width = second_widths[r - 12];
+        else
+          width = 0;
+        expect_register(cylinder_address(n, r), pattern & 32'((64'h1 << width) - 1),
+                        $sformatf("cylinder %0d register %0d", n, r));
+      end
+    $display("[%0.1f ns] register widths checked", $realtime);
+
+    // Core reset while idle clears every register
+    pulse_core_reset(12);
+    expect_register(ADDR_TABLE_SELECT, 32'h0, "TABLE_SELECT after core reset");
+    foreach (control_registers[k]) expect_register(control_registers[k], 32'h0, "register after core reset");
+    for (int n = 0; n < CYLINDERS; n++)
+      for (int r = 0; r < 10; r++)
+        expect_register(cylinder_address(n, r), 32'h0, "cylinder register after core reset");
+    $display("[%0.1f ns] core reset values checked", $realtime);
+
+    // Write one word of every table, unused by the case where possible, aliased by the memory depth
+    // A table that the case loads whole gets its last word back from the setup later.
+    for (int t = 1; t <= 10; t++) begin
+      int candidate;
+      candidate = is_state_table(t) ? 8 * (t % 8) + 5 : table_depth(t) - 1;
+      while (candidate >= 0 && table_image.exists(t * 1024 + candidate))
+        candidate--;
+      if (candidate < 0)
+        candidate = table_depth(t) - 1;
+      test_index[t] = candidate;
+      test_word[t] = {32'hC0DE_0000 | 32'(t << 8) | 32'(candidate), 32'h5EED_0000 ^ 32'(t * 32'h0001_1111)};
+      write_register(ADDR_TABLE_SELECT, 32'(t));
+      if (candidate + table_depth(t) < 512)
+        candidate += table_depth(t);
+      write_register(window_address(candidate, 1'b0), test_word[t][31:0]);
+      write_register(window_address(candidate, 1'b1), test_word[t][63:32]);
+    end
+    for (int t = 1; t <= 10; t++) begin
+      write_register(ADDR_TABLE_SELECT, 32'(t));
+      read_register(window_address(test_index[t], 1'b0), low);
+      read_register(window_address(test_index[t], 1'b1), high);
+      if ({high, low} !== test_word[t])
+        fail($sformatf("%s word %0d reads 0x%016h, written 0x%016h", table_name(t), test_index[t],
+                       {high, low}, test_word[t]));
+    end
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after table writes");
+    $display("[%0.1f ns] table select decode checked", $realtime);
+
+    // Refuse window accesses with no table selected
+    write_register(ADDR_TABLE_SELECT, 32'h0);
+    expect_register(window_address(test_index[3], 1'b1), 32'h0, "window read with no table selected");
+    expect_register(ADDR_STATUS, 32'h2, "STATUS.TABLE_ERROR after a refused read");
+    expect_register(ADDR_TABLE_STATUS, 32'h1, "TABLE_STATUS after a refused read");
+    write_register(ADDR_STATUS, 32'h1);
+    expect_register(ADDR_STATUS, 32'h2, "STATUS after writing 1 to BUSY");
+    write_register(ADDR_STATUS, 32'h2);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing TABLE_ERROR");
+    expect_register(ADDR_TABLE_STATUS, 32'h0, "TABLE_STATUS after clearing TABLE_ERROR");
+    write_register(ADDR_TABLE_SELECT, 32'hFFFF_FFFD);
+    expect_register(ADDR_TABLE_SELECT, 32'hD, "TABLE_SELECT width");
+    expect_register(window_address(test_index[3], 1'b0), 32'h0, "window read with select 13");
+    expect_register(ADDR_STATUS, 32'h2, "STATUS.TABLE_ERROR with select 13");
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing TABLE_ERROR");
+
+    // A refused low half leaves the holding register alone, a refused high half writes nothing
+    write_register(ADDR_TABLE_SELECT, 32'd3);
+    write_register(window_address(test_index[3], 1'b0), 32'h1111_2222);
+    write_register(ADDR_TABLE_SELECT, 32'd0);
+    write_register(window_address(test_index[3], 1'b0), 32'hDEAD_BEEF);
+    write_register(window_address(test_index[3], 1'b1), 32'hDEAD_BEEF);
+    write_register(ADDR_TABLE_SELECT, 32'd3);
+    write_register(window_address(test_index[3], 1'b1), 32'h3333_4444);
+    test_word[3] = 64'h3333_4444_1111_2222;
+    write_register(ADDR_TABLE_SELECT, 32'd0);
+    write_register(window_address(test_index[3], 1'b1), 32'hDEAD_BEEF);
+    write_register(ADDR_TABLE_SELECT, 32'd3);
+    expect_register(window_address(test_index[3], 1'b0), 32'h1111_2222, "low half after refused writes");
+    expect_register(window_address(test_index[3], 1'b1), 32'h3333_4444, "high half after refused writes");
+    expect_register(ADDR_STATUS, 32'h2, "STATUS.TABLE_ERROR after refused writes");
+    write_register(ADDR_STATUS, 32'h2);
+    $display("[%0.1f ns] refused window accesses checked", $realtime);
+
+    // Refuse table accesses while running
+    apply_setup(1'b0);
+    for (int t = 1; t <= 10; t++)
+      if (table_image.exists(t * 1024 + test_index[t]))
+        test_word[t] = table_image[t * 1024 + test_index[t]];
+    junk_key = table_keys[table_keys.size() / 2];
+    probe_key = table_keys[0];
+    start_run(GAP_NONE, READY_ALWAYS);
+    wait_results(CYLINDERS);
+    write_register(ADDR_TABLE_SELECT, 32'(probe_key / 1024));
+    expect_register(window_address(probe_key % 1024, 1'b0), 32'h0, "window read while running");
+    read_register(ADDR_STATUS, data);
+    if (data !== 32'h3)
+      fail($sformatf("STATUS reads 0x%08h after a window read while running, expected 0x00000003", data));
+    write_register(ADDR_STATUS, 32'h2);
+    expect_register(ADDR_STATUS, 32'h1, "STATUS after clearing TABLE_ERROR while running");
+    write_register(ADDR_TABLE_SELECT, 32'(junk_key / 1024));
+    write_register(window_address(junk_key % 1024, 1'b0), 32'hDEAD_BEEF);
+    write_register(window_address(junk_key % 1024, 1'b1), 32'hDEAD_BEEF);
+    expect_register(ADDR_TABLE_STATUS, 32'h1, "TABLE_STATUS after a window write while running");
+    write_register(ADDR_TABLE_SELECT, 32'd7);
+    expect_register(ADDR_TABLE_SELECT, 32'd7, "TABLE_SELECT written while running");
+    write_register(ADDR_STATUS, 32'h2);
+    expect_register(ADDR_TABLE_STATUS, 32'h0, "TABLE_STATUS cleared while running");
+    finish_run();
+
+    // Check the words after the run
+    write_register(ADDR_TABLE_SELECT, 32'(junk_key / 1024));
+    read_register(window_address(junk_key % 1024, 1'b0), low);
+    read_register(window_address(junk_key % 1024, 1'b1), high);
+    if ({high, low} !== table_image[junk_key])
+      fail($sformatf("%s word %0d was changed by a write while running: 0x%016h",
+                     table_name(junk_key / 1024), junk_key % 1024, {high, low}));
+
+    // Core reset clears the sticky error, the select and the holding register, the memories keep their words
+    write_register(ADDR_TABLE_SELECT, 32'd0);
+    expect_register(window_address(0, 1'b0), 32'h0, "window read with no table selected");
+    @(negedge clk);
+    #1 rst_n = 1'b0;
+    ack_forbidden_in_core_reset = 1'b1;
+    reg_issue(1'b1, ADDR_START_PRESSURE, 32'h1357_2468);
+    repeat (12) @(negedge clk);
+    release_core_reset();
+    reg_complete(data);
+    ack_forbidden_in_core_reset = 1'b0;
+    expect_register(ADDR_START_PRESSURE, 32'h1357_2468, "write pending across core reset");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after core reset");
+    expect_register(ADDR_TABLE_SELECT, 32'h0, "TABLE_SELECT after core reset");
+    write_register(ADDR_TABLE_SELECT, 32'd4);
+    write_register(window_address(test_index[4], 1'b1), 32'h600D_F00D);
+    test_word[4] = 64'h600D_F00D_0000_0000;
+    for (int t = 1; t <= 10; t++) begin
+      write_register(ADDR_TABLE_SELECT, 32'(t));
+      read_register(window_address(test_index[t], 1'b0), low);
+      read_register(window_address(test_index[t], 1'b1), high);
+      if ({high, low} !== test_word[t])
+        fail($sformatf("%s word %0d reads 0x%016h after core reset, written 0x%016h", table_name(t),
+                       test_index[t], {high, low}, test_word[t]));
+    end
+    $display("[%0.1f ns] table words kept across core reset", $realtime);
+  endtask
+
+  // Events presented in the middle of a crank step
+  task automatic test_events();
+    load_case("events");
+    if (main_event_total + pilot_event_total == 0)
+      fail_now("events case has no events");
+    apply_setup(1'b0);
+    start_run(GAP_EVENT_DELAY, READY_ALWAYS);
+    finish_run();
+  endtask
+
+  // Test selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    $display("test %s, seed %0d", test_name, seed);
+
+    power_on_reset();
+    if (test_name == "workload") begin
+      watchdog_cycles = 300000;
+      test_workload();
+    end else if (test_name == "gaps") begin
+      watchdog_cycles = 400000;
+      run_case("gaps", GAP_RANDOM, READY_SPELLS);
+    end else if (test_name == "burn") begin
+      watchdog_cycles = 600000;
+      run_case("burn", GAP_NONE, READY_ALWAYS);
+    end else if (test_name == "backpressure") begin
+      watchdog_cycles = 400000;
+      run_case("workload", GAP_NONE, READY_RANDOM);
+    end else if (test_name == "core_reset") begin
+      watchdog_cycles = 400000;
+      test_core_reset();
+    end else if (test_name == "host_reset") begin
+      watchdog_cycles = 400000;
+      test_host_reset();
+    end else if (test_name == "tables") begin
+      watchdog_cycles = 400000;
+      test_tables();
+    end else if (test_name == "events") begin
+      watchdog_cycles = 300000;
+      test_events();
+    end else if (test_name == "short") begin
+      watchdog_cycles = 200000;
+      run_case("short", GAP_NONE, READY_ALWAYS);
+    end else
+      fail_now($sformatf("unknown test '%s'", test_name));
+    finish_bench();
+  end
+
+endmodule
