@@ -1,5 +1,7 @@
 // Burn-rate unit
 
+// Kept as a unit in synthesis, for the area count per unit
+(* keep_hierarchy *)
 module cte_burn_rate (
   input  logic                clk,
   input  logic                rst_n,
@@ -127,6 +129,7 @@ module cte_burn_rate (
   logic signed [23:0]  post_value;
   logic                post_zero;
   logic [1:0][42:0]    post_product;
+  logic [1:0][42:0]    product_rows;
   logic [23:0]         post_fraction;
 
   logic signed [42:0]  product;
@@ -134,71 +137,6 @@ module cte_burn_rate (
   logic signed [24:0]  fraction_gain;
   logic signed [25:0]  gain_exponent;
   logic [23:0]         gain_operand;
-
-  localparam int MULTIPLICAND_BITS = 24;
-  localparam int MULTIPLIER_BITS = 19;
-  localparam int PRODUCT_BITS = 43;
-
-  // Multiply into carry-save form: radix-4 Booth rows with complemented sign bits, one row holding
-  // the negation bits and the sign constants, one row for the addend, reduced by 3:2 compressors
-  function automatic logic [1:0][PRODUCT_BITS-1:0] carry_save_product(
-    input logic signed [MULTIPLICAND_BITS-1:0] wide_factor,
-    input logic signed [MULTIPLIER_BITS-1:0]   narrow_factor,
-    input logic [PRODUCT_BITS-1:0]             addend
-  );
-    localparam int DIGITS = (MULTIPLIER_BITS + 1) / 2;
-    localparam int ROWS = DIGITS + 2;
-    logic [ROWS-1:0][PRODUCT_BITS-1:0] rows;
-    logic [ROWS-1:0][PRODUCT_BITS-1:0] reduced;
-    logic [2*DIGITS:0]                 triplets;
-    logic [MULTIPLICAND_BITS:0]        selected;
-    logic [PRODUCT_BITS-1:0]           constant;
-    logic                              one;
-    logic                              two;
-    logic                              subtract;
-    int                                count;
-    int                                next;
-
-    // Recode the multiplier and select each row
-    triplets = {{(2 * DIGITS - MULTIPLIER_BITS){narrow_factor[MULTIPLIER_BITS-1]}}, narrow_factor, 1'b0};
-    rows = '0;
-    constant = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      one = triplets[2*digit+1] ^ triplets[2*digit];
-      two = (triplets[2*digit+2] & ~triplets[2*digit+1] & ~triplets[2*digit]) | (~triplets[2*digit+2] & triplets[2*digit+1] & triplets[2*digit]);
-      subtract = triplets[2*digit+2];
-      selected = one ? {wide_factor[MULTIPLICAND_BITS-1], wide_factor} : (two ? {wide_factor, 1'b0} : '0);
-      selected = selected ^ {(MULTIPLICAND_BITS + 1){subtract}};
-      for (int position = 0; position <= MULTIPLICAND_BITS; position++) begin
-        if (2 * digit + position < PRODUCT_BITS) begin
-          rows[digit][2*digit+position] = (position == MULTIPLICAND_BITS) ? ~selected[position] : selected[position];
-        end
-      end
-      rows[DIGITS][2*digit] = subtract;
-      constant = constant - (PRODUCT_BITS'(1) << (2 * digit + MULTIPLICAND_BITS));
-    end
-    rows[DIGITS] = rows[DIGITS] | constant;
-    rows[DIGITS+1] = addend;
-
-    // Reduce three rows to two until two remain
-    count = ROWS;
-    while (count > 2) begin
-      reduced = '0;
-      next = 0;
-      for (int group = 0; group < count / 3; group++) begin
-        reduced[next] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
-        reduced[next+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2]) | (rows[3*group+1] & rows[3*group+2])) << 1;
-        next = next + 2;
-      end
-      for (int index = 3 * (count / 3); index < count; index++) begin
-        reduced[next] = rows[index];
-        next = next + 1;
-      end
-      rows = reduced;
-      count = next;
-    end
-    return {rows[1], rows[0]};
-  endfunction
 
   function automatic logic [12:0] wrap_angle(input logic signed [14:0] angle);
     logic signed [14:0] wrapped;
@@ -433,12 +371,24 @@ module cte_burn_rate (
   assign fraction_next = !held_burning ? held_fraction : ((!held_started || released[24]) ? 24'd0 : released[23:0]);
 
   // Multiply in carry-save form
+  cte_carry_save #(
+    .MULTIPLICAND_BITS(24),
+    .MULTIPLIER_BITS(19),
+    .PRODUCT_BITS(43)
+  ) u_product (
+    .wide_factor(multiplicand),
+    .narrow_factor($signed({1'b0, multiplier})),
+    .addend(held_addend),
+    .sum(product_rows[0]),
+    .carry(product_rows[1])
+  );
+
   always_ff @(posedge gated_clk) begin
     post_round <= result_round;
     post_cylinder <= result_cylinder;
     post_value <= result_value;
     post_zero <= result_zero;
-    post_product <= carry_save_product(multiplicand, $signed({1'b0, multiplier}), held_addend);
+    post_product <= product_rows;
     post_fraction <= fraction_next;
   end
 

@@ -1,5 +1,7 @@
 // Geometry unit
 
+// Kept as a unit in synthesis, for the area count per unit
+(* keep_hierarchy *)
 module cte_geometry (
   input  logic                clk,
   input  logic                scan_en,
@@ -52,75 +54,11 @@ module cte_geometry (
   logic signed [17:0]  volume_step_early;
   logic signed [17:0]  volume_step_held;
   logic [1:0][30:0]    interpolation;
+  logic [1:0][30:0]    interpolation_rows;
   logic signed [30:0]  inverse_sum;
   logic [17:0]         inverse_early;
   logic [17:0]         inverse_first;
   logic [17:0]         inverse_held;
-
-  localparam int MULTIPLICAND_BITS = 16;
-  localparam int MULTIPLIER_BITS = 10;
-  localparam int PRODUCT_BITS = 31;
-
-  // Multiply into carry-save form: radix-4 Booth rows with complemented sign bits, one row holding
-  // the negation bits and the sign constants, one row for the addend, reduced by 3:2 compressors
-  function automatic logic [1:0][PRODUCT_BITS-1:0] carry_save_product(
-    input logic signed [MULTIPLICAND_BITS-1:0] wide_factor,
-    input logic signed [MULTIPLIER_BITS-1:0]   narrow_factor,
-    input logic [PRODUCT_BITS-1:0]             addend
-  );
-    localparam int DIGITS = (MULTIPLIER_BITS + 1) / 2;
-    localparam int ROWS = DIGITS + 2;
-    logic [ROWS-1:0][PRODUCT_BITS-1:0] rows;
-    logic [ROWS-1:0][PRODUCT_BITS-1:0] reduced;
-    logic [2*DIGITS:0]                 triplets;
-    logic [MULTIPLICAND_BITS:0]        selected;
-    logic [PRODUCT_BITS-1:0]           constant;
-    logic                              one;
-    logic                              two;
-    logic                              subtract;
-    int                                count;
-    int                                next;
-
-    // Recode the multiplier and select each row
-    triplets = {{(2 * DIGITS - MULTIPLIER_BITS){narrow_factor[MULTIPLIER_BITS-1]}}, narrow_factor, 1'b0};
-    rows = '0;
-    constant = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      one = triplets[2*digit+1] ^ triplets[2*digit];
-      two = (triplets[2*digit+2] & ~triplets[2*digit+1] & ~triplets[2*digit]) | (~triplets[2*digit+2] & triplets[2*digit+1] & triplets[2*digit]);
-      subtract = triplets[2*digit+2];
-      selected = one ? {wide_factor[MULTIPLICAND_BITS-1], wide_factor} : (two ? {wide_factor, 1'b0} : '0);
-      selected = selected ^ {(MULTIPLICAND_BITS + 1){subtract}};
-      for (int position = 0; position <= MULTIPLICAND_BITS; position++) begin
-        if (2 * digit + position < PRODUCT_BITS) begin
-          rows[digit][2*digit+position] = (position == MULTIPLICAND_BITS) ? ~selected[position] : selected[position];
-        end
-      end
-      rows[DIGITS][2*digit] = subtract;
-      constant = constant - (PRODUCT_BITS'(1) << (2 * digit + MULTIPLICAND_BITS));
-    end
-    rows[DIGITS] = rows[DIGITS] | constant;
-    rows[DIGITS+1] = addend;
-
-    // Reduce three rows to two until two remain
-    count = ROWS;
-    while (count > 2) begin
-      reduced = '0;
-      next = 0;
-      for (int group = 0; group < count / 3; group++) begin
-        reduced[next] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
-        reduced[next+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2]) | (rows[3*group+1] & rows[3*group+2])) << 1;
-        next = next + 2;
-      end
-      for (int index = 3 * (count / 3); index < count; index++) begin
-        reduced[next] = rows[index];
-        next = next + 1;
-      end
-      rows = reduced;
-      count = next;
-    end
-    return {rows[1], rows[0]};
-  endfunction
 
   function automatic logic [12:0] wrap_angle(input logic signed [14:0] angle);
     logic signed [14:0] wrapped;
@@ -203,10 +141,23 @@ module cte_geometry (
   assign step_signed = held_negative ? -19'(step_scaled) : 19'(step_scaled);
   assign volume_step_early = (step_signed > 19'sd131071) ? 18'sd131071 : 18'(step_signed);
 
+  // Start the inverse volume interpolation in carry-save form
+  cte_carry_save #(
+    .MULTIPLICAND_BITS(16),
+    .MULTIPLIER_BITS(10),
+    .PRODUCT_BITS(31)
+  ) u_interpolation (
+    .wide_factor($signed(table_word[39:24])),
+    .narrow_factor($signed({1'b0, held_fraction})),
+    .addend({2'b00, table_word[63:40], 5'd0}),
+    .sum(interpolation_rows[0]),
+    .carry(interpolation_rows[1])
+  );
+
   always_ff @(posedge gated_clk) begin
     if (unburned_stage[7]) begin
       volume_step_held <= volume_step_early;
-      interpolation <= carry_save_product($signed(table_word[39:24]), $signed({1'b0, held_fraction}), {2'b00, table_word[63:40], 5'd0});
+      interpolation <= interpolation_rows;
     end
   end
 

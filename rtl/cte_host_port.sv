@@ -1,5 +1,7 @@
 // Register port host front end
 
+// Kept as a unit in synthesis, for the area count per unit
+(* keep_hierarchy *)
 module cte_host_port (
   input  logic        host_clk,
   input  logic        host_rst_n,

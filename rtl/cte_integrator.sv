@@ -1,5 +1,7 @@
 // Integrator
 
+// Kept as a unit in synthesis, for the area count per unit
+(* keep_hierarchy *)
 module cte_integrator #(
   parameter int LANE_ID = 0
 ) (
@@ -89,6 +91,7 @@ module cte_integrator #(
   logic signed [24:0]        work_multiplicand;
   logic signed [18:0]        work_multiplier;
   logic [1:0][41:0]          work_product;
+  logic [1:0][41:0]          work_rows;
   logic signed [41:0]        work_sum;
   logic signed [17:0]        pressure_work;
   logic signed [41:0]        volume_work;
@@ -99,18 +102,22 @@ module cte_integrator #(
   logic [23:0]               word_top;
   logic signed [23:0]        wall_difference;
   logic [1:0][41:0]          compression_product;
+  logic [1:0][41:0]          compression_rows;
   logic signed [22:0]        compression_term;
   logic signed [22:0]        compression_held;
   logic [1:0][41:0]          wall_product;
+  logic [1:0][41:0]          wall_rows;
   logic signed [20:0]        wall_term;
   logic signed [23:0]        zone_heat;
   logic signed [23:0]        zone_heat_held;
   logic [1:0][41:0]          heat_product;
+  logic [1:0][41:0]          heat_rows;
   logic signed [26:0]        temperature_step;
   logic signed [23:0]        pressure_temperature_step;
   logic [31:0]               new_temperature;
   logic [23:0]               new_temperature_top;
   logic [1:0][41:0]          gas_product;
+  logic [1:0][41:0]          gas_rows;
   logic signed [41:0]        zone_work;
 
   // Shared product of mixing and pressure change
@@ -118,6 +125,7 @@ module cte_integrator #(
   logic signed [23:0]        mix_multiplicand;
   logic [17:0]               mix_multiplier;
   logic [1:0][41:0]          mix_product;
+  logic [1:0][41:0]          mix_rows;
   logic signed [41:0]        mix_sum;
   logic signed [32:0]        mixing_term;
   logic signed [27:0]        pressure_step;
@@ -130,6 +138,7 @@ module cte_integrator #(
   logic signed [23:0]        mean_difference;
   logic [23:0]               mean_base;
   logic [1:0][41:0]          mean_product;
+  logic [1:0][41:0]          mean_rows;
   logic [23:0]               mean_temperature;
 
   // Combinational values
@@ -153,71 +162,6 @@ module cte_integrator #(
   logic [31:0]               pressure_next;
   logic signed [23:0]        change_next;
   logic [31:0]               volume_pressure;
-
-  localparam int MULTIPLICAND_BITS = 25;
-  localparam int MULTIPLIER_BITS = 19;
-  localparam int PRODUCT_BITS = 42;
-
-  // Multiply into carry-save form: radix-4 Booth rows with complemented sign bits, one row holding
-  // the negation bits and the sign constants, one row for the addend, reduced by 3:2 compressors
-  function automatic logic [1:0][PRODUCT_BITS-1:0] carry_save_product(
-    input logic signed [MULTIPLICAND_BITS-1:0] wide_factor,
-    input logic signed [MULTIPLIER_BITS-1:0]   narrow_factor,
-    input logic [PRODUCT_BITS-1:0]             addend
-  );
-    localparam int DIGITS = (MULTIPLIER_BITS + 1) / 2;
-    localparam int ROWS = DIGITS + 2;
-    logic [ROWS-1:0][PRODUCT_BITS-1:0] rows;
-    logic [ROWS-1:0][PRODUCT_BITS-1:0] reduced;
-    logic [2*DIGITS:0]                 triplets;
-    logic [MULTIPLICAND_BITS:0]        selected;
-    logic [PRODUCT_BITS-1:0]           constant;
-    logic                              one;
-    logic                              two;
-    logic                              subtract;
-    int                                count;
-    int                                next;
-
-    // Recode the multiplier and select each row
-    triplets = {{(2 * DIGITS - MULTIPLIER_BITS){narrow_factor[MULTIPLIER_BITS-1]}}, narrow_factor, 1'b0};
-    rows = '0;
-    constant = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      one = triplets[2*digit+1] ^ triplets[2*digit];
-      two = (triplets[2*digit+2] & ~triplets[2*digit+1] & ~triplets[2*digit]) | (~triplets[2*digit+2] & triplets[2*digit+1] & triplets[2*digit]);
-      subtract = triplets[2*digit+2];
-      selected = one ? {wide_factor[MULTIPLICAND_BITS-1], wide_factor} : (two ? {wide_factor, 1'b0} : '0);
-      selected = selected ^ {(MULTIPLICAND_BITS + 1){subtract}};
-      for (int position = 0; position <= MULTIPLICAND_BITS; position++) begin
-        if (2 * digit + position < PRODUCT_BITS) begin
-          rows[digit][2*digit+position] = (position == MULTIPLICAND_BITS) ? ~selected[position] : selected[position];
-        end
-      end
-      rows[DIGITS][2*digit] = subtract;
-      constant = constant - (PRODUCT_BITS'(1) << (2 * digit + MULTIPLICAND_BITS));
-    end
-    rows[DIGITS] = rows[DIGITS] | constant;
-    rows[DIGITS+1] = addend;
-
-    // Reduce three rows to two until two remain
-    count = ROWS;
-    while (count > 2) begin
-      reduced = '0;
-      next = 0;
-      for (int group = 0; group < count / 3; group++) begin
-        reduced[next] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
-        reduced[next+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2]) | (rows[3*group+1] & rows[3*group+2])) << 1;
-        next = next + 2;
-      end
-      for (int index = 3 * (count / 3); index < count; index++) begin
-        reduced[next] = rows[index];
-        next = next + 1;
-      end
-      rows = reduced;
-      count = next;
-    end
-    return {rows[1], rows[0]};
-  endfunction
 
   function automatic logic signed [23:0] saturate_24(input logic signed [44:0] value);
     if (value > 45'sd8388607) begin
@@ -367,8 +311,20 @@ module cte_integrator #(
     end
   end
 
+  cte_carry_save #(
+    .MULTIPLICAND_BITS(25),
+    .MULTIPLIER_BITS(19),
+    .PRODUCT_BITS(42)
+  ) u_work_product (
+    .wide_factor(work_multiplicand),
+    .narrow_factor(work_multiplier),
+    .addend('0),
+    .sum(work_rows[0]),
+    .carry(work_rows[1])
+  );
+
   always_ff @(posedge gated_clk) begin
-    work_product <= carry_save_product(work_multiplicand, work_multiplier, '0);
+    work_product <= work_rows;
   end
 
   assign work_sum = $signed(work_product[0] + work_product[1]);
@@ -393,18 +349,42 @@ module cte_integrator #(
   assign word_top = zone_temperature[31:8];
   assign wall_offset = $signed({1'b0, word_top}) - $signed({1'b0, wall_temperature});
 
+  cte_carry_save #(
+    .MULTIPLICAND_BITS(25),
+    .MULTIPLIER_BITS(19),
+    .PRODUCT_BITS(42)
+  ) u_compression_product (
+    .wide_factor($signed({1'b0, word_top})),
+    .narrow_factor(19'(pressure_work)),
+    .addend('0),
+    .sum(compression_rows[0]),
+    .carry(compression_rows[1])
+  );
+
   always_ff @(posedge gated_clk) begin
     temperature[5] <= zone_temperature;
     wall_difference <= 24'(wall_offset >>> 1);
-    compression_product <= carry_save_product($signed({1'b0, word_top}), 19'(pressure_work), '0);
+    compression_product <= compression_rows;
   end
 
   // Finish the compression term and multiply the wall coefficient
   assign compression_sum = $signed(compression_product[0] + compression_product[1]);
 
+  cte_carry_save #(
+    .MULTIPLICAND_BITS(25),
+    .MULTIPLIER_BITS(19),
+    .PRODUCT_BITS(42)
+  ) u_wall_product (
+    .wide_factor(25'(wall_difference)),
+    .narrow_factor($signed({1'b0, wall_coefficient[stage_cylinder[5]]})),
+    .addend('0),
+    .sum(wall_rows[0]),
+    .carry(wall_rows[1])
+  );
+
   always_ff @(posedge gated_clk) begin
     compression_term <= 23'(compression_sum >>> 19);
-    wall_product <= carry_save_product(25'(wall_difference), $signed({1'b0, wall_coefficient[stage_cylinder[5]]}), '0);
+    wall_product <= wall_rows;
   end
 
   assign wall_sum = $signed(wall_product[0] + wall_product[1]);
@@ -441,8 +421,20 @@ module cte_integrator #(
   end
 
   // Multiply the zone heat by 1/cp
+  cte_carry_save #(
+    .MULTIPLICAND_BITS(25),
+    .MULTIPLIER_BITS(19),
+    .PRODUCT_BITS(42)
+  ) u_heat_product (
+    .wide_factor(25'(zone_heat_held)),
+    .narrow_factor($signed({1'b0, inverse_heat_capacity})),
+    .addend('0),
+    .sum(heat_rows[0]),
+    .carry(heat_rows[1])
+  );
+
   always_ff @(posedge gated_clk) begin
-    heat_product <= carry_save_product(25'(zone_heat_held), $signed({1'b0, inverse_heat_capacity}), '0);
+    heat_product <= heat_rows;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -460,8 +452,20 @@ module cte_integrator #(
     end
   end
 
+  cte_carry_save #(
+    .MULTIPLICAND_BITS(25),
+    .MULTIPLIER_BITS(19),
+    .PRODUCT_BITS(42)
+  ) u_mix_product (
+    .wide_factor(25'(mix_multiplicand)),
+    .narrow_factor($signed({1'b0, mix_multiplier})),
+    .addend('0),
+    .sum(mix_rows[0]),
+    .carry(mix_rows[1])
+  );
+
   always_ff @(posedge gated_clk) begin
-    mix_product <= carry_save_product(25'(mix_multiplicand), $signed({1'b0, mix_multiplier}), '0);
+    mix_product <= mix_rows;
   end
 
   assign mix_sum = $signed(mix_product[0] + mix_product[1]);
@@ -480,6 +484,20 @@ module cte_integrator #(
   assign pressure_temperature_step = saturate_24(45'(temperature_step >>> 2));
   assign zone_gas = stage_zone[11] ? burned_gas[stage_cylinder[11]] : unburned_gas[stage_cylinder[11]];
 
+  // Multiply the temperature step by the zone gas
+  cte_carry_save #(
+    .MULTIPLICAND_BITS(25),
+    .MULTIPLIER_BITS(19),
+    .PRODUCT_BITS(42)
+  ) u_gas_product (
+    .wide_factor(25'(pressure_temperature_step)),
+    .narrow_factor($signed({1'b0, zone_gas})),
+    .addend('0),
+    .sum(gas_rows[0]),
+    .carry(gas_rows[1])
+  );
+
+  // Register the new temperature and the gas product
   always_ff @(posedge gated_clk) begin
     if (!stage_active[11]) begin
       new_temperature <= temperature[11];
@@ -490,7 +508,7 @@ module cte_integrator #(
     end else begin
       new_temperature <= temperature_sum[31:0];
     end
-    gas_product <= carry_save_product(25'(pressure_temperature_step), $signed({1'b0, zone_gas}), '0);
+    gas_product <= gas_rows;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -523,11 +541,23 @@ module cte_integrator #(
   // Sum the zone work into the energy term and weight the mean temperature
   assign energy_total = 45'(work_partial) + 45'(zone_work);
 
+  cte_carry_save #(
+    .MULTIPLICAND_BITS(25),
+    .MULTIPLIER_BITS(19),
+    .PRODUCT_BITS(42)
+  ) u_mean_product (
+    .wide_factor(25'(mean_difference)),
+    .narrow_factor($signed({3'b000, burned_weight[stage_cylinder[13]]})),
+    .addend({3'b000, mean_base, 15'd0}),
+    .sum(mean_rows[0]),
+    .carry(mean_rows[1])
+  );
+
   always_ff @(posedge gated_clk) begin
     if (burned_at[13]) begin
       energy_sum <= saturate_24(energy_total >>> 20);
     end
-    mean_product <= carry_save_product(25'(mean_difference), $signed({3'b000, burned_weight[stage_cylinder[13]]}), {3'b000, mean_base, 15'd0});
+    mean_product <= mean_rows;
   end
 
   assign mean_total = $signed(mean_product[0] + mean_product[1]) >>> 15;

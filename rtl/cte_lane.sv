@@ -1,5 +1,7 @@
 // Integration lane
 
+// Kept as a unit in synthesis, for the area count per unit
+(* keep_hierarchy *)
 module cte_lane #(
   parameter int LANE_ID = 0
 ) (

@@ -1,5 +1,7 @@
 // Log and exp engine
 
+// Kept as a unit in synthesis, for the area count per unit
+(* keep_hierarchy *)
 module cte_log_exp (
   input  logic               clk,
   input  logic               rst_n,
@@ -63,6 +65,7 @@ module cte_log_exp (
   logic [5:1][5:0]    stage_tag;
 
   logic [1:0][41:0]   interpolation;
+  logic [1:0][41:0]   interpolation_rows;
   logic [41:0]        interpolated;
   logic [24:0]        mantissa;
 
@@ -73,72 +76,6 @@ module cte_log_exp (
   logic [24:0]        shifted;
   logic [23:0]        exp_limit;
   logic [23:0]        exp_value;
-
-  localparam int MULTIPLICAND_BITS = 19;
-  localparam int MULTIPLIER_BITS = 17;
-  localparam int PRODUCT_BITS = 42;
-
-  // Multiply into carry-save form: radix-4 Booth rows with complemented sign bits, one row holding
-  // the negation bits and the sign constants, one row for the addend, reduced by 3:2 compressors
-  function automatic logic [1:0][PRODUCT_BITS-1:0] carry_save_product(
-    input logic signed [MULTIPLICAND_BITS-1:0] wide_factor,
-    input logic signed [MULTIPLIER_BITS-1:0]   narrow_factor,
-    input logic [PRODUCT_BITS-1:0]             addend
-  );
-    localparam int DIGITS = (MULTIPLIER_BITS + 1) / 2;
-    localparam int ROWS = DIGITS + 2;
-    logic [ROWS-1:0][PRODUCT_BITS-1:0] rows;
-    logic [ROWS-1:0][PRODUCT_BITS-1:0] reduced;
-    logic [2*DIGITS:0]                 triplets;
-    logic [MULTIPLICAND_BITS:0]        selected;
-    logic [PRODUCT_BITS-1:0]           constant;
-    logic                              one;
-    logic                              two;
-    logic                              subtract;
-    int                                count;
-    int                                next;
-
-    // Recode the multiplier and select each row
-    triplets = {{(2 * DIGITS - MULTIPLIER_BITS){narrow_factor[MULTIPLIER_BITS-1]}}, narrow_factor, 1'b0};
-    rows = '0;
-    constant = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      one = triplets[2*digit+1] ^ triplets[2*digit];
-      two = (triplets[2*digit+2] & ~triplets[2*digit+1] & ~triplets[2*digit]) | (~triplets[2*digit+2] & triplets[2*digit+1] & triplets[2*digit]);
-      subtract = triplets[2*digit+2];
-      selected = one ? {wide_factor[MULTIPLICAND_BITS-1], wide_factor} : (two ? {wide_factor, 1'b0} : '0);
-      selected = selected ^ {(MULTIPLICAND_BITS + 1){subtract}};
-      for (int position = 0; position <= MULTIPLICAND_BITS; position++) begin
-        if (2 * digit + position < PRODUCT_BITS) begin
-          rows[digit][2*digit+position] = (position == MULTIPLICAND_BITS) ? ~selected[position] : selected[position];
-        end
-      end
-      rows[DIGITS][2*digit] = subtract;
-      constant = constant - (PRODUCT_BITS'(1) << (2 * digit + MULTIPLICAND_BITS));
-    end
-    rows[DIGITS] = rows[DIGITS] | constant;
-    rows[DIGITS+1] = addend;
-
-    // Reduce three rows to two until two remain
-    count = ROWS;
-    while (count > 2) begin
-      reduced = '0;
-      next = 0;
-      for (int group = 0; group < count / 3; group++) begin
-        reduced[next] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
-        reduced[next+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2]) | (rows[3*group+1] & rows[3*group+2])) << 1;
-        next = next + 2;
-      end
-      for (int index = 3 * (count / 3); index < count; index++) begin
-        reduced[next] = rows[index];
-        next = next + 1;
-      end
-      rows = reduced;
-      count = next;
-    end
-    return {rows[1], rows[0]};
-  endfunction
-
 
   // Gate the engine while no request is in flight
   assign clock_enable = request_valid | (|burn_stage) | (|wall_stage) | table_active;
@@ -216,8 +153,20 @@ module cte_log_exp (
   end
 
   // Interpolate in carry-save form, with the segment base as the addend
+  cte_carry_save #(
+    .MULTIPLICAND_BITS(19),
+    .MULTIPLIER_BITS(17),
+    .PRODUCT_BITS(42)
+  ) u_interpolation (
+    .wide_factor($signed({1'b0, table_word[39:22]})),
+    .narrow_factor($signed({1'b0, stage_fraction[3]})),
+    .addend({2'b00, table_word[63:40], 16'd0}),
+    .sum(interpolation_rows[0]),
+    .carry(interpolation_rows[1])
+  );
+
   always_ff @(posedge gated_clk) begin
-    interpolation <= carry_save_product($signed({1'b0, table_word[39:22]}), $signed({1'b0, stage_fraction[3]}), {2'b00, table_word[63:40], 16'd0});
+    interpolation <= interpolation_rows;
   end
 
   assign interpolated = interpolation[0] + interpolation[1];

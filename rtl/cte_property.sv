@@ -1,5 +1,7 @@
 // Property unit
 
+// Kept as a unit in synthesis, for the area count per unit
+(* keep_hierarchy *)
 module cte_property (
   input  logic         clk,
   input  logic         scan_en,
@@ -22,73 +24,9 @@ module cte_property (
   logic [11:0]         row_fraction;
   logic [2:0][11:0]    fraction_delay;
   logic [1:0][31:0]    interpolation;
+  logic [1:0][31:0]    interpolation_rows;
   logic signed [31:0]  interpolated;
   logic signed [19:0]  scaled;
-
-  localparam int MULTIPLICAND_BITS = 16;
-  localparam int MULTIPLIER_BITS = 13;
-  localparam int PRODUCT_BITS = 32;
-
-  // Multiply into carry-save form: radix-4 Booth rows with complemented sign bits, one row holding
-  // the negation bits and the sign constants, one row for the addend, reduced by 3:2 compressors
-  function automatic logic [1:0][PRODUCT_BITS-1:0] carry_save_product(
-    input logic signed [MULTIPLICAND_BITS-1:0] wide_factor,
-    input logic signed [MULTIPLIER_BITS-1:0]   narrow_factor,
-    input logic [PRODUCT_BITS-1:0]             addend
-  );
-    localparam int DIGITS = (MULTIPLIER_BITS + 1) / 2;
-    localparam int ROWS = DIGITS + 2;
-    logic [ROWS-1:0][PRODUCT_BITS-1:0] rows;
-    logic [ROWS-1:0][PRODUCT_BITS-1:0] reduced;
-    logic [2*DIGITS:0]                 triplets;
-    logic [MULTIPLICAND_BITS:0]        selected;
-    logic [PRODUCT_BITS-1:0]           constant;
-    logic                              one;
-    logic                              two;
-    logic                              subtract;
-    int                                count;
-    int                                next;
-
-    // Recode the multiplier and select each row
-    triplets = {{(2 * DIGITS - MULTIPLIER_BITS){narrow_factor[MULTIPLIER_BITS-1]}}, narrow_factor, 1'b0};
-    rows = '0;
-    constant = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      one = triplets[2*digit+1] ^ triplets[2*digit];
-      two = (triplets[2*digit+2] & ~triplets[2*digit+1] & ~triplets[2*digit]) | (~triplets[2*digit+2] & triplets[2*digit+1] & triplets[2*digit]);
-      subtract = triplets[2*digit+2];
-      selected = one ? {wide_factor[MULTIPLICAND_BITS-1], wide_factor} : (two ? {wide_factor, 1'b0} : '0);
-      selected = selected ^ {(MULTIPLICAND_BITS + 1){subtract}};
-      for (int position = 0; position <= MULTIPLICAND_BITS; position++) begin
-        if (2 * digit + position < PRODUCT_BITS) begin
-          rows[digit][2*digit+position] = (position == MULTIPLICAND_BITS) ? ~selected[position] : selected[position];
-        end
-      end
-      rows[DIGITS][2*digit] = subtract;
-      constant = constant - (PRODUCT_BITS'(1) << (2 * digit + MULTIPLICAND_BITS));
-    end
-    rows[DIGITS] = rows[DIGITS] | constant;
-    rows[DIGITS+1] = addend;
-
-    // Reduce three rows to two until two remain
-    count = ROWS;
-    while (count > 2) begin
-      reduced = '0;
-      next = 0;
-      for (int group = 0; group < count / 3; group++) begin
-        reduced[next] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
-        reduced[next+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2]) | (rows[3*group+1] & rows[3*group+2])) << 1;
-        next = next + 2;
-      end
-      for (int index = 3 * (count / 3); index < count; index++) begin
-        reduced[next] = rows[index];
-        next = next + 1;
-      end
-      rows = reduced;
-      count = next;
-    end
-    return {rows[1], rows[0]};
-  endfunction
 
   cte_clock_gate u_clock_gate (
     .clk(clk),
@@ -110,8 +48,20 @@ module cte_property (
   end
 
   // Interpolate in carry-save form, with the row base as the addend
+  cte_carry_save #(
+    .MULTIPLICAND_BITS(16),
+    .MULTIPLIER_BITS(13),
+    .PRODUCT_BITS(32)
+  ) u_interpolation (
+    .wide_factor($signed(map_word[45:30])),
+    .narrow_factor($signed({1'b0, fraction_delay[2]})),
+    .addend({2'b00, map_word[63:46], 12'd0}),
+    .sum(interpolation_rows[0]),
+    .carry(interpolation_rows[1])
+  );
+
   always_ff @(posedge gated_clk) begin
-    interpolation <= carry_save_product($signed(map_word[45:30]), $signed({1'b0, fraction_delay[2]}), {2'b00, map_word[63:46], 12'd0});
+    interpolation <= interpolation_rows;
   end
 
   // Add the two rows and clamp to 18 bits

@@ -1,5 +1,7 @@
 // Register file
 
+// Kept as a unit in synthesis, for the area count per unit
+(* keep_hierarchy *)
 module cte_regfile
   import cte_pkg::*;
 (

@@ -1,5 +1,7 @@
 // Result FIFO and output stage
 
+// Kept as a unit in synthesis, for the area count per unit
+(* keep_hierarchy *)
 module cte_result
   import cte_pkg::*;
 (

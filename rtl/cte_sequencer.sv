@@ -1,5 +1,7 @@
 // Step sequencer
 
+// Kept as a unit in synthesis, for the area count per unit
+(* keep_hierarchy *)
 module cte_sequencer
   import cte_pkg::*;
 (

@@ -1,5 +1,7 @@
 // Wall-heat unit
 
+// Kept as a unit in synthesis, for the area count per unit
+(* keep_hierarchy *)
 module cte_wall_heat (
   input  logic                clk,
   input  logic                rst_n,
