@@ -8,6 +8,7 @@
     "rtl/cte_sram_64x64.sv",
     "rtl/cte_sram_256x64.sv",
     "rtl/cte_sram_512x64.sv",
+    "rtl/cte_carry_save.sv",
     "rtl/cte_log_exp.sv",
     "rtl/cte_geometry.sv",
     "rtl/cte_burn_rate.sv",
@@ -43,7 +44,8 @@
       "+test=core_reset",
       "+test=host_reset",
       "+test=tables",
-      "+test=events"
+      "+test=events",
+      "+test=holds"
     ]
   },
   "spec": "doc/specification.rst",

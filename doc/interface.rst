@@ -274,9 +274,13 @@ While it is low the output register holds its result, and the sixteen-entry
 result FIFO behind it fills. The sequencer holds one credit per FIFO entry
 and takes a credit for each result when it issues the slot of a cylinder's
 eighth sub-step. When credits are short it holds slot issue for whole slots
-and restarts on the unburned phase. No result is lost or repeated, and the
-order stays the same. A held step takes longer, and the next crank word
-waits in the input register until it can start.
+and restarts on the unburned phase. If the FIFO holds the sixteen results of
+one step and the next step has issued its slots up to its eighth sub-step,
+the first result of that next step is transferred at the 26th or 27th rising
+edge of ``clk`` after ``result_ready`` rises, depending on the phase of the
+slot schedule. No result is lost or repeated, and the order stays the same.
+A held step takes longer, and the next crank word waits in the input
+register until it can start.
 
 
 Register port
@@ -566,6 +570,9 @@ with reset value 0.
      -
      - ``diesel``: share of the second function
 
+An ``IVC`` value from 7200 to 8191 is used as written in the window formula
+of Templemore-CTE specification, Cylinder angles.
+
 In ``base`` registers 12 to 15 read zero and ignore writes. In ``diesel``
 their meaning follows the diesel combustion model, which awaits approval,
 and their formats may still change within the widths shown.
@@ -628,9 +635,10 @@ Core reset (``rst_n`` low)
    including ``RUN`` and ``TABLE_SELECT``. A register request that is
    pending, or arrives, during the reset is not acknowledged until the reset
    ends and is then carried out against the reset registers. A window access
-   carried out this way is refused, since ``TABLE_SELECT`` is none. After
-   ``rst_n`` rises, ``event_ready`` rises at the latest after the third
-   rising edge of ``clk``. ``crank_ready`` rises once ``RUN`` is set again.
+   carried out this way is refused, since ``TABLE_SELECT`` is none. The core
+   leaves reset through a two-stage synchronizer, and ``event_ready`` rises at
+   the third rising edge of ``clk`` after ``rst_n`` rises, not earlier.
+   ``crank_ready`` rises once ``RUN`` is set again.
 
 Host reset (``host_rst_n`` low)
    ``reg_ack`` goes low and stays low until the reset ends. A request in
@@ -693,8 +701,9 @@ Requests that meet
    * - Main event for a cylinder with an armed event that has not started
      - The new ``soc`` and ``heat`` replace the old ones.
    * - Main event for a cylinder that is burning
-     - The burn goes on. At the new ``soc`` the burn restarts with the new
-       ``heat``.
+     - The burn goes on undisturbed. The event stays armed, and its burn
+       starts at ``soc`` of a later engine cycle, once ``IVC`` has ended the
+       present burn.
    * - Pilot event in ``base``
      - Counted in ``PILOT_COUNT`` when accepted, and dropped when applied. It
        occupies the event register until the next step start.

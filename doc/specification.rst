@@ -371,7 +371,7 @@ core reset only. The steps below are carried out in this order::
 
     if phi_n = IVC:
         burning = 0;  u = 0;  xb_cur = 0
-    if armed and phi_n = soc and active(phi_n):
+    if armed and not burning and phi_n = soc and active(phi_n):
         burning = 1;  armed = 0;  u = 0;  qL_burn = heat
     if burning:
         u = min(u + WIEBE_RATE, 2^24 - 1)
@@ -585,38 +585,101 @@ from both property words to the pressure flops. Edge 0 is the edge at which
 the unburned state memory samples the cylinder's read address. The burned
 zone runs one edge later than the unburned zone.
 
-.. note::
+The loop closes well inside its budget of 16 edges. A product takes two
+stages: radix-4 Booth partial products compressed to carry-save form, then
+the carry-propagate add ("CSA" and "CPA" below). Interpolation bases are
+added inside the compression, so they cost no stage of their own. The state
+write is sampled at edge 11 (unburned) and 12 (burned), which keeps the
+unburned memory's writes on odd edges and the burned memory's on even
+edges, and saves four stages of 32-bit flops against writing at edge 15.
 
-   The list below is the stage budget that the loop must meet. The stage
-   table of the lane RTL replaces it, with the operation held in each stage.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
 
-* Edge 0. Unburned read address sampled by the memory.
-* Edge 1. Unburned word in flops, with no logic after the macro pins. Burned
-  read address sampled. The cylinder's *p* and *dp_prev* are read from the
-  pressure flops.
-* Edge 2. Burned word in flops. Unburned property address sampled.
-  Unburned products that do not need the property word (*a1*, *a2*) may
-  start.
-* Edge 3. Unburned property word in flops. Burned property address sampled.
-* Edge 4. Burned property word in flops.
-* Edges 5 to 13. Zone arithmetic of both zones. Each product takes two
-  stages (partial products and compression, then the carry-propagate add).
-  A path from a state word to its write data may hold at most four products
-  in series, which leaves stages for the sums and a spare.
-* Edges 5 to 17. Pressure arithmetic from both zones' temperature steps. The
-  longest path runs from the burned property word through four products in
-  series (interpolation, ``icp`` times *s*, *mRb* times *dTpb* and *invV18*
-  times *S*).
-* Edge 14. Unburned write data in flops. If a stage is short, the write data
-  may come from the last adder instead of a flop, since the SRAM's data
-  setup is negative at the slow corner.
-* Edge 15. Unburned write sampled by the memory. Burned write data in flops.
-* Edge 16. Burned write sampled. The cylinder's next unburned read address
-  is sampled (edge 0 of its next sub-step).
-* Edge 17. Pressure flops written with *p'* and *dp_prev*, thirteen stages
-  after the burned property word, in time for the next sub-step's unburned
-  word at its edge 1.
+   * - Edge
+     - Unburned item
+     - Burned item
+     - Once per sub-step
+   * - -1
+     - read address in the wrapper's flops
+     -
+     - P(k) copied to the current bank at sub-step 0
+   * - 0
+     - read sampled by the memory
+     - read address in the wrapper's flops
+     - *Rdl* CSA (multiplier A)
+   * - 1
+     - word in flops
+     - read sampled
+     - *Rdl* CPA and clamp
+   * - 2
+     - *a1* CSA, *dTw*, property address in the wrapper
+     - word in flops
+     -
+   * - 3
+     - *a1* CPA, *a2* CSA, property read sampled
+     - *a1* CSA, *dTw*, property address in the wrapper
+     -
+   * - 4
+     - property word in flops, *a2* CPA
+     - *a1* CPA, *a2* CSA, property read sampled
+     -
+   * - 5
+     - ``icp`` interpolation CSA, *s*
+     - property word in flops, *a2* CPA
+     -
+   * - 6
+     - ``icp`` CPA
+     - ``icp`` CSA, *s* with *fqL*
+     -
+   * - 7
+     - ``icp`` x *s* CSA
+     - ``icp`` CPA
+     - mixing difference
+   * - 8
+     - ``icp`` x *s* CPA (*dT32*)
+     - ``icp`` x *s* CSA
+     - *mix* CSA (multiplier B)
+   * - 9
+     - *Tu'* ready, *b1* CSA
+     - ``icp`` x *s* CPA
+     - *mix* CPA, *b3* CSA (multiplier A)
+   * - 10
+     - write data in the wrapper's flops, *b1* CPA
+     - *Tb'* ready, *b2* CSA
+     - *b3* CPA
+   * - 11
+     - write sampled
+     - write data in the wrapper's flops, *b2* CPA
+     - *b1* - *b3*/4, torque, mean-temperature difference
+   * - 12
+     -
+     - write sampled
+     - *S*, mean-temperature CSA
+   * - 13
+     -
+     -
+     - *dprod* CSA (multiplier B), mean temperature
+   * - 14
+     -
+     -
+     - *dprod* CPA, *Tm0* to the wall-heat unit at sub-step 0
+   * - 15
+     -
+     -
+     - *p'* and *dp_prev* written, result word
 
+From a state word to its write data the path holds two products in series
+(interpolation of ``icp``, then ``icp`` x *s*), and from the burned property
+word to the pressure flops four (interpolation, ``icp`` x *s*, *mRb* x
+*dTpb*, *invV18* x *S*). The pressure is written at edge 15, and the next
+sub-step's unburned word reaches its flops at edge 17, where its *Rdl*,
+started at edge 16, is ready. The property address is sampled two edges
+after the word, not one, because the word is captured with no logic before
+its flop and the wrapper registers the address. The loop holds seven
+multipliers, those used once per sub-step shared on opposite cycles (*Rdl*
+with *b3*, *mix* with *dprod*), plus the two interpolations.
 
 Memories
 ========

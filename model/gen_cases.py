@@ -19,6 +19,10 @@ WALL_TEMPERATURE = 450.0
 WOSCHNI_CONSTANT = -13.0
 POLYTROPIC_EXPONENT = 0.33
 
+# A dip row starts at 1/cp = 0.125 g K/J and reaches zero halfway through the row
+DIP_BASE = 1 << 14
+DIP_SLOPE = -(1 << 15)
+
 
 def offset_of(cylinder):
     return FIRING_ORDER.index(cylinder) * FIRING_SPACING
@@ -29,21 +33,28 @@ def cylinder_at(position):
 
 
 # Spread the parameters a little so that a cylinder reading another's registers shows
-def cylinder_figures(cylinder):
-    return dict(offset=offset_of(cylinder), ivc=5800 - 10 * (cylinder % 3), evo=1300 - 10 * (cylinder % 3),
-                wiebe_a=6.5 + 0.1 * (cylinder % 6), wiebe_m=1.8 + 0.1 * (cylinder % 5), burn_steps=400,
-                kernel=0.008 + 0.001 * (cylinder % 5), mass=0.53 + 0.01 * (cylinder % 5),
-                gas_constant=GAS_CONSTANT)
+def cylinder_figures(cylinder, case=None):
+    figures = dict(offset=offset_of(cylinder), ivc=5800 - 10 * (cylinder % 3), evo=1300 - 10 * (cylinder % 3),
+                   wiebe_a=6.5 + 0.1 * (cylinder % 6), wiebe_m=1.8 + 0.1 * (cylinder % 5), burn_steps=400,
+                   kernel=0.008 + 0.001 * (cylinder % 5), mass=0.53 + 0.01 * (cylinder % 5),
+                   gas_constant=GAS_CONSTANT)
+    if case is not None:
+        figures.update(case.figures.get(cylinder, {}))
+    return figures
+
+
+def in_window(figures, phi):
+    return (phi - figures["ivc"]) % cm.STEPS_PER_CYCLE < (figures["evo"] - figures["ivc"]) % cm.STEPS_PER_CYCLE
 
 
 def start_temperatures(cylinder):
     return 330.0 + 1.5 * cylinder, 1800.0 + 10.0 * cylinder
 
 
-def live_temperatures(cylinder, phi, consistent):
-    figures = cylinder_figures(cylinder)
+def live_temperatures(case, cylinder, phi):
+    figures = cylinder_figures(cylinder, case)
     unburned, burned = start_temperatures(cylinder)
-    if (phi - figures["ivc"]) % cm.STEPS_PER_CYCLE >= (figures["evo"] - figures["ivc"]) % cm.STEPS_PER_CYCLE:
+    if not in_window(figures, phi):
         return unburned + 17.0, burned + 40.0
 
     # Follow a polytrope from IVC
@@ -54,11 +65,11 @@ def live_temperatures(cylinder, phi, consistent):
 
 # Start each pressure on the gas law of its live words, which keeps the lagged pressure feedback
 # stable; the inconsistent cases start every cylinder at START_PRESSURE instead
-def start_pressure_of(cylinder, phi, consistent):
-    figures = cylinder_figures(cylinder)
-    if not consistent or (phi - figures["ivc"]) % cm.STEPS_PER_CYCLE >= (figures["evo"] - figures["ivc"]) % cm.STEPS_PER_CYCLE:
+def start_pressure_of(case, cylinder, phi):
+    figures = cylinder_figures(cylinder, case)
+    if not case.consistent or not in_window(figures, phi):
         return START_PRESSURE
-    unburned, burned = live_temperatures(cylinder, phi, consistent)
+    unburned, burned = live_temperatures(case, cylinder, phi)
     gas_mass = figures["mass"] * GAS_CONSTANT * 10.0
     return gas_mass * (unburned + figures["kernel"] * burned) / tables.volume(phi / 10.0)
 
@@ -72,13 +83,26 @@ def temperature_word(kelvin):
 
 
 class Case:
-    def __init__(self, name, purpose, start_angle, rpms, events, consistent=True):
+    def __init__(self, name, purpose, start_angle, rpms, events, consistent=True, figures=None,
+                 property_dips=()):
         self.name = name
         self.consistent = consistent
         self.purpose = purpose
         self.start_angle = start_angle
         self.rpms = rpms
         self.events = events
+        self.figures = figures or {}
+        self.property_dips = property_dips
+
+    # Replace the dip rows of the property map with rows whose interpolation falls below zero
+    def tables(self, contents):
+        tables = dict(contents)
+        if self.property_dips:
+            words = list(tables[cm.TABLE_PROPERTY])
+            for index in self.property_dips:
+                words[index] = (DIP_BASE << 46) | ((DIP_SLOPE & 0xFFFF) << 30)
+            tables[cm.TABLE_PROPERTY] = words
+        return tables
 
     def stream(self):
         words = []
@@ -123,8 +147,9 @@ def define_cases():
         "gaps", "Crank words meant for irregular gaps, with events between them and a changing "
         "engine speed. The live words of the cylinders inside their window follow a polytrope from "
         "IVC while every pressure starts at START_PRESSURE, so the integrator starts far off the gas "
-        "law and its saturation paths are driven (pressure clamped at zero, Rdl at its limits).",
-        start, rpms, events, consistent=False))
+        "law and its saturation paths are driven (pressure clamped at zero, Rdl at its limits). Burned "
+        "rows 134 and 164 of the property map dip below zero, so 1/cp is clamped at zero there.",
+        start, rpms, events, consistent=False, property_dips=(256 + 134, 256 + 164)))
 
     # Compose the burn case
     start = 7090
@@ -142,39 +167,75 @@ def define_cases():
     start = 6890
     c0, c1, c2, c3, c4 = (cylinder_at(position) for position in range(5))
     c13, c14, c15 = cylinder_at(13), cylinder_at(14), cylinder_at(15)
+
+    # Open the windows of the cylinders that the default figures leave closed. Cylinder 9's window
+    # opens at step 20, and cylinders 3 and 8 burn quickly and pass EVO and IVC within the case.
+    # Cylinder 7 takes IVC = 7200 + 899, so that its window distance wraps twice, and ignites two
+    # steps before its EVO.
+    figures = {7: dict(ivc=8099, evo=601, burn_steps=24)}
+    for cylinder in (1, 2, 5, 6, 11, 13, 14):
+        ivc = (phase(cylinder, start) - 100) % cm.STEPS_PER_CYCLE
+        figures[cylinder] = dict(ivc=ivc, evo=(ivc + 2700) % cm.STEPS_PER_CYCLE)
+    figures[9] = dict(ivc=(phase(9, start) + 20) % cm.STEPS_PER_CYCLE)
+    for cylinder, evo_step in ((3, 42), (8, 48)):
+        evo = (phase(cylinder, start) + evo_step) % cm.STEPS_PER_CYCLE
+        figures[cylinder] = dict(evo=evo, ivc=(evo + 4) % cm.STEPS_PER_CYCLE, burn_steps=24)
+
+    def arm(cylinder, step, lead, heat, pilot=False):
+        return [cm.event_word(cylinder, soc_after(cylinder, start, step, lead), heat, pilot)]
+
     events = {
-        0: [cm.event_word(c0, soc_after(c0, start, 0, 3), 2700)],
-        1: [cm.event_word(c15, soc_after(c15, start, 1, 7), 2600)],
-        2: [cm.event_word(c1, soc_after(c1, start, 2, 8), 500, pilot=True)],
-        3: [cm.event_word(c1, soc_after(c1, start, 3, 15), 2650)],
-        4: [cm.event_word(c1, soc_after(c1, start, 4, 19), 2000)],
-        5: [cm.event_word(c14, soc_after(c14, start, 5, 3), 2500)],
-        6: [cm.event_word(c0, soc_after(c0, start, 6, 7), 2400)],
-        7: [cm.event_word(c3, soc_after(c3, start, 7, 5), 2700)],
-        8: [cm.event_word(c2, soc_after(c2, start, 8, -5), 2700)],
-        9: [cm.event_word(c13, soc_after(c13, start, 9, 0), 2300)],
-        10: [cm.event_word(c2, soc_after(c2, start, 10, -1), 2200)],
-        11: [cm.event_word(c15, soc_after(c15, start, 11, 12), 0)],
+        0: arm(c0, 0, 3, 2700),
+        1: arm(c15, 1, 7, 2600),
+        2: arm(c1, 2, 8, 500, pilot=True),
+        3: arm(c1, 3, 15, 2650),
+        4: arm(c1, 4, 19, 2000),
+        5: arm(c14, 5, 3, 2500),
+        6: arm(c0, 6, 7, 2400),
+        7: arm(c3, 7, 5, 2700),
+        8: arm(c2, 8, -5, 2700),
+        9: arm(c13, 9, 1, 2300),
+        10: arm(c2, 10, -1, 2200),
+        11: arm(c15, 11, 12, 0),
         12: [cm.event_word(c4, 7100, 4095)],
-        13: [cm.event_word(c14, soc_after(c14, start, 13, 15), 4095)],
+        13: arm(c14, 13, 15, 4095),
+        14: arm(3, 14, 0, 2650),
         15: [cm.event_word(cylinder_at(5), 7100, 2700)],
-        16: [cm.event_word(c13, soc_after(c13, start, 16, 4), 1800)],
+        16: arm(c13, 16, 4, 1800),
         17: [cm.event_word(cylinder_at(6), 7110, 2710)],
         18: [cm.event_word(cylinder_at(7), 7120, 2720)],
-        19: [cm.event_word(c2, soc_after(c2, start, 19, 6), 2100)],
+        19: arm(c2, 19, 6, 2100),
+        20: arm(8, 20, 1, 2550),
         21: [cm.event_word(cylinder_at(8), 7130, 2730)],
-        22: [cm.event_word(c0, soc_after(c0, start, 22, 2), 1500)],
+        22: arm(c0, 22, 2, 1500),
         23: [cm.event_word(cylinder_at(9), 7140, 2740)],
         25: [cm.event_word(cylinder_at(10), 7150, 2750)],
-        26: [cm.event_word(c3, soc_after(c3, start, 26, 2), 2600)],
+        26: arm(c3, 26, 2, 2600),
         27: [cm.event_word(cylinder_at(11), 7160, 2760)],
         29: [cm.event_word(cylinder_at(12), 7170, 2770)],
-        30: [cm.event_word(c15, soc_after(c15, start, 30, 0), 2900)],
+        30: arm(c15, 30, 0, 2900),
     }
+
+    # Arm the cylinders that have not burned yet, each with later events before its burn starts,
+    # and arm cylinders 3 and 8 again after their IVC
+    second = ((32, 14, 10, 2610), (33, 6, 8, 2620), (34, 11, 11, 2630), (35, 1, 6, 2640),
+              (36, 13, 9, 2660), (37, 5, 5, 2670), (38, 2, 7, 2680), (47, 3, 4, 2690), (53, 8, 4, 2710))
+    for step, cylinder, lead, heat in second:
+        events[step] = arm(cylinder, step, lead, heat)
+    events[39] = arm(5, 39, 3, 600, pilot=True)
+    events[40] = arm(c1, 40, 3, 2720)
+    events[42] = [cm.event_word(c0, 7000, 2730)]
+    for step in (48, 49, 50, 54, 55, 56, 57):
+        cylinder = cylinder_at(step)
+        soc = (phase(cylinder, start) + 7000) % cm.STEPS_PER_CYCLE
+        events[step] = [cm.event_word(cylinder, soc, 1000 + step)]
     cases.append(Case(
         "events", "An event before most crank words: overwriting an armed event, re-arming burning "
-        "cylinders, SOC already passed or outside the window, the earliest possible SOC, and one "
-        "pilot event that the base revision counts and drops.", start, [3000] * 32, events))
+        "cylinders, SOC already passed or outside the window, the earliest possible SOC, and pilot "
+        "events that the base revision counts and drops. Every cylinder is armed with later events "
+        "before its burn starts, two cylinders burn, pass EVO and IVC, and ignite again, and cylinder 7, "
+        "with IVC = 7200 + 899, ignites two steps before its EVO.",
+        start, [3000] * 72, events, figures=figures))
 
     # Compose the short case
     start = 7197
@@ -194,7 +255,7 @@ def state_words(case):
     words = {}
     for cylinder in range(cm.CYLINDERS):
         lane, slot = divmod(cylinder, cm.CYLINDERS_PER_LANE)
-        live = live_temperatures(cylinder, phase(cylinder, case.start_angle), case.consistent)
+        live = live_temperatures(case, cylinder, phase(cylinder, case.start_angle))
         start = start_temperatures(cylinder)
         for zone, table in enumerate((cm.TABLE_UNBURNED, cm.TABLE_BURNED)):
             words[(lane, table, 8 * slot)] = temperature_word(live[zone])
@@ -211,9 +272,9 @@ def configure(model, case):
     for address, value in setup_constants(case.start_angle).items():
         model.write(address, value)
     for cylinder in range(cm.CYLINDERS):
-        for index, value in enumerate(cm.cylinder_registers(**cylinder_figures(cylinder))):
+        for index, value in enumerate(cm.cylinder_registers(**cylinder_figures(cylinder, case))):
             model.write(cm.ADDR_PARAMS + 16 * cylinder + index, value)
-        pressure = start_pressure_of(cylinder, phase(cylinder, case.start_angle), case.consistent)
+        pressure = start_pressure_of(case, cylinder, phase(cylinder, case.start_angle))
         model.write(cm.ADDR_PARAMS + 16 * cylinder + cm.PARAM_PRESSURE, pressure_word(pressure))
 
 
@@ -235,12 +296,12 @@ def setup_ops(case, reads, contents, states):
     for address, value in setup_constants(case.start_angle).items():
         write(address, value)
     for cylinder in range(cm.CYLINDERS):
-        for index, value in enumerate(cm.cylinder_registers(**cylinder_figures(cylinder))):
+        for index, value in enumerate(cm.cylinder_registers(**cylinder_figures(cylinder, case))):
             write(cm.ADDR_PARAMS + 16 * cylinder + index, value)
-        pressure = start_pressure_of(cylinder, phase(cylinder, case.start_angle), case.consistent)
+        pressure = start_pressure_of(case, cylinder, phase(cylinder, case.start_angle))
         write(cm.ADDR_PARAMS + 16 * cylinder + cm.PARAM_PRESSURE, pressure_word(pressure))
     expect(cm.ADDR_PARAMS + 16 * 15 + cm.PARAM_GAS_MASS,
-           cm.cylinder_registers(**cylinder_figures(15))[cm.PARAM_GAS_MASS])
+           cm.cylinder_registers(**cylinder_figures(15, case))[cm.PARAM_GAS_MASS])
 
     for lane in range(cm.LANES):
         for table in (cm.TABLE_LOG_EXP, cm.TABLE_GEOMETRY, cm.TABLE_PROPERTY):
@@ -279,10 +340,10 @@ def describe(case, model_log, results, reads, ops):
                  "1800 + 10 n K for cylinder n.")
     lines.append("cyl offset  IVC   EVO   phi first..last   Tu live  Tb live  window (steps)")
     for cylinder in range(cm.CYLINDERS):
-        figures = cylinder_figures(cylinder)
+        figures = cylinder_figures(cylinder, case)
         first = phase(cylinder, case.start_angle)
         last = (first + steps - 1) % cm.STEPS_PER_CYCLE
-        unburned, burned = live_temperatures(cylinder, first, case.consistent)
+        unburned, burned = live_temperatures(case, cylinder, first)
         lines.append(f"{cylinder:3d} {figures['offset']:6d} {figures['ivc']:5d} {figures['evo']:5d} "
                      f"{first:6d}..{last:<6d} {unburned:8.1f} {burned:8.1f}  {model_log['window'][cylinder]}")
     lines.append("")
@@ -335,10 +396,9 @@ def run_case(case, contents):
         queued = list(model.event_queue[:1])
         results.extend(model.crank(word & cm.MASK32))
         for cylinder in range(cm.CYLINDERS):
-            figures = cylinder_figures(cylinder)
+            figures = cylinder_figures(cylinder, case)
             phi = phase(cylinder, (case.start_angle + step) % cm.STEPS_PER_CYCLE)
-            window = (figures["evo"] - figures["ivc"]) % cm.STEPS_PER_CYCLE
-            activity[cylinder].append((phi - figures["ivc"]) % cm.STEPS_PER_CYCLE < window)
+            activity[cylinder].append(in_window(figures, phi))
             was_armed = armed[cylinder] or any(
                 (event >> 28) == cylinder and not (event >> 27) & 1 for event in queued)
             if was_armed and not model.armed[cylinder]:
@@ -367,13 +427,13 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (all when none given)")
     args = parser.parse_args()
 
-    contents = full_tables()
     cases = [case for case in define_cases() if not args.names or case.name in args.names]
     if args.names and len(cases) != len(args.names):
         print(f"unknown case among {args.names}", file=sys.stderr)
         return 1
     for case in cases:
         started = time.time()
+        contents = case.tables(full_tables())
         model, results, states, log = run_case(case, contents)
         ops = setup_ops(case, model.reads, contents, states)
         directory = os.path.join(args.out, case.name)

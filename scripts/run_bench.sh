@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 design=${DESIGN:-designs/base.json}
 period_ns=${PERIOD_NS:-8.51}
-work=build/bench
+work=${BENCH_WORK:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
 

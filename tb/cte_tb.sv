@@ -14,9 +14,11 @@ module cte_tb;
   localparam int QUIET_CYCLES = 300;
   localparam int FIGURE_FIRST_STEP = 4;
   localparam int FIGURE_SPAN = 16;
+  localparam int HOLD_CYCLES = 400;
+  localparam int CREDIT_EDGES = 26;
   localparam real HOST_PERIOD_NS = 20.0;
 
-  typedef enum int {READY_ALWAYS, READY_SPELLS, READY_RANDOM} ready_policy_t;
+  typedef enum int {READY_ALWAYS, READY_SPELLS, READY_RANDOM, READY_HOLDS} ready_policy_t;
   typedef enum int {GAP_NONE, GAP_RANDOM, GAP_EVENT_DELAY} gap_policy_t;
 
   // Clocks and resets
@@ -149,6 +151,11 @@ module cte_tb;
     x ^= x << 5;
     random_state[source] = x;
     return (range <= 1) ? 0 : int'(x % range);
+  endfunction
+
+  // Drive random data on reg_wdata during reads, which must ignore it
+  function automatic logic [31:0] noise();
+    return {16'(draw(RANDOM_HOST, 65536)), 16'(draw(RANDOM_HOST, 65536))};
   endfunction
 
   function automatic void seed_random(input int value);
@@ -383,15 +390,21 @@ module cte_tb;
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
-    reg_issue(1'b0, address, '0);
+    reg_issue(1'b0, address, noise());
     reg_complete(data);
   endtask
 
-  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] wdata, input logic [31:0] expected,
+                             input string what);
     logic [31:0] data;
-    read_register(address, data);
+    reg_issue(1'b0, address, wdata);
+    reg_complete(data);
     if (data !== expected)
       fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    expect_read(address, noise(), expected, what);
   endtask
 
   // Crank and event stream driver
@@ -466,6 +479,11 @@ module cte_tb;
   int progress_interval = 64;
   int result_cycle [EXPECT_DEPTH];
   ready_policy_t ready_policy = READY_ALWAYS;
+  logic ready_last = 1'b1;
+  int hold_points [$];
+  int hold_lengths [$];
+  int hold_release [$];
+  int hold_next = 0;
 
   function automatic logic next_ready();
     case (ready_policy)
@@ -487,6 +505,20 @@ module cte_tb;
           return 1'b0;
         end
         return draw(RANDOM_SINK, 2) == 1;
+      end
+      READY_HOLDS: begin
+        if (spell_length > 0) begin
+          spell_length--;
+          return 1'b0;
+        end
+        if (hold_next < hold_points.size() && result_index == hold_points[hold_next]) begin
+          spell_length = hold_lengths[hold_next] - 1;
+          hold_next++;
+          return 1'b0;
+        end
+        if (!ready_last && hold_next > 0 && hold_release.size() < hold_next)
+          hold_release.push_back(cycle);
+        return 1'b1;
       end
       default: return 1'b1;
     endcase
@@ -520,6 +552,7 @@ module cte_tb;
 
   always @(negedge clk) begin
     result_ready = next_ready();
+    ready_last = result_ready;
     if (core_checks && rst_n) begin
       if (result_stalled && !result_valid)
         fail("result_valid dropped before its result was taken");
@@ -531,6 +564,10 @@ module cte_tb;
     result_stalled = rst_n && result_valid && !result_ready;
     stalled_data = result_data;
   end
+
+  // A core reset may drop a result that the sink left waiting
+  always @(negedge rst_n)
+    result_stalled = 1'b0;
 
   // Port state during core reset
   always @(negedge clk)
@@ -559,7 +596,7 @@ module cte_tb;
     $display("[%0.1f ns] both resets released", $realtime);
   endtask
 
-  // Release the core reset on a falling edge: the event port opens within three rising edges, and the
+  // Release the core reset on a falling edge: the event port opens at the third rising edge, and the
   // crank port stays closed because the reset cleared RUN
   task automatic release_core_reset();
     int event_edges;
@@ -574,8 +611,8 @@ module cte_tb;
     end
     if (event_edges == 0)
       fail("event_ready did not rise within 16 clock edges after the core reset ended");
-    else if (event_edges > 3)
-      fail($sformatf("event_ready rose %0d clock edges after the core reset ended, at most 3 allowed", event_edges));
+    else if (event_edges != 3)
+      fail($sformatf("event_ready rose at clock edge %0d after the core reset ended, expected edge 3", event_edges));
   endtask
 
   task automatic pulse_core_reset(input int cycles);
@@ -771,7 +808,7 @@ module cte_tb;
     $display("[%0.1f ns] core reset asserted after %0d results", $realtime, result_index);
 
     // Issue a read while the core is in reset
-    reg_issue(1'b0, ADDR_ID, '0);
+    reg_issue(1'b0, ADDR_ID, noise());
     repeat (24) @(negedge clk);
     stream_enable = 1'b0;
     sink_enable = 1'b0;
@@ -898,7 +935,7 @@ module cte_tb;
     // Reset the host side while the core runs
     start_run(GAP_NONE, READY_ALWAYS);
     wait_results(2 * CYLINDERS);
-    reg_issue(1'b0, ADDR_ID, '0);
+    reg_issue(1'b0, ADDR_ID, noise());
     repeat (3) @(negedge host_clk);
     #2 host_rst_n = 1'b0;
     request_pending = 1'b0;
@@ -909,7 +946,7 @@ module cte_tb;
     host_rst_n = 1'b1;
     reg_write = 1'b0;
     reg_addr = ADDR_CONTROL;
-    reg_wdata = '0;
+    reg_wdata = noise();
     request_pending = 1'b1;
     reg_req = 1'b1;
     reg_complete(data);
@@ -965,6 +1002,21 @@ module cte_tb;
     write_register(ADDR_ENGINE_ANGLE, 32'hFFFF_FFFF);
     expect_register(ADDR_STEP_COUNT, 32'h0, "STEP_COUNT after a write");
     expect_register(ADDR_ENGINE_ANGLE, 32'h0, "ENGINE_ANGLE after a write");
+
+    // Read every writable register twice with its inverse on reg_wdata, which a read must ignore
+    foreach (control_registers[k]) begin
+      logic [31:0] value;
+      value = 32'h5A3C_96A5 & 32'((64'h1 << control_widths[k]) - 1);
+      write_register(control_registers[k], value);
+      expect_read(control_registers[k], ~value, value, "first read with the inverse on reg_wdata");
+      expect_read(control_registers[k], ~value, value, "second read with the inverse on reg_wdata");
+    end
+    expect_read(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL read with ones on reg_wdata");
+    expect_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a read of CONTROL with ones on reg_wdata");
+    write_register(cylinder_address(9, 9), 32'h0F1E_2D3C);
+    expect_read(cylinder_address(9, 9), 32'hF0E1_D2C3, 32'h0F1E_2D3C, "PRESSURE read with the inverse on reg_wdata");
+    expect_read(cylinder_address(9, 9), 32'hF0E1_D2C3, 32'h0F1E_2D3C, "PRESSURE read again");
+    $display("[%0.1f ns] reads with data on reg_wdata checked", $realtime);
 
     // Cylinder registers, written with a distinct pattern each before any is read back
     for (int n = 0; n < CYLINDERS; n++)
@@ -1028,7 +1080,8 @@ module cte_tb;
     // Refuse window accesses with no table selected
     write_register(ADDR_TABLE_SELECT, 32'h0);
     expect_register(window_address(test_index[3], 1'b1), 32'h0, "window read with no table selected");
-    expect_register(ADDR_STATUS, 32'h2, "STATUS.TABLE_ERROR after a refused read");
+    expect_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h2, "STATUS.TABLE_ERROR after a refused read");
+    expect_read(ADDR_STATUS, 32'hFFFF_FFFF, 32'h2, "STATUS.TABLE_ERROR after a read with ones on reg_wdata");
     expect_register(ADDR_TABLE_STATUS, 32'h1, "TABLE_STATUS after a refused read");
     write_register(ADDR_STATUS, 32'h1);
     expect_register(ADDR_STATUS, 32'h2, "STATUS after writing 1 to BUSY");
@@ -1122,6 +1175,69 @@ module cte_tb;
     $display("[%0.1f ns] table words kept across core reset", $realtime);
   endtask
 
+  // Sink holds at every FIFO position, credit timing, and a short core reset with the FIFO full
+  task automatic test_holds();
+    int edges;
+    int first;
+
+    // Hold the sink after each count of results modulo the FIFO depth
+    // The last hold is one cycle longer, so that the two holds that leave a whole step in the FIFO
+    // end on both phases of the slot schedule.
+    load_case("workload");
+    apply_setup(1'b0);
+    hold_points.delete();
+    hold_lengths.delete();
+    hold_release.delete();
+    hold_next = 0;
+    for (int j = 0; j <= RESULT_DEPTH; j++) begin
+      hold_points.push_back(21 * j + CYLINDERS - 1);
+      hold_lengths.push_back(HOLD_CYCLES + int'(j == RESULT_DEPTH));
+    end
+    if (hold_points[RESULT_DEPTH] + CYLINDERS + 1 >= expect_count)
+      fail_now("workload case is too short for the hold sweep");
+    start_run(GAP_NONE, READY_HOLDS);
+    finish_run();
+    if (hold_release.size() != hold_points.size())
+      fail($sformatf("%0d of %0d sink holds released", hold_release.size(), hold_points.size()));
+
+    // Time the first result of each step that waited for credits behind a full FIFO
+    foreach (hold_points[j])
+      if (hold_points[j] % CYLINDERS == CYLINDERS - 1 && j < hold_release.size()) begin
+        first = hold_points[j] + RESULT_DEPTH + 1;
+        edges = result_cycle[first] - hold_release[j] + 1;
+        $display("[%0.1f ns] result %0d transferred at edge %0d after result_ready rose", $realtime, first, edges);
+        if (edges != CREDIT_EDGES && edges != CREDIT_EDGES + 1)
+          fail($sformatf("first result of held step %0d came at edge %0d after result_ready rose, expected %0d or %0d",
+                         first / CYLINDERS, edges, CREDIT_EDGES, CREDIT_EDGES + 1));
+      end
+
+    // Reset the core for one cycle while the FIFO is full
+    apply_setup(1'b1);
+    hold_points = '{5 * CYLINDERS + 5};
+    hold_lengths = '{watchdog_cycles};
+    hold_release.delete();
+    hold_next = 0;
+    start_run(GAP_NONE, READY_HOLDS);
+    wait_results(hold_points[0]);
+    repeat (HOLD_CYCLES) @(negedge clk);
+    #1 rst_n = 1'b0;
+    stream_enable = 1'b0;
+    sink_enable = 1'b0;
+    ready_policy = READY_ALWAYS;
+    $display("[%0.1f ns] core reset asserted for one cycle after %0d results, with the FIFO full", $realtime,
+             result_index);
+    @(negedge clk);
+    release_core_reset();
+    repeat (QUIET_CYCLES) @(negedge clk);
+    expect_register(ADDR_RESULT_COUNT, 32'h0, "RESULT_COUNT after core reset");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after core reset");
+
+    // Reload and rerun
+    apply_setup(1'b1);
+    start_run(GAP_NONE, READY_ALWAYS);
+    finish_run();
+  endtask
+
   // Events presented in the middle of a crank step
   task automatic test_events();
     load_case("events");
@@ -1161,6 +1277,9 @@ module cte_tb;
     end else if (test_name == "tables") begin
       watchdog_cycles = 400000;
       test_tables();
+    end else if (test_name == "holds") begin
+      watchdog_cycles = 400000;
+      test_holds();
     end else if (test_name == "events") begin
       watchdog_cycles = 300000;
       test_events();
