@@ -1,0 +1,117 @@
+# Templemore-CTE physical design flow
+
+CTE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+REVISION ?= base
+FLOW_VARIANT ?= $(REVISION)
+NUM_CORES ?= 4
+CTE_RTL_DIR ?= $(CTE_ROOT)/rtl
+CTE_WORK_HOME ?= $(CTE_ROOT)/build/flow
+CTE_SIZE_VARIANT ?= $(if $(filter diesel,$(REVISION)),base,$(FLOW_VARIANT))
+
+CTE_RESULTS = $(CTE_WORK_HOME)/results/ihp-sg13g2/cte/$(FLOW_VARIANT)
+CTE_LOGS = $(CTE_WORK_HOME)/logs/ihp-sg13g2/cte/$(FLOW_VARIANT)
+CTE_STAMPS = $(CTE_WORK_HOME)/stamps/$(FLOW_VARIANT)
+CTE_SIZE_FILE = $(CTE_WORK_HOME)/objects/ihp-sg13g2/cte/$(CTE_SIZE_VARIANT)/core_size.mk
+
+CTE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CTE_ROOT)/flow/config.mk WORK_HOME=$(CTE_WORK_HOME) \
+  REVISION=$(REVISION) FLOW_VARIANT=$(FLOW_VARIANT) CTE_SIZE_VARIANT=$(CTE_SIZE_VARIANT) \
+  CTE_RTL_DIR=$(CTE_RTL_DIR) NUM_CORES=$(NUM_CORES)
+CTE_RUN = $(CTE_ORFS) run RUN_SCRIPT=
+
+# Run-time copies of the SRAM views with the output capacitance limit in pF
+CTE_LIB_DIR = $(CTE_WORK_HOME)/objects/ihp-sg13g2/cte/lib
+CTE_SRAM_LIBS = $(foreach size,64x64 256x64 512x64,$(foreach corner,slow_1p08V_125C fast_1p32V_m55C, \
+  $(CTE_LIB_DIR)/RM_IHPSG13_1P_$(size)_c2_bm_bist_$(corner).lib))
+
+# Stage inputs, hashed by content
+CTE_SYNTH_INPUTS = $(sort $(wildcard $(CTE_RTL_DIR)/*.sv)) $(CTE_SRAM_LIBS) \
+  $(CTE_ROOT)/flow/config.mk $(wildcard $(CTE_ROOT)/flow/constraints/*.sdc) \
+  $(CTE_ROOT)/flow/scripts/check_sdc.tcl
+CTE_SIZE_INPUTS = $(CTE_ROOT)/flow/scripts/core_size.tcl $(CTE_ROOT)/flow/scripts/cte_util.tcl
+CTE_FLOORPLAN_INPUTS = $(CTE_SIZE_INPUTS) \
+  $(addprefix $(CTE_ROOT)/flow/scripts/,make_tracks.tcl macro_place.tcl check_macros.tcl \
+    tapcell.tcl scan_swap.tcl pdn.tcl check_grid.tcl)
+CTE_PLACE_INPUTS = $(addprefix $(CTE_ROOT)/flow/scripts/,scan_stitch.tcl pin_place.tcl global_place_report.tcl)
+CTE_DETAIL_INPUTS = $(addprefix $(CTE_ROOT)/flow/scripts/,resize_report.tcl detail_place_report.tcl)
+CTE_TOOLS = $(shell { yosys -V; openroad -version; } 2>/dev/null | sha256sum | cut -c1-16)
+
+# Print the hash of a stage: its upstream stamp, settings and input files
+cte_hash = { cat $(1) /dev/null; echo '$(REVISION) $(FLOW_VARIANT) $(CTE_RTL_DIR) $(NUM_CORES) $(CTE_TOOLS)'; \
+  sha256sum $(2) $(3); } | sha256sum | cut -c1-64
+
+# Run a stage unless its stamp holds the same hash and its database exists
+define cte_stage
+	@mkdir -p $(CTE_STAMPS)
+	@hash=$$($(call cte_hash,$(2),$(3),$(4))); \
+	if [ -f $(5) ] && [ "$$(cat $(CTE_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(5)"; \
+	else \
+	  echo "$(1): running ($(FLOW_VARIANT))"; \
+	  rm -f $(CTE_STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  $(6) && echo "$$hash" > $(CTE_STAMPS)/$(1) && \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+$(CTE_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@.tmp
+	grep -q 'max_capacitance : 0.064' $@.tmp
+	mv $@.tmp $@
+
+.PHONY: synth core-size floorplan place detail-place check-floorplan cell-count flow-times clean-flow
+
+synth: $(CTE_SRAM_LIBS)
+	$(call cte_stage,synth,,$(CTE_SYNTH_INPUTS),,$(CTE_RESULTS)/1_synth.odb, \
+	  $(CTE_ORFS) clean_synth && $(CTE_ORFS) synth && \
+	  $(CTE_RUN)$(CTE_ROOT)/flow/scripts/check_sdc.tcl CHECK_SDC=cte_func.sdc CTE_FLOW_SDC=1 RUN_LOG_NAME_STEM=1_3_check_sdc_flow && \
+	  $(CTE_RUN)$(CTE_ROOT)/flow/scripts/check_sdc.tcl CHECK_SDC=cte_func.sdc CTE_FLOW_SDC=0 RUN_LOG_NAME_STEM=1_3_check_sdc_func && \
+	  $(CTE_RUN)$(CTE_ROOT)/flow/scripts/check_sdc.tcl CHECK_SDC=cte_shift.sdc CTE_FLOW_SDC=0 RUN_LOG_NAME_STEM=1_3_check_sdc_shift)
+	$(call cte_stage,cell-count,$(CTE_STAMPS)/synth,$(CTE_ROOT)/scripts/cell_count.tcl,, \
+	  $(CTE_WORK_HOME)/reports/ihp-sg13g2/cte/$(FLOW_VARIANT)/synth_cell_count.txt, \
+	  $(CTE_RUN)$(CTE_ROOT)/scripts/cell_count.tcl RUN_LOG_NAME_STEM=1_4_cell_count)
+
+# The die follows the base netlist, so diesel is sized from base
+core-size: synth
+ifeq ($(CTE_SIZE_VARIANT),$(FLOW_VARIANT))
+	$(call cte_stage,core-size,$(CTE_STAMPS)/synth,$(CTE_SIZE_INPUTS),,$(CTE_SIZE_FILE), \
+	  $(CTE_RUN)$(CTE_ROOT)/flow/scripts/core_size.tcl RUN_LOG_NAME_STEM=2_0_core_size)
+else
+	$(MAKE) --no-print-directory -f $(CTE_ROOT)/flow/flow.mk core-size \
+	  REVISION=base FLOW_VARIANT=$(CTE_SIZE_VARIANT) CTE_SIZE_VARIANT=$(CTE_SIZE_VARIANT)
+endif
+
+floorplan: core-size
+	$(call cte_stage,floorplan,$(CTE_STAMPS)/synth,$(CTE_FLOORPLAN_INPUTS),$(CTE_SIZE_FILE),$(CTE_RESULTS)/2_floorplan.odb, \
+	  $(CTE_ORFS) do-floorplan)
+
+place: floorplan
+	$(call cte_stage,place,$(CTE_STAMPS)/floorplan,$(CTE_PLACE_INPUTS),,$(CTE_RESULTS)/3_3_place_gp.odb, \
+	  $(CTE_ORFS) do-3_1_place_gp_skip_io && $(CTE_ORFS) do-3_2_place_iop && $(CTE_ORFS) do-3_3_place_gp)
+	$(CTE_RUN)$(CTE_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=$(CTE_RESULTS)/3_3_place_gp.odb \
+	  RUN_LOG_NAME_STEM=3_3_check_floorplan
+
+# Buffer and legalize, then check again with the cells in rows
+detail-place: place
+	$(call cte_stage,detail-place,$(CTE_STAMPS)/place,$(CTE_DETAIL_INPUTS),,$(CTE_RESULTS)/3_place.odb, \
+	  $(CTE_ORFS) do-3_4_place_resized && $(CTE_ORFS) do-3_5_place_dp && \
+	  $(CTE_ORFS) do-3_place do-3_place.sdc)
+	$(CTE_RUN)$(CTE_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=$(CTE_RESULTS)/3_place.odb \
+	  RUN_LOG_NAME_STEM=3_5_check_floorplan
+
+check-floorplan:
+	$(CTE_RUN)$(CTE_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_9_check_floorplan
+
+cell-count:
+	$(CTE_RUN)$(CTE_ROOT)/scripts/cell_count.tcl RUN_LOG_NAME_STEM=1_4_cell_count
+
+flow-times:
+	@for log in $(CTE_LOGS)/*.log; do \
+	  printf '%-36s %s\n' "$$(basename $$log .log)" "$$(grep -h -o 'Elapsed time: [0-9:.]*' $$log | tail -1)"; \
+	done
+
+clean-flow:
+	rm -rf $(CTE_WORK_HOME)/*/ihp-sg13g2/cte/$(FLOW_VARIANT) $(CTE_STAMPS)
