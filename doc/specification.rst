@@ -924,6 +924,14 @@ The flop counts come from the widths in this specification.
    each band and span, congestion map) are recorded in ``runs/`` and correct
    this table.
 
+The first synthesis (run 001 in ``runs/``) counted 151,141 cells and
+2.08 mm2 before the scan swap, 2.46 mm2 after it, against about 32,000 cells
+planned. A lane holds 8,000 flops and seven Booth multipliers in its loop,
+and the per-step values of each cylinder are held twice. The planned size is
+therefore corrected to about 150,000 cells and 2.5 mm2 of cells, and the
+outline follows from that size at 50 % utilization. Run 001 lists the levers
+that would bring it down.
+
 Area by unit
 ------------
 

@@ -1,0 +1,39 @@
+Runs
+====
+
+Each run that decided something has a record here. Figures are at the slow
+corner in the functional mode unless a record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 10 12 9 9 9 19
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - 0f6c8d8
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 151,141 cells, 2.08 mm2 (2.46 mm2 after scan)
+   * - 002
+     - 43bac06
+     - detailed placement
+     - -8.87
+     - -16,234
+     - -0.29 (fast)
+     - not routed
+     - not routed
+     - core 4,547 x 1,300 um, 53.2 % after buffering
+
+Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``.
