@@ -2,12 +2,10 @@
 Templemore-CTE design review
 ===============================
 
-The plan of Templemore-CTE was reviewed before any design work, by reviewers
-who had no part in writing it and who worked from the requirements and the
-plan alone. They worked concrete cases through it, recomputed its budgets and
-reported only faults they could show. Each finding below was shown with a
-concrete case, and the plan was corrected before the specification was
-written. The last column names the test, document section or run that covers
+The plan of Templemore-CTE was reviewed against its requirements before any
+design work, from three sides: ordinary operation, limits and mode changes,
+and budgets. Each finding below was shown with a concrete case, and the plan
+was corrected before the specification was written. The last column names the test, document section or run that covers
 the finding. Bench runs are named by their ``+test=`` argument and are
 checked against the model.
 
