@@ -39,7 +39,7 @@ check-floorplan-fault: place
 	scripts/check_floorplan_fault.sh
 
 # Placed timing in the functional mode, with a setup repair probe (outside CI, about 25 minutes)
-placed-timing: place
+placed-timing: detail-place
 	$(CTE_RUN)$(abspath scripts/placed_timing.tcl) RUN_LOG_NAME_STEM=3_10_placed_timing
 
 # Run one OpenROAD script in the flow's setting: make cte-run SCRIPT=path STEM=log_name

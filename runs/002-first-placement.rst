@@ -1,13 +1,17 @@
 Run 002: first placement of the base revision
 =============================================
 
-``make place REVISION=base`` on the synthesis of run 001: a core sized to 50 %
+``make detail-place REVISION=base NUM_CORES=4``, with the RTL of commit 0f6c8d8
+and the flow of commit 43bac06, on the synthesis of run 001: a core sized to 50 %
 utilization at 3.5:1 from the measured cell area after the scan swap, the ten
 SRAMs in their three rows, pins on their edges, the power grid, global
 placement without timing drive (scan on this kit), buffering by
 ``repair_design`` and detailed placement. The floorplan check passed, and
 ``signoff run --early`` on ``3_place.odb`` gave PARTIAL with lock, sdc,
 constrained and exceptions passed (82,378 timed endpoints, 10 exceptions).
+CI's own run of the flow (``make place``, through global placement at
+``NUM_CORES`` = 8) reached the same synthesis, 151,141 cells, and passed the
+same checks in 17 minutes.
 
 .. image:: img/base-place-1.png
 

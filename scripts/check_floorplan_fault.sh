@@ -8,7 +8,7 @@ run="make --no-print-directory REVISION=$revision"
 
 # Write the broken database, then check it
 $run cte-run SCRIPT=scripts/floorplan_fault.tcl STEM=3_9_floorplan_fault
-if CHECK_ODB=$PWD/$results/3_place_fault.odb $run cte-run SCRIPT=scripts/check_floorplan.tcl STEM=3_9_check_floorplan_fault \
+if CHECK_ODB=$PWD/$results/3_3_place_fault.odb $run cte-run SCRIPT=scripts/check_floorplan.tcl STEM=3_9_check_floorplan_fault \
     > build/flow/check_floorplan_fault.log 2>&1; then
   tail -30 build/flow/check_floorplan_fault.log
   echo "check_floorplan_fault: the check passed a flipped SRAM"

@@ -1,7 +1,7 @@
 # Deliberately broken floorplan for the check's own test
 
 # Read the placed design and flip one state memory so that its pins face away from its band
-read_db [file join $::env(RESULTS_DIR) 3_place.odb]
+read_db [file join $::env(RESULTS_DIR) 3_3_place_gp.odb]
 set block [ord::get_db_block]
 set flipped ""
 foreach inst [$block getInsts] {
@@ -18,4 +18,4 @@ if {$flipped eq ""} {
   exit 1
 }
 puts "floorplan_fault: flipped $flipped"
-write_db [file join $::env(RESULTS_DIR) 3_place_fault.odb]
+write_db [file join $::env(RESULTS_DIR) 3_3_place_fault.odb]
