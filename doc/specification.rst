@@ -347,6 +347,15 @@ integer with an LSB of 2^-of::
         else:             v = m >> -sh
         return usat(v, w)
 
+The engine takes one request per cycle, the burn-rate unit's ahead of the
+wall-heat unit's. It registers the request, forms the table address in the
+next cycle, and its unit writes the result back nine cycles after the
+request. Both units issue their operations in rounds of one request per
+cylinder and leave one cycle without a request after each round, so a
+cylinder's next operation always finds the operand written by its previous
+one. With steps back to back, the per-step values of a lane are complete
+about 110 cycles into the 128-cycle step.
+
 Per-step path
 -------------
 
@@ -680,6 +689,12 @@ after the word, not one, because the word is captured with no logic before
 its flop and the wrapper registers the address. The loop holds seven
 multipliers, those used once per sub-step shared on opposite cycles (*Rdl*
 with *b3*, *mix* with *dprod*), plus the two interpolations.
+
+Every per-step value and pressure that a product takes is selected for its
+cylinder into a register on the edge before the product's CSA, so no
+cylinder select lies in the cycle of a product. A value written on that same
+edge is forwarded to the register. This covers *rRp* at sub-step 0, the
+previous sub-step's *dp_prev* and a register write of the pressure.
 
 Memories
 ========

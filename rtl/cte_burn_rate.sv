@@ -68,6 +68,7 @@ module cte_burn_rate (
   logic [2:0]          state;
   logic [2:0]          book_count;
   logic [5:0]          issue_index;
+  logic                issue_pause;
   logic                bank_ready;
   logic [2:0]          book_valid;
   logic                post_valid;
@@ -131,6 +132,8 @@ module cte_burn_rate (
   logic [1:0][42:0]    post_product;
   logic [1:0][42:0]    product_rows;
   logic [23:0]         post_fraction;
+  logic [23:0]         post_kept_fraction;
+  logic [23:0]         post_mass_log;
 
   logic signed [42:0]  product;
   logic signed [25:0]  wiebe_negated;
@@ -190,11 +193,13 @@ module cte_burn_rate (
       state <= STATE_IDLE;
       book_count <= 3'd0;
       issue_index <= 6'd0;
+      issue_pause <= 1'b0;
       bank_ready <= 1'b0;
     end else if (step_start) begin
       state <= STATE_SETTLE;
       book_count <= 3'd0;
       issue_index <= 6'd0;
+      issue_pause <= 1'b0;
       bank_ready <= 1'b0;
     end else if (run_start) begin
       state <= STATE_IDLE;
@@ -219,9 +224,13 @@ module cte_burn_rate (
           end
         end
         STATE_ISSUE: begin
-          issue_index <= issue_index + 6'd1;
-          if (issue_index == 6'd47) begin
-            state <= STATE_DRAIN;
+          issue_pause <= 1'b0;
+          if (!issue_pause) begin
+            issue_index <= issue_index + 6'd1;
+            issue_pause <= issue_cylinder == 3'd7;
+            if (issue_index == 6'd47) begin
+              state <= STATE_DRAIN;
+            end
           end
         end
         STATE_DRAIN: begin
@@ -280,11 +289,12 @@ module cte_burn_rate (
   assign progress_sum = {1'b0, progress_start} + {7'd0, wiebe_rate[book_cylinder2]};
   assign progress_next = !burning_next ? progress_start : (progress_sum[24] ? PROGRESS_LIMIT : progress_sum[23:0]);
 
-  // Issue the rounds, one cylinder per cycle. The engine always takes the burn-rate request first, so
-  // eight requests separate a cylinder's operations in successive rounds.
+  // Issue the rounds, one cylinder per cycle and one idle cycle between rounds. The engine always takes the
+  // burn-rate request first, so nine cycles separate a cylinder's operations in successive rounds, which
+  // is exactly the time from a request to the write of its result.
   assign issue_round = issue_index[5:3];
   assign issue_cylinder = issue_index[2:0];
-  assign request_valid = state == STATE_ISSUE;
+  assign request_valid = state == STATE_ISSUE && !issue_pause;
   assign request_tag = {issue_round, issue_cylinder};
 
   always_comb begin
@@ -383,6 +393,7 @@ module cte_burn_rate (
     .carry(product_rows[1])
   );
 
+  // Take the cylinder's kept fraction and mass log with the result, a stage ahead of their use
   always_ff @(posedge gated_clk) begin
     post_round <= result_round;
     post_cylinder <= result_cylinder;
@@ -390,13 +401,15 @@ module cte_burn_rate (
     post_zero <= result_zero;
     post_product <= product_rows;
     post_fraction <= fraction_next;
+    post_kept_fraction <= mass_fraction[result_cylinder];
+    post_mass_log <= burn_heat[result_cylinder];
   end
 
   // Finish each round's post-processing
   assign product = $signed(post_product[0] + post_product[1]);
   assign wiebe_negated = -($signed({2'b00, post_value}) <<< 1);
-  assign fraction_gain = $signed({1'b0, post_fraction}) - $signed({1'b0, mass_fraction[post_cylinder]});
-  assign gain_exponent = 26'(post_value) - 26'($signed(burn_heat[post_cylinder])) - 26'sd393216;
+  assign fraction_gain = $signed({1'b0, post_fraction}) - $signed({1'b0, post_kept_fraction});
+  assign gain_exponent = 26'(post_value) - 26'($signed(post_mass_log)) - 26'sd393216;
   assign gain_operand = post_zero ? 24'h800000 : saturate_signed(43'(gain_exponent));
 
   // Write the per-cylinder state and the next bank

@@ -87,6 +87,19 @@ module cte_integrator #(
   logic [7:0][23:0]          pressure_change;
   logic [7:0][23:0]          torque;
 
+  // Per-step values and pressures selected a stage ahead of their products
+  logic [17:0]               ratio_ahead;
+  logic signed [23:0]        change_ahead;
+  logic [31:0]               pressure_ahead;
+  logic [17:0]               ratio_selected;
+  logic signed [23:0]        change_selected;
+  logic [31:0]               pressure_selected;
+  logic [17:0]               coefficient_selected;
+  logic signed [23:0]        heat_selected;
+  logic [17:0]               fraction_selected;
+  logic [17:0]               gas_selected;
+  logic [15:0]               weight_selected;
+
   // Shared product of pressure work and volume work
   logic signed [24:0]        work_multiplicand;
   logic signed [18:0]        work_multiplier;
@@ -147,7 +160,6 @@ module cte_integrator #(
   logic signed [33:0]        temperature_sum;
   logic signed [41:0]        compression_sum;
   logic signed [41:0]        wall_sum;
-  logic [17:0]               zone_gas;
   logic signed [24:0]        mixing_span;
   logic signed [24:0]        mean_span;
   logic [23:0]               mean_upper;
@@ -161,7 +173,6 @@ module cte_integrator #(
   logic signed [33:0]        pressure_total;
   logic [31:0]               pressure_next;
   logic signed [23:0]        change_next;
-  logic [31:0]               volume_pressure;
 
   function automatic logic signed [23:0] saturate_24(input logic signed [44:0] value);
     if (value > 45'sd8388607) begin
@@ -298,15 +309,40 @@ module cte_integrator #(
   assign capture_pressure_cylinder = stage_cylinder[2];
   assign capture_pressure = pressure[stage_cylinder[2]];
 
-  // Multiply pressure change by R/p, and pressure by the volume step
-  assign volume_pressure = pressure[stage_cylinder[11]];
+  // Forward a value written on the edge that selects it: the bank of a sub-step-0 item, the previous
+  // sub-step's pressure change and a register write of the pressure. Every other selection comes at least
+  // three edges after the loop writes that cylinder's bank or pressure, because its slots are 16 cycles apart.
+  assign ratio_ahead = (unburned_at[1] && stage_sub[1] == 3'd0) ? next_gas_ratio[stage_cylinder[1]] : gas_ratio[stage_cylinder[1]];
+  assign pressure_ahead = (host_pressure_write && host_cylinder == stage_cylinder[10]) ? host_pressure : pressure[stage_cylinder[10]];
 
   always_comb begin
+    change_ahead = pressure_change[stage_cylinder[1]];
+    if (run_start) begin
+      change_ahead = 24'sd0;
+    end else if (burned_at[16] && stage_cylinder[16] == stage_cylinder[1]) begin
+      change_ahead = change_next;
+    end
+  end
+
+  // Select each cylinder's operands one stage before its product
+  always_ff @(posedge gated_clk) begin
+    ratio_selected <= ratio_ahead;
+    change_selected <= change_ahead;
+    pressure_selected <= pressure_ahead;
+    coefficient_selected <= wall_coefficient[stage_cylinder[4]];
+    heat_selected <= stage_zone[6] ? $signed(burn_heat[stage_cylinder[6]]) : 24'sd0;
+    fraction_selected <= burn_fraction[stage_cylinder[8]];
+    gas_selected <= stage_zone[10] ? burned_gas[stage_cylinder[10]] : unburned_gas[stage_cylinder[10]];
+    weight_selected <= burned_weight[stage_cylinder[12]];
+  end
+
+  // Multiply pressure change by R/p, and pressure by the volume step
+  always_comb begin
     if (unburned_at[2]) begin
-      work_multiplicand = 25'($signed(pressure_change[stage_cylinder[2]]));
-      work_multiplier = $signed({1'b0, gas_ratio[stage_cylinder[2]]});
+      work_multiplicand = 25'(change_selected);
+      work_multiplier = $signed({1'b0, ratio_selected});
     end else begin
-      work_multiplicand = $signed({1'b0, volume_pressure[31:8]});
+      work_multiplicand = $signed({1'b0, pressure_selected[31:8]});
       work_multiplier = 19'(volume_step);
     end
   end
@@ -376,7 +412,7 @@ module cte_integrator #(
     .PRODUCT_BITS(42)
   ) u_wall_product (
     .wide_factor(25'(wall_difference)),
-    .narrow_factor($signed({1'b0, wall_coefficient[stage_cylinder[5]]})),
+    .narrow_factor($signed({1'b0, coefficient_selected})),
     .addend('0),
     .sum(wall_rows[0]),
     .carry(wall_rows[1])
@@ -395,7 +431,7 @@ module cte_integrator #(
   end
 
   // Sum the zone heat, with the burn heat in the burned zone
-  assign zone_sum = 26'(compression_held) - 26'(wall_term) + (stage_zone[7] ? 26'($signed(burn_heat[stage_cylinder[7]])) : 26'sd0);
+  assign zone_sum = 26'(compression_held) - 26'(wall_term) + 26'(heat_selected);
 
   always_ff @(posedge gated_clk) begin
     zone_heat <= saturate_24(45'(zone_sum));
@@ -445,7 +481,7 @@ module cte_integrator #(
   always_comb begin
     if (burned_at[9]) begin
       mix_multiplicand = mixing_difference;
-      mix_multiplier = burn_fraction[stage_cylinder[9]];
+      mix_multiplier = fraction_selected;
     end else begin
       mix_multiplicand = energy_sum;
       mix_multiplier = inverse_volume;
@@ -482,7 +518,6 @@ module cte_integrator #(
   // Form the new temperature, or pass the start word through when inactive
   assign temperature_sum = $signed({2'b00, temperature[11]}) + 34'(temperature_step) + (stage_zone[11] ? 34'(mixing_term) : 34'sd0);
   assign pressure_temperature_step = saturate_24(45'(temperature_step >>> 2));
-  assign zone_gas = stage_zone[11] ? burned_gas[stage_cylinder[11]] : unburned_gas[stage_cylinder[11]];
 
   // Multiply the temperature step by the zone gas
   cte_carry_save #(
@@ -491,7 +526,7 @@ module cte_integrator #(
     .PRODUCT_BITS(42)
   ) u_gas_product (
     .wide_factor(25'(pressure_temperature_step)),
-    .narrow_factor($signed({1'b0, zone_gas})),
+    .narrow_factor($signed({1'b0, gas_selected})),
     .addend('0),
     .sum(gas_rows[0]),
     .carry(gas_rows[1])
@@ -547,7 +582,7 @@ module cte_integrator #(
     .PRODUCT_BITS(42)
   ) u_mean_product (
     .wide_factor(25'(mean_difference)),
-    .narrow_factor($signed({3'b000, burned_weight[stage_cylinder[13]]})),
+    .narrow_factor($signed({3'b000, weight_selected})),
     .addend({3'b000, mean_base, 15'd0}),
     .sum(mean_rows[0]),
     .carry(mean_rows[1])

@@ -331,7 +331,8 @@ module cte_lane #(
     end
   end
 
-  // Give table accesses the memory ports, which are idle whenever the lane is halted
+  // Give table accesses the memory ports, which are idle whenever the lane is halted. Address and write
+  // data follow the lane's own enables, not the table request, which comes late from the register port.
   always_comb begin
     for (int index = 0; index < 5; index++) begin
       table_select[index] = table_req && table_id == 3'(index);
@@ -342,8 +343,8 @@ module cte_lane #(
     .clk(clk),
     .enable(table_select[TABLE_UNBURNED] | unburned_enable),
     .write(table_select[TABLE_UNBURNED] ? table_write : unburned_write),
-    .addr(table_select[TABLE_UNBURNED] ? table_index[5:0] : unburned_addr),
-    .wdata(table_select[TABLE_UNBURNED] ? table_wdata : unburned_wdata),
+    .addr(unburned_enable ? unburned_addr : table_index[5:0]),
+    .wdata(unburned_write ? unburned_wdata : table_wdata),
     .rdata(unburned_rdata)
   );
 
@@ -351,8 +352,8 @@ module cte_lane #(
     .clk(clk),
     .enable(table_select[TABLE_BURNED] | burned_enable),
     .write(table_select[TABLE_BURNED] ? table_write : burned_write),
-    .addr(table_select[TABLE_BURNED] ? table_index[5:0] : burned_addr),
-    .wdata(table_select[TABLE_BURNED] ? table_wdata : burned_wdata),
+    .addr(burned_enable ? burned_addr : table_index[5:0]),
+    .wdata(burned_write ? burned_wdata : table_wdata),
     .rdata(burned_rdata)
   );
 
@@ -360,7 +361,7 @@ module cte_lane #(
     .clk(clk),
     .enable(table_select[TABLE_PROPERTY] | map_enable),
     .write(table_select[TABLE_PROPERTY] & table_write),
-    .addr(table_select[TABLE_PROPERTY] ? table_index : map_addr),
+    .addr(map_enable ? map_addr : table_index),
     .wdata(table_wdata),
     .rdata(map_rdata)
   );
@@ -369,7 +370,7 @@ module cte_lane #(
     .clk(clk),
     .enable(table_select[TABLE_GEOMETRY] | geometry_enable),
     .write(table_select[TABLE_GEOMETRY] & table_write),
-    .addr(table_select[TABLE_GEOMETRY] ? table_index : geometry_addr),
+    .addr(geometry_enable ? geometry_addr : table_index),
     .wdata(table_wdata),
     .rdata(geometry_rdata)
   );
@@ -378,7 +379,7 @@ module cte_lane #(
     .clk(clk),
     .enable(table_select[TABLE_LOG_EXP] | log_exp_enable),
     .write(table_select[TABLE_LOG_EXP] & table_write),
-    .addr(table_select[TABLE_LOG_EXP] ? table_index[7:0] : log_exp_addr),
+    .addr(log_exp_enable ? log_exp_addr : table_index[7:0]),
     .wdata(table_wdata),
     .rdata(log_exp_rdata)
   );

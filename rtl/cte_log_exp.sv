@@ -48,6 +48,12 @@ module cte_log_exp (
   logic               request_narrow;
   logic [5:0]         request_tag;
 
+  logic               accepted_exp;
+  logic [31:0]        accepted_operand;
+  logic [4:0]         accepted_point;
+  logic               accepted_narrow;
+  logic [5:0]         accepted_tag;
+
   logic [4:0]         leading_one;
   logic [31:0]        normalized;
   logic signed [7:0]  log_scale;
@@ -55,14 +61,14 @@ module cte_log_exp (
   logic [6:0]         request_index;
   logic [15:0]        request_fraction;
 
-  logic [5:1]         burn_stage;
-  logic [5:1]         wall_stage;
-  logic [5:1]         stage_exp;
-  logic [3:1][15:0]   stage_fraction;
-  logic [5:1][7:0]    stage_scale;
-  logic [5:1]         stage_narrow;
-  logic [5:1]         stage_zero;
-  logic [5:1][5:0]    stage_tag;
+  logic [6:1]         burn_stage;
+  logic [6:1]         wall_stage;
+  logic [6:2]         stage_exp;
+  logic [4:2][15:0]   stage_fraction;
+  logic [6:2][7:0]    stage_scale;
+  logic [6:2]         stage_narrow;
+  logic [6:2]         stage_zero;
+  logic [6:2][5:0]    stage_tag;
 
   logic [1:0][41:0]   interpolation;
   logic [1:0][41:0]   interpolation_rows;
@@ -96,31 +102,40 @@ module cte_log_exp (
   assign request_narrow = burn_valid ? burn_narrow : wall_narrow;
   assign request_tag = burn_valid ? burn_tag : wall_tag;
 
+  // Register the request ahead of the table address, because the units' operand selection already fills a cycle
+  always_ff @(posedge gated_clk) begin
+    accepted_exp <= request_exp;
+    accepted_operand <= request_operand;
+    accepted_point <= request_point;
+    accepted_narrow <= request_narrow;
+    accepted_tag <= request_tag;
+  end
+
   // Find the leading one of the log operand
   always_comb begin
     leading_one = 5'd0;
     for (int position = 1; position < 32; position++) begin
-      if (request_operand[position]) begin
+      if (accepted_operand[position]) begin
         leading_one = 5'(position);
       end
     end
   end
 
   // Normalize the log operand and split the exp operand
-  assign normalized = request_operand << (5'd31 - leading_one);
-  assign log_scale = $signed({3'b000, leading_one}) - $signed({3'b000, request_point});
-  assign exp_scale = $signed({request_operand[23], request_operand[23:17]}) + $signed({3'b000, request_point}) - 8'sd23;
-  assign request_index = request_exp ? request_operand[16:10] : normalized[30:24];
-  assign request_fraction = request_exp ? {request_operand[9:0], 6'b000000} : normalized[23:8];
+  assign normalized = accepted_operand << (5'd31 - leading_one);
+  assign log_scale = $signed({3'b000, leading_one}) - $signed({3'b000, accepted_point});
+  assign exp_scale = $signed({accepted_operand[23], accepted_operand[23:17]}) + $signed({3'b000, accepted_point}) - 8'sd23;
+  assign request_index = accepted_exp ? accepted_operand[16:10] : normalized[30:24];
+  assign request_fraction = accepted_exp ? {accepted_operand[9:0], 6'b000000} : normalized[23:8];
 
   // Read the segment row, exp rows in the upper half
-  assign table_enable = request_valid;
-  assign table_addr = {request_exp, request_index};
+  assign table_enable = burn_stage[1] | wall_stage[1];
+  assign table_addr = {accepted_exp, request_index};
 
   // Announce each result one cycle ahead, so that its unit can select the operands that go with it
-  assign burn_result_next = burn_stage[5];
-  assign wall_result_next = wall_stage[5];
-  assign result_next_tag = stage_tag[5];
+  assign burn_result_next = burn_stage[6];
+  assign wall_result_next = wall_stage[6];
+  assign result_next_tag = stage_tag[6];
 
   // Track requests in flight
   always_ff @(posedge clk or negedge rst_n) begin
@@ -130,21 +145,21 @@ module cte_log_exp (
       burn_result_valid <= 1'b0;
       wall_result_valid <= 1'b0;
     end else begin
-      burn_stage <= {burn_stage[4:1], burn_valid};
-      wall_stage <= {wall_stage[4:1], wall_valid & ~burn_valid};
-      burn_result_valid <= burn_stage[5];
-      wall_result_valid <= wall_stage[5];
+      burn_stage <= {burn_stage[5:1], burn_valid};
+      wall_stage <= {wall_stage[5:1], wall_valid & ~burn_valid};
+      burn_result_valid <= burn_stage[6];
+      wall_result_valid <= wall_stage[6];
     end
   end
 
   // Carry the request fields along the table read
   always_ff @(posedge gated_clk) begin
-    stage_exp <= {stage_exp[4:1], request_exp};
-    stage_fraction <= {stage_fraction[2:1], request_fraction};
-    stage_scale <= {stage_scale[4:1], request_exp ? exp_scale : log_scale};
-    stage_narrow <= {stage_narrow[4:1], request_narrow};
-    stage_zero <= {stage_zero[4:1], ~|request_operand};
-    stage_tag <= {stage_tag[4:1], request_tag};
+    stage_exp <= {stage_exp[5:2], accepted_exp};
+    stage_fraction <= {stage_fraction[3:2], request_fraction};
+    stage_scale <= {stage_scale[5:2], accepted_exp ? exp_scale : log_scale};
+    stage_narrow <= {stage_narrow[5:2], accepted_narrow};
+    stage_zero <= {stage_zero[5:2], ~|accepted_operand};
+    stage_tag <= {stage_tag[5:2], accepted_tag};
   end
 
   // Capture the table word straight from the macro
@@ -159,7 +174,7 @@ module cte_log_exp (
     .PRODUCT_BITS(42)
   ) u_interpolation (
     .wide_factor($signed({1'b0, table_word[39:22]})),
-    .narrow_factor($signed({1'b0, stage_fraction[3]})),
+    .narrow_factor($signed({1'b0, stage_fraction[4]})),
     .addend({2'b00, table_word[63:40], 16'd0}),
     .sum(interpolation_rows[0]),
     .carry(interpolation_rows[1])
@@ -176,11 +191,11 @@ module cte_log_exp (
   end
 
   // Scale the log mantissa by the exponent
-  assign scale = $signed(stage_scale[5]);
+  assign scale = $signed(stage_scale[6]);
   assign log_sum = (26'(scale) <<< 17) + $signed({8'd0, mantissa[24:7]});
 
   always_comb begin
-    if (stage_zero[5]) begin
+    if (stage_zero[6]) begin
       log_value = -24'sd8388608;
     end else if (log_sum > 26'sd8388607) begin
       log_value = 24'sd8388607;
@@ -194,7 +209,7 @@ module cte_log_exp (
   // Shift the exp mantissa into the output format
   assign right_shift = 8'(-scale);
   assign shifted = (right_shift > 8'd24) ? 25'd0 : (mantissa >> right_shift);
-  assign exp_limit = stage_narrow[5] ? 24'h03FFFF : 24'hFFFFFF;
+  assign exp_limit = stage_narrow[6] ? 24'h03FFFF : 24'hFFFFFF;
 
   always_comb begin
     if (scale > 8'sd0) begin
@@ -208,9 +223,9 @@ module cte_log_exp (
 
   // Register the result
   always_ff @(posedge gated_clk) begin
-    result_value <= stage_exp[5] ? $signed(exp_value) : log_value;
-    result_zero <= stage_zero[5] & ~stage_exp[5];
-    result_tag <= stage_tag[5];
+    result_value <= stage_exp[6] ? $signed(exp_value) : log_value;
+    result_zero <= stage_zero[6] & ~stage_exp[6];
+    result_tag <= stage_tag[6];
   end
 
 endmodule

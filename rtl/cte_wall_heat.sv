@@ -45,6 +45,7 @@ module cte_wall_heat (
 
   logic                gated_clk;
   logic                issuing;
+  logic                round_pause;
   logic [2:0]          issue_round;
   logic [2:0]          issue_cylinder;
   logic                pressures_ready;
@@ -95,9 +96,11 @@ module cte_wall_heat (
   // Issue the rounds once their inputs are captured
   assign final_write = post_valid & (post_round == ROUND_RATIO_EXP) & (post_cylinder == 3'd7);
 
+  // Leave one cycle without a request after each round, so that nine cycles separate a cylinder's
+  // operations in successive rounds, the time from a request to the write of its result
   always_comb begin
     request_valid = 1'b0;
-    if (issuing) begin
+    if (issuing && !round_pause) begin
       case (issue_round)
         ROUND_SPEED_LOG: request_valid = 1'b1;
         ROUND_PRESSURE_LOG: request_valid = pressures_ready;
@@ -112,6 +115,7 @@ module cte_wall_heat (
     if (!rst_n) begin
       busy <= 1'b0;
       issuing <= 1'b0;
+      round_pause <= 1'b0;
       issue_round <= ROUND_SPEED_LOG;
       issue_cylinder <= 3'd0;
       pressures_ready <= 1'b0;
@@ -119,6 +123,7 @@ module cte_wall_heat (
       post_valid <= 1'b0;
     end else begin
       post_valid <= result_valid;
+      round_pause <= request_accepted && issue_cylinder == 3'd7;
       if (step_start) begin
         busy <= 1'b1;
         issuing <= 1'b1;
