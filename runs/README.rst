@@ -36,4 +36,16 @@ corner in the functional mode unless a record says otherwise.
      - not routed
      - core 4,547 x 1,300 um, 53.2 % after buffering
 
-Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``.
+   * - 003
+     - 251717a
+     - detailed placement
+     - -7.77
+     - -9,456 (after buffering)
+     - -0.29 (fast)
+     - not routed
+     - not routed
+     - 147,783 cells; core 4,555 x 1,300 um, 53.3 % after buffering
+
+Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
+``003-operand-selection.rst``. WNS is the flow's figure after detailed
+placement; TNS is at the slow corner in ``func`` after buffering.

@@ -9,11 +9,11 @@ hardened block in IHP SG13G2 with ten single-port SRAMs, a 117.5 MHz core
 clock and a 50 MHz register port, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Placed base revision, run 002: SRAMs orange, integrators dark blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-place-1.png)
+![Placed base revision, run 003: SRAMs orange, integrators dark blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-place-3.png)
 
 ## Status
 
-The base revision is placed (trial outline, run 002). It is not routed and not
+The base revision is placed (trial outline, run 003). It is not routed and not
 signed off. The RTL is not frozen. The diesel revision is not built.
 
 | Target (specification) | Measured | Status |
@@ -21,20 +21,20 @@ signed off. The RTL is not frozen. The diesel revision is not built.
 | 128 cycles per crank step, sustained | 128 (bench run `workload`) | met |
 | Bit-exact against the reference model | 9 bench runs pass, 0 mismatches | met |
 | Fixed point against floating point over an engine cycle | peak pressure -0.025 %, temperatures within 0.17 % (`model/float_check.py`) | met |
-| Mutants: 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | met |
-| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | setup slack at placement -8.87 ns in `func` (-5.26 ns after a repair probe) | open |
+| Mutants: 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met |
+| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | setup slack at placement -7.77 ns, TNS -9,456 ns (run 003; a repair probe on run 002 reached -5.26 ns) | open |
 | Hold at the fast corner | -0.29 ns before the clock tree (no hold repair yet) | open |
-| About 32,000 cells (locked ceiling 64,000) | 151,141 cells, 2.08 mm2 before scan | missed |
-| Outline about 3.5:1 at 50 % utilization | trial core 4,547 x 1,300 um at 49.9 % | trial, not frozen |
+| About 32,000 cells (locked ceiling 64,000) | 147,783 cells, 2.08 mm2 before scan | missed |
+| Outline about 3.5:1 at 50 % utilization | trial core 4,555 x 1,300 um at 50 % | trial, not frozen |
 | Ten SRAMs in three rows, pins facing the bands | placed and checked | met at placement |
 | Pins: inputs north, results south, register port and scan west | placed and checked | met at placement |
 | Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | checked on the placed design | met at placement |
-| Band density at most about 65 % | lane bands 51.6 % and 50.7 %, west part 57.3 % | met at placement |
+| Band density at most about 65 % | lane bands 51.6 % and 50.0 %, west part 57.7 % | met at placement |
 | Static IR drop 3 % per rail | not run | open |
 | DRC, LVS, routing, antennas | not run | open |
 | Sign-off (`signoff run signoff/cte.toml`) | lock, design, bench, mutants and `--early` pass; the full run has not been made | open |
 
-The figures come from commit 43bac06 (runs 001 and 002). `signoff/pending`
+The figures come from commit 251717a (run 003, placement and cell count), commit 43bac06 (run 002) and the bench, mutant and CI runs on this README's commit. `signoff/pending`
 lists the misses that sign-off will report, with their figures.
 
 Closed: specification, interface and review table (`doc/`), reference model
@@ -42,7 +42,7 @@ and bench cases, RTL of every unit at full size, self-checking bench with
 mutant coverage, constraints for both modes, flow through placement with its
 floorplan check, CI.
 
-Open: setup timing (run 002 names the long paths and the next fixes), cell
+Open: setup timing (run 003 names the long paths and the next fixes), cell
 count and area (run 001), clock tree, routing, GDS, power and IR drop, scan
 chains, coverage, the outline at RTL freeze, the diesel revision, and
 sign-off.
