@@ -44,20 +44,23 @@ CTE_DETAIL_INPUTS = $(CTE_ROOT)/flow/clock_tree.mk \
   $(addprefix $(CTE_ROOT)/flow/scripts/,gate_split.tcl cte_pnr.tcl resize_report.tcl detail_place_report.tcl)
 CTE_CTS_INPUTS = $(CTE_ROOT)/flow/clock_tree.mk $(addprefix $(CTE_ROOT)/flow/scripts/,cte_pnr.tcl pre_cts.tcl post_cts.tcl)
 CTE_GRT_INPUTS = $(CTE_ROOT)/flow/routing.mk $(addprefix $(CTE_ROOT)/flow/scripts/,pre_global_route.tcl post_global_route.tcl \
-  global_route_hold.tcl congestion_image.tcl)
+  global_route_repair.tcl congestion_image.tcl)
 CTE_ROUTE_INPUTS = $(addprefix $(CTE_ROOT)/flow/scripts/,route_repair.tcl cte_pnr.tcl cte_util.tcl)
 CTE_FINISH_INPUTS = $(addprefix $(CTE_ROOT)/flow/scripts/,final_summary.tcl cte_pnr.tcl)
 CTE_CLOCK_INPUTS = $(CTE_ROOT)/scripts/clock_report.tcl $(CTE_ROOT)/flow/scripts/cte_pnr.tcl
 CTE_TOOLS = $(shell { yosys -V; openroad -version; } 2>/dev/null | sha256sum | cut -c1-16)
 
 # Print the hash of a stage: its upstream stamp, settings and input files
-cte_hash = { cat $(1) /dev/null; echo '$(REVISION) $(FLOW_VARIANT) $(NUM_CORES) $(CTE_TOOLS)'; \
-  sha256sum $(2) $(3); } | sha256sum | cut -c1-64
+# (synthesis and sizing give the same netlist at any thread count, so they
+# leave it out), and the netlist without its source-line attributes, so that
+# an RTL edit that moves lines alone reruns nothing after synthesis
+cte_hash = { cat $(1) /dev/null; echo '$(REVISION) $(FLOW_VARIANT) $(4) $(CTE_TOOLS)'; \
+  sha256sum $(2); $(if $(3),sed -E 's/\(\* src = "[^"]*" \*\) *//g' $(3) | sha256sum;) } | sha256sum | cut -c1-64
 
 # Run a stage unless its stamp holds the same hash and its database exists
 define cte_stage
 	@mkdir -p $(CTE_STAMPS)
-	@hash=$$($(call cte_hash,$(2),$(3),$(4))); \
+	@hash=$$($(call cte_hash,$(2),$(3),$(4),$(if $(filter synth cell-count core-size,$(1)),any,$(NUM_CORES)))); \
 	if [ -f $(5) ] && [ "$$(cat $(CTE_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(5)"; \
 	else \
@@ -130,15 +133,15 @@ cts: detail-place
 	  $(CTE_RUN)$(CTE_ROOT)/scripts/clock_report.tcl CLOCK_ODB=$(CTE_RESULTS)/4_cts.odb \
 	    CLOCK_REPORT=4_clock_report.txt RUN_LOG_NAME_STEM=4_2_clock_report)
 
-# Route globally, draw the congestion and repair hold on the routes. The
-# picture comes first, because the incremental routing of the hold repair
+# Route globally, draw the congestion and repair on the routes. The
+# picture comes first, because the incremental routing of the repair
 # leaves only its own nets in the stored congestion map. Detailed routing
 # starts only from a global route without overflow.
 global-route: cts
 	$(call cte_stage,global-route,$(CTE_STAMPS)/cts,$(CTE_GRT_INPUTS),,$(CTE_RESULTS)/5_1_grt.odb, \
 	  $(CTE_ORFS_LATE) do-5_1_grt && \
 	  $(CTE_RUN)$(CTE_ROOT)/flow/scripts/congestion_image.tcl RUN_LOG_NAME_STEM=5_1_congestion_image && \
-	  $(CTE_RUN)$(CTE_ROOT)/flow/scripts/global_route_hold.tcl RUN_LOG_NAME_STEM=5_1_global_route_hold)
+	  $(CTE_RUN)$(CTE_ROOT)/flow/scripts/global_route_repair.tcl RUN_LOG_NAME_STEM=5_1_global_route_repair)
 	@overflow=$$(awk '/Final congestion report/ { report = 1; total = "" } \
 	  report && /^Total +[0-9]+ +[0-9]+ / { total = $$NF; report = 0 } END { print total }' $(CTE_LOGS)/5_1_grt.log); \
 	if [ "$$overflow" != 0 ]; then \

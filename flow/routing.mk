@@ -8,17 +8,26 @@ export PRE_GLOBAL_ROUTE_TCL = $(CTE_FLOW)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CTE_FLOW)/scripts/post_global_route.tcl
 export CTE_CLOCK_LAYERS = Metal4-Metal5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Repair on the global routes, in a session after the global router's:
+# slew and capacitance with a margin in percent, then setup with a margin in
+# ns, then hold at both corners with HOLD_SLACK_MARGIN
+export CTE_GRT_SLEW_MARGIN = 10
+export CTE_GRT_CAP_MARGIN = 10
+export CTE_GRT_SETUP_MARGIN = 0.05
+export CTE_GRT_SETUP_PASSES = 200
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Repair on the routed database, inside the detailed router's session, at
 # each corner's extracted parasitics. The router keeps its state there, so
-# the changed nets are routed incrementally. Hold gets a margin at every
-# corner because sign-off also times the typical corner.
+# the changed nets are routed incrementally. Hold gets the same margin as
+# after the tree: at 0.08 ns, run 008 added 941 hold buffers there, where it
+# had missed by 0.080 ns at worst.
 export POST_DETAIL_ROUTE_TCL = $(CTE_FLOW)/scripts/route_repair.tcl
 export CTE_ROUTE_REPAIR = 1
 export CTE_ROUTE_SETUP_MARGIN = 0.05
 export CTE_ROUTE_TNS_END_PERCENT = 100
-export CTE_ROUTE_HOLD_MARGIN = 0.08
+export CTE_ROUTE_HOLD_MARGIN = 0.05
 
 # Finishing, with fill cells only. Decap cells are left out.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

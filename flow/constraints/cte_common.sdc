@@ -81,8 +81,18 @@ set_input_delay {*}$host_outside -min 0.0 $host_scan_inputs
 set_output_delay {*}$host_outside -max $host_scan_budget $host_scan_outputs
 set_output_delay {*}$host_outside -min 0.0 $host_scan_outputs
 
-# Time the test controls on clk, which holds nearly all their loads
-set_input_delay {*}$outside -max $scan_budget $test_controls
+# Time the test controls on clk, which holds nearly all their loads. They
+# change only in the shift mode's setting, with the 11 ns budget at its 40 ns
+# period, so the flow bounds them by that period instead of the functional
+# one: at a third of 8.51 ns, the repair after the tree spent its passes on
+# scan_en paths that missed by up to 3 ns and that sign-off never times in
+# the functional mode, where scan_en is held (run 008).
+if {$free_test_controls} {
+  set_input_delay {*}$outside -max 11.0 $test_controls
+  set_max_delay 40.0 -from $test_controls
+} else {
+  set_input_delay {*}$outside -max $scan_budget $test_controls
+}
 set_input_delay {*}$outside -min 0.0 $test_controls
 
 # Time the resets from the port, as their bound below counts from there
