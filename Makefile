@@ -4,7 +4,8 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 REVISION ?= base
-SIGNOFF_CONFIG = signoff/cte.toml
+# The diesel's sign-off adds the outline and pin comparison with the base
+SIGNOFF_CONFIG = $(if $(filter diesel,$(REVISION)),signoff/cte-diesel.toml,signoff/cte.toml)
 SIGNOFF_OUT = build/signoff
 PLACED_DB = build/flow/results/ihp-sg13g2/cte/$(REVISION)/3_3_place_gp.odb
 
