@@ -47,7 +47,7 @@ scan-shift-fault:
 
 # Rebuild the revision to GDS, then sign it off and run the project's own checks.
 # It takes hours and runs outside CI. Every step runs, and the target fails if any failed.
-signoff: power-sources
+signoff: power-sources views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j 8 --record --out $(SIGNOFF_OUT)/cte-$(REVISION) || failed="$$failed signoff"; \
 	$(CTE_RUN)$(CTE_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=$(CTE_RESULTS)/6_final.odb \

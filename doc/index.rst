@@ -16,3 +16,5 @@ lanes, with ten SRAMs, in IHP SG13G2 at 117.5 MHz.
   them.
 * `Integration <integration.rst>`_ gives the outline, pins, power feed,
   clocks and views that the chip needs.
+* `Release notes <release-notes.rst>`_ give what each release holds and
+  what release 1.0 still waits for.

@@ -67,11 +67,14 @@ Clocks and timing
 port crosses between them inside the block, so the chip needs no crossing
 of its own. Port budgets count from the mean clock arrival at the block's
 registers, as the block's SDC states with ``at_mean_arrival``. On the
-routed block (run 007), ``clk`` reaches the flops 2.90 ns after the pin on
-average at the slow corner and 1.29 ns at the fast corner, and ``host_clk``
-1.19 ns and 0.63 ns. The chip's tree must balance against these delays. The
-flops of ``clk`` still spread over 1.67 ns at the slow corner, which is an
-open item of the block.
+routed base revision (run 009, extracted), ``clk`` reaches the flops 2.49 ns
+after the pin on average at the slow corner and 1.02 ns at the fast corner,
+and ``host_clk`` 0.48 ns and 0.21 ns; the SRAM clocks lead the flops' mean
+by 1.23 ns at slow. The chip's tree must balance against these delays. The
+flops of ``clk`` spread over 1.28 ns at the slow corner on the routed
+database (0.43 ns with placement parasitics after the tree), which is an
+open item of the block. The flops on port paths lie within 0.16 ns of the
+mean, inside 3 % of the period.
 
 The constraints are ``flow/constraints/cte_func.sdc`` for the functional
 mode and ``flow/constraints/cte_shift.sdc`` for scan shift at 25 MHz.
@@ -115,11 +118,15 @@ to ``build/views/NAME/``:
 The same target checks the LEF's pins against the database, reads each
 Liberty file in OpenSTA and each SDC alone on the netlist, and times a small
 top that holds the block by its Liberty and port budgets against the
-block's own port slacks. On run 007, ``result_valid`` leaves the block 3.65
-ns after ``clk`` at the slow corner and 1.62 ns at the fast one.
+block's own port slacks. On run 009's base revision all seven checks pass.
 
-The views built so far come from run 007's database, which still misses
-timing and two antenna rules (see the README), so they serve floorplanning
-and budgets of the chip, not its sign-off. No views are committed yet. The diesel
-revision has been placed, not routed, so the comparison of the two
-revisions' outlines and pins (``make outline-pins``) has not been run on it.
+The LEF, the Liberty files and the SDC of the base revision from run 009
+are committed under ``views/base/`` (``views/README.rst`` names their
+generators), and sign-off's ``rebuilt`` check compares them with a fresh
+build. That layout still misses setup by 0.136 ns at 4 internal endpoints
+and has 13 Metal2 errors in the DRC deck (see the README), so the views
+serve the chip's floorplan and budgets, not its sign-off. The GDS (222 MB),
+the final netlist (50 MB) and the SPEF files (214 MB each) are built in
+``build/views/base/`` and not committed. The diesel revision's views are
+not built: its layout has not been finished, so the comparison of the two
+revisions' outlines and pins (``make outline-pins``) has not been run.

@@ -76,3 +76,17 @@ workload = "test=workload"
 # their six decks found nothing, and the sixth had not ended.
 [decks]
 extra_rules = false
+
+# Committed hand-off views (views/README.rst) against the ones that make views
+# has just built from the final layout
+[[rebuilt]]
+committed = "views/$revision/cte.lef"
+built = "build/views/$revision/cte.lef"
+
+[[rebuilt]]
+committed = "views/$revision/cte_*.lib"
+built = "build/views/$revision/cte_*.lib"
+
+[[rebuilt]]
+committed = "views/$revision/cte_*.sdc"
+built = "build/views/$revision/cte_*.sdc"

@@ -9,60 +9,65 @@ hardened block in IHP SG13G2 with ten single-port SRAMs, a 117.5 MHz core
 clock and a 50 MHz register port, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed base revision, run 007: SRAMs orange, integrators dark blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-route-7.png)
+![Routed base revision, run 009: SRAMs orange, integrators dark blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-route-9.png)
 
 ## Status
 
-The base revision was routed to GDS and signed off in full once, by `make
-signoff`, which ended SIGNOFF OPEN (run 007, `runs/007-first-routing.rst`).
-Its misses were traced to their causes, and run 008
-(`runs/008-clock-gates-by-region.rst`) rebuilds the base revision with the
-fixes: synthesis keeps every register for the rtl check, each clock gate is
-cloned by placement region, the flow estimates and extracts each corner's
-parasitics as sign-off does, the clock is routed on Metal4 and Metal5 with
-double spacing on the trunk, and the routed database is repaired in the
-router's own session. Run 008 reached detailed routing with 0 violations in
-this work; its repair, finishing and sign-off have not run to the end, so
-the sign-off figures below are still run 007's. The RTL of the base revision
-is frozen at commit 0b5d428. The diesel revision's RTL, model and bench runs
-are in place (commits b4f84b0 and 8edb66b); its layout has been placed, not
-routed.
+Run 009 (`runs/009-repair-on-global-routes.rst`) rebuilt the base revision
+from an empty build folder with the flow of commits 294dd5e and ed0c24c and
+signed it off in full with `make signoff REVISION=base`, which ended
+SIGNOFF FAIL.
+Against run 007's sign-off, the rtl, antenna and clocks classes now pass and
+hold is met at every corner. Open on the base revision: setup misses by
+0.136 ns at 4 endpoints (clock-gate enables of lane 0's cylinder 2 bank,
+2.3 mm from the register that drives them), the layout has 13 Metal2 width
+and spacing errors in the DRC deck (the router reported 0), and the flops'
+clock spread after routing is 1.28 ns. Sign-off's routing check finds
+22,748 Metal2 and 5,638 Metal3 and Metal4 minimum-area violations, because
+the routed repair extracts parasitics in the router's session, which drops
+the router's patches before the database is written, and 30 pins miss the
+slew limit and 23 the capacitance limit at the slow corner. The base RTL is
+frozen at commit 0b5d428. The diesel revision was synthesized, placed,
+routed globally and routed in detail to 0 violations in run 009; its
+routed repair was stopped when the machine ran out of memory, so it has no
+final layout, no sign-off, no views and no outline and pin comparison yet.
 
 | Target (specification) | Measured | Status |
 |---|---|---|
-| 128 cycles per crank step, sustained | 128 in both revisions (bench run `workload`) | met |
-| Bit-exact against the reference model | base 10 of 10 bench runs pass, diesel 12 of 12, 0 mismatches; on the synthesis and final netlists of run 007 (sign-off `gatesim`) | met |
+| 128 cycles per crank step, sustained | 128 in both revisions (bench run `workload`; sign-off `bench`, run 009) | met |
+| Bit-exact against the reference model | base 10 of 10 bench runs pass, diesel 12 of 12, 0 mismatches; on the synthesis and final netlists of run 009 (sign-off `gatesim`, 20 of 20) | met |
 | Fixed point against floating point over an engine cycle | base: peak pressure -0.022 %, temperatures within 0.17 %; diesel pilot-and-main cycle: peak pressure -0.106 %, temperatures within 0.08 %, each burned fraction within 0.1 % (`model/float_check.py`) | met |
 | Zone masses moved every sub-step | growing zone within 3.8 % of the exact release at a doubling step (44 % before) | met |
 | First step of a run | within 0.03 % of a run passing the same angle (3.7 % before the priming step) | met |
 | A reset at any moment leaves only complete accesses | reset skew check, 460 trials, 0 failures (`scripts/reset_skew.sh`) | met |
-| Mutants: 26 of 30, 14 of 20 in control | base 27 of 30 and 18 of 20, diesel 27 of 30 and 18 of 20 | met |
+| Mutants: 26 of 30, 14 of 20 in control | base 27 of 30 and 18 of 20 (sign-off `mutants`, run 009), diesel 27 of 30 and 18 of 20 (commit 8edb66b) | met |
 | Coverage: 90 % of lines and branches | base 98.26 % lines, 96.62 % branches; diesel 98.2 % and 96.43 % | met |
-| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | run 007, signed off: setup -1.73 ns in `func` at the slow corner, 35 endpoints. Run 008: -0.39 ns after the tree (functional mode as signed off, placement parasitics) | missed |
-| Hold at every corner | run 007: -0.65 ns slow, -0.51 ns typical, -0.45 ns fast. Run 008: met after the tree at both flow corners, 316 hold buffers | missed at run 007 |
-| Recovery and removal of the resets | met in both modes at every corner (run 007) | met |
-| Clock tree: fanout 8, SRAM clocks early | run 008 tree: spread at the flops 0.43 ns at slow (1.0 ns in run 007 at the same stage, 1.67 ns after its routing), SRAM clocks 1.09 ns ahead; routed spread and clock slew not measured yet | open |
-| About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | 152,046 cells, 2.24 mm2 before scan (run 008); 150,328 in run 007 | met |
+| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | base, run 009, signed off: setup -0.136 ns in `func` at the slow corner, 4 of 44,886 endpoints, TNS -0.45 ns; the flow's final report read the same -0.136 ns | missed by 0.136 ns |
+| Hold at every corner | base, run 009, signed off: met in both modes at every corner | met |
+| Recovery and removal of the resets | met in both modes at every corner (run 009) | met |
+| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | base, run 009: sign-off `clocks` passes; SRAM clocks lead the flops by 1.23 ns (slow, routed); flops spread 1.28 ns routed (0.43 ns after the tree with placement parasitics) | slew met, spread open |
+| About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | 152,046 cells synthesized, 202,044 in the final layout with scan, tree and repair (run 009) | met |
 | Die at most 6,443,300 um2, both revisions | 4,721.76 x 1,364.58 um, 6,443,219 um2, fixed in the flow | met |
-| Outline about 3.5:1 at 50 % utilization | core 4,701.6 x 1,341.9 um, 50.9 % with run 008's netlist | met |
-| Diesel near 54 % in the base outline | 55.6 % at floorplan; placed lane bands 55.7 % and 55.9 %, west part 63.4 % (global placement) | placed, not routed |
-| Ten SRAMs in three rows, pins facing the bands | placed and checked; sign-off `macros` passes (run 007) | met |
+| Outline about 3.5:1 at 50 % utilization | core 4,701.6 x 1,341.9 um, 50.9 % (run 009) | met |
+| Diesel near 54 % in the base outline | 55.6 % at floorplan; lane bands 55.7 % and 55.8 %, west part 63.2 % after global placement (run 009) | routed, not finished |
+| Ten SRAMs in three rows, pins facing the bands | placed and checked; sign-off `macros` passes (run 009) | met |
 | Pins: inputs north, results south, register port and scan west | placed and checked | met |
-| Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | sign-off `routing` passes with these layers (run 007) | met |
-| Band density at most about 65 % | run 008: lane bands 51.7 % and 50.9 %, west part 57.6 % | met at placement |
-| Scan chains shift | 8 chains pass on the routed netlist (run 007); the check fails on a cut chain (`scripts/scan_shift.sh`) | met at run 007 |
-| Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | 0.08 % on VDD and VSS at 37.3 mW (run 007) | met at run 007 |
-| Routing, antennas | run 007: 2 nets over the antenna ratio; run 008: 0 router violations before the repair, antennas pending | open |
-| Slew and capacitance limits | 72 and 55 pins over at the slow corner (run 007) | missed at run 007 |
-| DRC and LVS | DRC passes on the kit's main rules (extra rules left out, density not checked); LVS passes (run 007) | met, extra rules not run |
-| Sign-off (`signoff run signoff/cte.toml`) | run 007: SIGNOFF OPEN, 23 checks pass; rtl, antenna, slack, clocks and electrical open | open |
+| Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | run 009: these layers, but sign-off `routing` fails on 28,386 minimum-area errors (patches dropped by the repair's extraction), 24 Metal2 spacing errors and 1 notch | open |
+| Band density at most about 65 % | run 009: base lane bands 51.6 % and 50.9 %, west part 57.5 %; diesel 55.7 %, 55.8 % and 63.2 % | met at placement |
+| Scan chains shift | 8 chains, 21,852 of 21,852 flops, shift on the final netlist of run 009 (`scripts/scan_shift.sh`, SCAN PASS); the check fails on a cut chain (`make scan-shift-fault`) | met |
+| Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | sign-off `ir` passes (run 009) | met |
+| Antennas | sign-off `antenna` passes (run 009); the router's own check found 0 nets after its last round | met |
+| Slew and capacitance limits | run 009, base: 30 pins over the slew limit at slow (worst 3.30 ns against 2.51 ns, read multiplexer), 23 over the capacitance limit at slow (worst 480 fF against 300 fF) | missed |
+| DRC and LVS | DRC: 2 Metal2 width (M2.a) and 11 Metal2 spacing (M2.b) errors on the kit's main rules (extra rules left out, density not checked); LVS passes (run 009) | DRC open, LVS met |
+| Sign-off (`signoff run signoff/cte.toml`) | run 009, base: the sign-off run ended SIGNOFF FAIL: 22 checks pass; routing and drc fail, slack and electrical are open, and rtl, antenna and clocks failed only because their pending rows had nothing left under them (the rows are now removed) | open |
+| Hand-off views | base: LEF, Liberty at three corners and SDC per mode committed under `views/base/` from run 009, with their checks passing; diesel: not built | base built |
 
-The sign-off figures come from run 007: commit 0b5d428's RTL with the flow of
-commit c9c5d9f, rebuilt at fef09fe and signed off by `make signoff` at
-e6295bc. Run 008's figures come from the flow of commit 38af48e on the same
-RTL. The bench, mutant and coverage figures come from
-`signoff run --only bench,mutants,coverage` on commit 8edb66b's RTL and
-bench, and the model's figures from `make model-check` on the same commit.
+The sign-off figures come from run 009: the flow of commits 294dd5e and
+ed0c24c from an empty build folder, signed off by `make signoff` on the same
+tree (committed with the run record). The bench and coverage figures of the
+base revision come from that sign-off run; the diesel's bench, mutant and
+coverage figures from `signoff run --only bench,mutants,coverage` on commit
+8edb66b, and the model's figures from `make model-check` on the same commit.
 `signoff/pending` lists the misses, with their figures.
 
 Closed: specification, interface and review tables for both revisions
@@ -70,17 +75,18 @@ Closed: specification, interface and review tables for both revisions
 full size (base frozen, diesel behind `CTE_DIESEL` with the base netlist
 unchanged), self-checking bench with mutant and coverage checks, reset skew
 and scan shift checks, constraints for both modes, flow to GDS with its
-floorplan check, IR-drop feed points, the hand-off view scripts and their
-checks, CI.
+floorplan check and its repairs after the tree, on the global routes and on
+the routed database, IR-drop feed points, the base revision's views with
+their checks, CI; on the base revision's layout: hold, antennas, clock slew,
+the rtl and equivalence checks, IR drop.
 
-Open: sign-off of run 008 (the route repair, antennas, slew and capacitance
-after routing, the routed tree's spread and clock slew at the typical corner,
-and the rtl check on the new netlist), the setup paths from the register
-port's `run_start` and the read multiplexer behind `table_select` that run
-008 shows, the diesel layout and its sign-off, the outline and pin
-comparison (its generator is in place, the diesel database is not), and
-committed views with their `[[rebuilt]]` entries, which wait for a signed-off
-database.
+Open: the base's setup miss at the bank-gate enables of lane 0's cylinder 2
+and its Metal2 DRC errors, the minimum-area errors from the repair's
+extraction, slew and capacitance after the repair's routing, the routed
+clock spread, the diesel
+layout (to be rerun with memory to spare), its sign-off, views and the
+outline and pin comparison, and release 1.0, whose notes
+(`doc/release-notes.rst`) list what it waits for.
 
 ## Testing
 
@@ -114,13 +120,18 @@ standalone SDC per mode, in `build/views/NAME/`, with their checks; on run
 `make view-faults` (each view check on its planted fault), `make
 outline-pins` (the outline and pin comparison of the two revisions, written
 to `doc/outline_pins.rst`), and
-`make signoff`, which rebuilds the revision to GDS, runs `signoff` in full
-and the project's own checks (outside CI). `make finish NUM_CORES=8` rebuilt
-the base revision from an empty `build/flow` at commit c9c5d9f in 2 h 37 min,
-and again at commit fef09fe in 4 h 53 min beside other runs, each time with
-a final netlist identical to run 007's. `make signoff NUM_CORES=8` then ran
-to its end on that database at commit e6295bc in
-1 h 18 min: every step passed, the sign-off run ended SIGNOFF OPEN with the misses below, the floorplan, four-state, reset skew and scan shift checks passed, and the scan check failed on its cut chain as it must (run 007). Build results go to
+`make signoff`, which rebuilds the revision to GDS, builds its views, runs
+`signoff` in full and the project's own checks (outside CI). In run 009,
+`make finish REVISION=base NUM_CORES=8` rebuilt the base revision from an
+empty `build/flow` in about 4 h 32 min (3 h 32 min of it in detailed
+routing, its antenna rounds and the routed repair), beside a diesel build
+at 6 threads; `make signoff` then ran its sign-off in 57 minutes. Keep
+`NUM_CORES` the same for every target on one build: the stages after
+sizing hash the thread count, so another count reruns the flow from the
+floorplan (`make views` takes `CTE_VIEW_THREADS` for its own tools). A
+flow run beside a sign-off run needs about 25 GB of the machine's memory
+between them; in run 009 a third job took the diesel's router over the
+47 GB and the kernel stopped it. Build results go to
 `build/`.
 
 ## Tools
