@@ -45,7 +45,8 @@ CTE_DETAIL_INPUTS = $(CTE_ROOT)/flow/clock_tree.mk \
 CTE_CTS_INPUTS = $(CTE_ROOT)/flow/clock_tree.mk $(addprefix $(CTE_ROOT)/flow/scripts/,cte_pnr.tcl pre_cts.tcl post_cts.tcl)
 CTE_GRT_INPUTS = $(CTE_ROOT)/flow/routing.mk $(addprefix $(CTE_ROOT)/flow/scripts/,pre_global_route.tcl post_global_route.tcl \
   global_route_repair.tcl congestion_image.tcl)
-CTE_ROUTE_INPUTS = $(addprefix $(CTE_ROOT)/flow/scripts/,route_repair.tcl cte_pnr.tcl cte_util.tcl)
+CTE_ROUTE_INPUTS = $(CTE_ROOT)/flow/detail_route.mk \
+  $(addprefix $(CTE_ROOT)/flow/scripts/,route_repair.tcl extract_corners.tcl cte_pnr.tcl cte_util.tcl)
 CTE_FINISH_INPUTS = $(addprefix $(CTE_ROOT)/flow/scripts/,final_summary.tcl cte_pnr.tcl)
 CTE_CLOCK_INPUTS = $(CTE_ROOT)/scripts/clock_report.tcl $(CTE_ROOT)/flow/scripts/cte_pnr.tcl
 CTE_TOOLS = $(shell { yosys -V; openroad -version; } 2>/dev/null | sha256sum | cut -c1-16)

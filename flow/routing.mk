@@ -1,4 +1,4 @@
-# Templemore-CTE routing and finishing
+# Templemore-CTE global routing and finishing
 
 # Global routing. The global router does not repair timing, which is
 # repaired after the tree and again on the routed database. Clock nets are
@@ -16,19 +16,11 @@ export CTE_GRT_SLEW_MARGIN = 10
 export CTE_GRT_CAP_MARGIN = 10
 export CTE_GRT_SETUP_MARGIN = 0.05
 export CTE_GRT_SETUP_PASSES = 200
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-
-# Repair on the routed database, inside the detailed router's session, at
-# each corner's extracted parasitics. The router keeps its state there, so
-# the changed nets are routed incrementally. Hold gets the same margin as
-# after the tree: at 0.08 ns, run 008 added 941 hold buffers there, where it
-# had missed by 0.080 ns at worst.
-export POST_DETAIL_ROUTE_TCL = $(CTE_FLOW)/scripts/route_repair.tcl
-export CTE_ROUTE_REPAIR = 1
-export CTE_ROUTE_SETUP_MARGIN = 0.05
-export CTE_ROUTE_TNS_END_PERCENT = 100
-export CTE_ROUTE_HOLD_MARGIN = 0.05
 
 # Finishing, with fill cells only. Decap cells are left out.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export POST_FINAL_REPORT_TCL = $(CTE_FLOW)/scripts/final_summary.tcl
+
+# Detailed routing and its repair, in a file of their own, so that changing
+# them reruns the route stage alone
+include $(CTE_FLOW)/detail_route.mk

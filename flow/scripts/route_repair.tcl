@@ -1,20 +1,44 @@
 # Templemore-CTE repair on the routed database, in the detailed router's session
 #
-# This runs as POST_DETAIL_ROUTE_TCL, after the router and its antenna rounds.
-# The router keeps its state in this session, so the repair's changes are
-# routed incrementally, as after an antenna repair. Routed wires read back in
-# a new session are not taken up that way (run 007).
+# This runs as POST_DETAIL_ROUTE_TCL, after the router's first run. The router
+# keeps its state in this session, so the repair's changes are routed
+# incrementally, as after an antenna repair. Routed wires read back in a new
+# session are not taken up that way (run 007). The flow's own antenna rounds
+# are off (SKIP_ANTENNA_REPAIR_POST_DRT): they run here, after the repair, so
+# that the repair's wires are checked as well and no round is spent twice.
+#
+# Parasitics come from each written copy of the database, extracted in a
+# process of its own (cte_extract_copy): extraction in this session drops the
+# router's patches, which run 009's final layout lost so.
 
 source [file join [file dirname [info script]] cte_util.tcl]
 source [file join [file dirname [info script]] cte_pnr.tcl]
 
-if {![cte_env CTE_ROUTE_REPAIR 0]} {
-  puts "Route repair: off (CTE_ROUTE_REPAIR)"
-  return
-}
-
 set ::cte_repair_summary 5_2_repair_summary.txt
 file delete [file join $::env(REPORTS_DIR) $::cte_repair_summary]
+
+# Extract a database that this session has written, in a process of its own
+# (extract_corners.tcl), and read its parasitics at each corner
+set ::cte_route_scripts [file dirname [file normalize [info script]]]
+proc cte_extract_copy {prefix odb} {
+  set base [file join $::env(RESULTS_DIR) $prefix]
+  set log [file join $::env(LOG_DIR) ${prefix}_extract.log]
+  foreach corner $::env(CORNERS) {
+    file delete ${base}_${corner}.spef
+  }
+  set ::env(CTE_EXTRACT_ODB) $odb
+  set ::env(CTE_EXTRACT_PREFIX) $base
+  set start [clock seconds]
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join $::cte_route_scripts extract_corners.tcl] >& $log
+  puts "Route repair: [file tail $odb] extracted in a process of its own in [expr {[clock seconds] - $start}] s, log $log"
+  foreach corner $::env(CORNERS) {
+    if {![file exists ${base}_${corner}.spef]} {
+      error "extraction wrote no ${base}_${corner}.spef, see $log"
+    }
+    read_spef -corner $corner ${base}_${corner}.spef
+  }
+}
 
 proc cte_repair_note {line} {
   puts "Route repair: $line"
@@ -95,7 +119,26 @@ proc cte_mend_hold {margin rounds cell_name setup_reserve} {
   return $inserted
 }
 
+# Antenna rounds: check, repair and route again, at most the given number
+proc cte_antenna_rounds {limit} {
+  set rounds 0
+  while {[check_antennas] && $rounds < $limit} {
+    repair_antennas
+    detailed_route {*}$::all_args
+    incr rounds
+  }
+  cte_repair_note "antenna rounds $rounds (at most $limit)"
+}
+
 set block [ord::get_db_block]
+# Hooks are sourced inside a procedure: what the procedures share is global
+set ::antenna_limit [cte_env CTE_ROUTE_ANTENNA_ROUNDS 4]
+
+if {![cte_env CTE_ROUTE_REPAIR 0]} {
+  puts "Route repair: off (CTE_ROUTE_REPAIR)"
+  cte_antenna_rounds $::antenna_limit
+  return
+}
 
 # Repair against the functional mode as sign-off constrains it, with the test
 # controls held. The flow's own constraints leave them free, which adds
@@ -105,86 +148,115 @@ set ::env(CTE_FLOW_SDC) 0
 read_sdc $::env(CTE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Keep the database as routed, before the repair
-orfs_write_db [file join $::env(RESULTS_DIR) 5_2_0_route_unrepaired.odb]
-
-cte_extract_corners 5_2_routed
-cte_timing_summary "detailed routing, extracted" $::cte_repair_summary
-cte_electrical_note
-
-set before [cte_cell_state]
-set mode [cte_env CTE_ROUTE_REPAIR_PARASITICS extracted]
-global_route -start_incremental
-if {$mode eq "global_routing"} {
+# Parasitics of the routed wires from a written copy. The global routes'
+# estimate stays the source for every net that the repair changes: without
+# one, the repair saw its new nets without wires (EST-0027 in run 009), met
+# setup at +0.053 ns and lost 0.19 ns once they were routed.
+proc cte_routed_parasitics {prefix odb} {
+  write_db $odb
   estimate_parasitics -global_routing
+  cte_extract_copy $prefix $odb
 }
 
-# Slew and capacitance first, then setup, then hold with setup kept
-repair_design -verbose
-# The flow erases other stages' settings before routing, so the margins have
-# names of their own
-repair_timing -setup -setup_margin [cte_env CTE_ROUTE_SETUP_MARGIN 0.0] \
-  -repair_tns [cte_env CTE_ROUTE_TNS_END_PERCENT 100] -verbose
-repair_timing -hold -hold_margin [cte_env CTE_ROUTE_HOLD_MARGIN 0.05] -verbose
-# The hold repair stops on scan hops into the SRAM input registers, whose
-# clocks arrive late (run 009: -0.33 ns at the fast corner on the global
-# routes, RSZ-0064), so delay cells go in front of those pins. On run 009's
-# global routes, 67 sg13g2_dlygate4sd3_1 in two rounds met a 0.05 ns margin
-# at both corners and left setup as it was.
-set mended [cte_mend_hold [cte_env CTE_ROUTE_HOLD_MARGIN 0.05] 4 sg13g2_dlygate4sd3_1 1.5]
-cte_repair_note "delay cells added where the hold repair stopped: $mended"
-
-# Legalize the new and resized cells and drop the wires of every net whose
-# pins were added, changed or moved, so that the router connects them again
-detailed_placement
-check_placement -verbose
-set after [cte_cell_state]
-set nets [dict create]
-set changed 0
-dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  incr changed
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+# True while the extracted timing or the electrical limits miss
+proc cte_repair_needed {} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      if {[sta::worst_slack_scene $scene $side] < 0.0} {
+        return 1
+      }
     }
   }
-}
-set removed 0
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    incr removed
-  }
-}
-set destroyed 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-cte_repair_note "cells added, resized or moved $changed, removed $removed; wires dropped on $destroyed nets"
-
-set congestion [file join $::env(REPORTS_DIR) congestion_route_repair.rpt]
-file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion
-if {[file exists $congestion] && [file size $congestion] > 0} {
-  error "global routing overflows after the route repair, see $congestion"
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
 
-# Route the changes, and repair the antennas that they bring
-detailed_route {*}$::all_args
-set rounds 0
-while {[check_antennas] && $rounds < [cte_env MAX_REPAIR_ANTENNAS_ITER_DRT 2]} {
-  repair_antennas
+# One round: repair on the extracted wires, legalize, drop the wires of every
+# net whose pins were added, changed or moved, and route them again
+proc cte_repair_round {round} {
+  set block [ord::get_db_block]
+  set before [cte_cell_state]
+  global_route -start_incremental
+
+  # Slew and capacitance first, then setup, then hold with setup kept. The
+  # margins cover what routing adds to the estimates: run 009's routed
+  # changes lengthened nets by up to 60 % over the limits. The flow erases
+  # other stages' settings before routing, so they have names of their own.
+  repair_design -slew_margin [cte_env CTE_ROUTE_SLEW_MARGIN 0] \
+    -cap_margin [cte_env CTE_ROUTE_CAP_MARGIN 0] -verbose
+  repair_timing -setup -setup_margin [cte_env CTE_ROUTE_SETUP_MARGIN 0.0] \
+    -repair_tns [cte_env CTE_ROUTE_TNS_END_PERCENT 100] -verbose
+  repair_timing -hold -hold_margin [cte_env CTE_ROUTE_HOLD_MARGIN 0.05] -verbose
+  # The hold repair stops on scan hops into the SRAM input registers, whose
+  # clocks arrive late (run 009: -0.33 ns at the fast corner on the global
+  # routes, RSZ-0064), so delay cells go in front of those pins. On run 009's
+  # global routes, 67 sg13g2_dlygate4sd3_1 in two rounds met a 0.05 ns margin
+  # at both corners and left setup as it was.
+  set mended [cte_mend_hold [cte_env CTE_ROUTE_HOLD_MARGIN 0.05] 4 sg13g2_dlygate4sd3_1 1.5]
+  cte_repair_note "round $round: delay cells added where the hold repair stopped: $mended"
+
+  detailed_placement
+  check_placement -verbose
+  set after [cte_cell_state]
+  set nets [dict create]
+  set changed 0
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    incr changed
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set removed 0
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      incr removed
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  cte_repair_note "round $round: cells added, resized or moved $changed, removed $removed; wires dropped on $destroyed nets"
+
+  set congestion [file join $::env(REPORTS_DIR) congestion_route_repair.rpt]
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
+  if {[file exists $congestion] && [file size $congestion] > 0} {
+    error "global routing overflows after the route repair, see $congestion"
+  }
+
+  # Route the changes, and repair the antennas that they and the router's
+  # first run left
   detailed_route {*}$::all_args
-  incr rounds
+  cte_antenna_rounds $::antenna_limit
 }
 
-cte_extract_corners 5_2_repaired
-cte_timing_summary "route repair and its routing" $::cte_repair_summary
+# Keep the database as routed, before the repair, then repair in rounds until
+# the extracted timing and the limits are met or the rounds run out
+set rounds [cte_env CTE_ROUTE_REPAIR_ROUNDS 2]
+cte_routed_parasitics 5_2_0_routed [file join $::env(RESULTS_DIR) 5_2_0_route_unrepaired.odb]
+cte_timing_summary "detailed routing, extracted" $::cte_repair_summary
 cte_electrical_note
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {![cte_repair_needed]} {
+    cte_repair_note "round $round: nothing to repair"
+    if {$round == 1} {
+      cte_antenna_rounds $::antenna_limit
+    }
+    break
+  }
+  cte_repair_round $round
+  cte_routed_parasitics 5_2_${round}_repaired [file join $::env(RESULTS_DIR) 5_2_${round}_route_repaired.odb]
+  cte_timing_summary "route repair round $round and its routing, extracted" $::cte_repair_summary
+  cte_electrical_note
+}
