@@ -148,13 +148,15 @@ set ::env(CTE_FLOW_SDC) 0
 read_sdc $::env(CTE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Parasitics of the routed wires from a written copy. The global routes'
-# estimate stays the source for every net that the repair changes: without
-# one, the repair saw its new nets without wires (EST-0027 in run 009), met
-# setup at +0.053 ns and lost 0.19 ns once they were routed.
+# Parasitics of the routed wires from a written copy. The placement estimate
+# stays the source for every net that the repair changes: without one, the
+# repair saw its new nets without wires (EST-0027 in run 009), met setup at
+# +0.053 ns and lost 0.19 ns once they were routed. The global routes can't
+# serve here: on the routed block, the resizer's trees from them stop on nets
+# whose routes miss a pin (RSZ-0074 in run 010's first try, as in run 007).
 proc cte_routed_parasitics {prefix odb} {
   write_db $odb
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   cte_extract_copy $prefix $odb
 }
 
