@@ -186,8 +186,12 @@ proc cte_repair_round {round} {
   # other stages' settings before routing, so they have names of their own.
   repair_design -slew_margin [cte_env CTE_ROUTE_SLEW_MARGIN 0] \
     -cap_margin [cte_env CTE_ROUTE_CAP_MARGIN 0] -verbose
+  # No buffer is removed: the router's pin access keeps the cells it has
+  # seen, and a removed buffer crashed its update in global_route
+  # -end_incremental (signal 11 in run 010's second base try, after
+  # "Removed 1 buffers").
   repair_timing -setup -setup_margin [cte_env CTE_ROUTE_SETUP_MARGIN 0.0] \
-    -repair_tns [cte_env CTE_ROUTE_TNS_END_PERCENT 100] -verbose
+    -repair_tns [cte_env CTE_ROUTE_TNS_END_PERCENT 100] -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin [cte_env CTE_ROUTE_HOLD_MARGIN 0.05] -verbose
   # The hold repair stops on scan hops into the SRAM input registers, whose
   # clocks arrive late (run 009: -0.33 ns at the fast corner on the global
