@@ -44,10 +44,14 @@ Base revision (run 009, ``make signoff``, which ended SIGNOFF FAIL):
 * 30 pins over the slew limit and 23 over the capacitance limit at the slow
   corner after the repair's changes were routed (``cte:electrical``).
 
+Run 010 took both revisions to a final layout with the routed repair's
+parasitics extracted from written copies, so that the router's patches stay
+(flow's final report: base setup -0.511 ns at 2 endpoints, diesel -0.180 ns
+at 1, hold met); neither layout has been signed off yet.
+
 Diesel revision:
 
-* its routed repair, fill and finish (run 009 stopped when the machine ran
-  out of memory), its sign-off with ``make signoff REVISION=diesel``, its
+* its sign-off with ``make signoff REVISION=diesel``, its
   views, and the outline and pin comparison (``make outline-pins``, written
   to ``doc/outline_pins.rst``).
 

@@ -93,17 +93,27 @@ corner in the functional mode unless a record says otherwise.
      - 152,046 cells synthesized; spread 0.43 ns at the flops after the tree
    * - 009
      - 294dd5e, ed0c24c
-     - base routed and signed off (SIGNOFF OPEN); diesel stopped in its routed repair
+     - base routed and signed off (SIGNOFF FAIL); diesel stopped in its routed repair
      - -0.136 (sign-off, 4 endpoints)
      - -0.45
      - met at every corner
      - 0
      - 13 (Metal2 width and spacing)
      - 202,044 cells, 3.16 mm2; spread 1.28 ns at the flops, routed
+   * - 010
+     - 4493724, ffa8388, c47596e
+     - both revisions to the final layout; not signed off
+     - base -0.511, diesel -0.180 (flow's final report)
+     - base -0.760, diesel -0.180
+     - met at both corners (flow)
+     - 0 (flow)
+     - not checked
+     - base 202,269 cells, spread 1.32 ns; diesel 217,903 cells, spread 0.68 ns
 
 Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``003-operand-selection.rst``, ``004-placement-density.rst``, ``005-placed-timing-met.rst``, ``006-clock-tree.rst``, ``007-first-routing.rst``,
-``008-clock-gates-by-region.rst``, ``009-repair-on-global-routes.rst``.
+``008-clock-gates-by-region.rst``, ``009-repair-on-global-routes.rst``,
+``010-routed-repair-from-copies.rst``.
 WNS is the flow's figure after detailed placement up to run 005 and the
 sign-off figure from run 007 on, except where the row says otherwise; TNS is
 at the slow corner in ``func``.

@@ -13,24 +13,18 @@ project's own Tcl hooks.
 
 ## Status
 
-Run 009 (`runs/009-repair-on-global-routes.rst`) rebuilt the base revision
-from an empty build folder with the flow of commits 294dd5e and ed0c24c and
-signed it off in full with `make signoff REVISION=base`, which ended
-SIGNOFF FAIL.
-Against run 007's sign-off, the rtl, antenna and clocks classes now pass and
-hold is met at every corner. Open on the base revision: setup misses by
-0.136 ns at 4 endpoints (clock-gate enables of lane 0's cylinder 2 bank,
-2.3 mm from the register that drives them), the layout has 13 Metal2 width
-and spacing errors in the DRC deck (the router reported 0), and the flops'
-clock spread after routing is 1.28 ns. Sign-off's routing check finds
-22,748 Metal2 and 5,638 Metal3 and Metal4 minimum-area violations, because
-the routed repair extracts parasitics in the router's session, which drops
-the router's patches before the database is written, and 30 pins miss the
-slew limit and 23 the capacitance limit at the slow corner. The base RTL is
-frozen at commit 0b5d428. The diesel revision was synthesized, placed,
-routed globally and routed in detail to 0 violations in run 009; its
-routed repair was stopped when the machine ran out of memory, so it has no
-final layout, no sign-off, no views and no outline and pin comparison yet.
+Run 010 (`runs/010-routed-repair-from-copies.rst`, flow of commits 4493724,
+ffa8388 and c47596e) reran the route stage of both revisions from run 009's
+global routes, with a routed repair that extracts written copies of the
+database in a process of its own (run 009's extraction in the router's
+session had dropped every router patch), and took both revisions to a final
+layout. The flow's final report, extracted as sign-off does: base setup
+-0.511 ns at 2 endpoints, diesel -0.180 ns at 1, both on the register
+file's read multiplexer behind `u_regfile/table_select`; hold met at both
+corners; 0 router violations and 0 antenna nets in both. Run 010 has not
+been signed off: the sign-off figures in the table below are still run
+009's base sign-off (SIGNOFF FAIL), and the diesel has no sign-off, views or
+outline and pin comparison yet. The base RTL is frozen at commit 0b5d428.
 
 | Target (specification) | Measured | Status |
 |---|---|---|
@@ -42,14 +36,14 @@ final layout, no sign-off, no views and no outline and pin comparison yet.
 | A reset at any moment leaves only complete accesses | reset skew check, 460 trials, 0 failures (`scripts/reset_skew.sh`) | met |
 | Mutants: 26 of 30, 14 of 20 in control | base 27 of 30 and 18 of 20 (sign-off `mutants`, run 009), diesel 27 of 30 and 18 of 20 (commit 8edb66b) | met |
 | Coverage: 90 % of lines and branches | base 98.26 % lines, 96.62 % branches; diesel 98.2 % and 96.43 % | met |
-| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | base, run 009, signed off: setup -0.136 ns in `func` at the slow corner, 4 of 44,886 endpoints, TNS -0.45 ns; the flow's final report read the same -0.136 ns | missed by 0.136 ns |
+| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | base, run 009, signed off: setup -0.136 ns in `func` at the slow corner, 4 of 44,886 endpoints, TNS -0.45 ns; run 010, flow's final report (not signed off): base -0.511 ns at 2 endpoints, diesel -0.180 ns at 1 (read multiplexer) | missed |
 | Hold at every corner | base, run 009, signed off: met in both modes at every corner | met |
 | Recovery and removal of the resets | met in both modes at every corner (run 009) | met |
 | Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | base, run 009: sign-off `clocks` passes; SRAM clocks lead the flops by 1.23 ns (slow, routed); flops spread 1.28 ns routed (0.43 ns after the tree with placement parasitics) | slew met, spread open |
 | About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | 152,046 cells synthesized, 202,044 in the final layout with scan, tree and repair (run 009) | met |
 | Die at most 6,443,300 um2, both revisions | 4,721.76 x 1,364.58 um, 6,443,219 um2, fixed in the flow | met |
 | Outline about 3.5:1 at 50 % utilization | core 4,701.6 x 1,341.9 um, 50.9 % (run 009) | met |
-| Diesel near 54 % in the base outline | 55.6 % at floorplan; lane bands 55.7 % and 55.8 %, west part 63.2 % after global placement (run 009) | routed, not finished |
+| Diesel near 54 % in the base outline | 55.6 % at floorplan; lane bands 55.7 % and 55.8 %, west part 63.2 % after global placement (run 009); final layout of run 010: 217,903 cells, setup -0.180 ns at 1 endpoint in the flow's final report | finished, not signed off |
 | Ten SRAMs in three rows, pins facing the bands | placed and checked; sign-off `macros` passes (run 009) | met |
 | Pins: inputs north, results south, register port and scan west | placed and checked | met |
 | Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | run 009: these layers, but sign-off `routing` fails on 28,386 minimum-area errors (patches dropped by the repair's extraction), 24 Metal2 spacing errors and 1 notch | open |
@@ -80,12 +74,11 @@ the routed database, IR-drop feed points, the base revision's views with
 their checks, CI; on the base revision's layout: hold, antennas, clock slew,
 the rtl and equivalence checks, IR drop.
 
-Open: the base's setup miss at the bank-gate enables of lane 0's cylinder 2
-and its Metal2 DRC errors, the minimum-area errors from the repair's
-extraction, slew and capacitance after the repair's routing, the routed
-clock spread, the diesel
-layout (to be rerun with memory to spare), its sign-off, views and the
-outline and pin comparison, and release 1.0, whose notes
+Open: sign-off of run 010's layouts of both revisions (routing, DRC and
+electrical are measured only on run 009's base layout), the setup miss on
+the register file's read multiplexer (run 010: base -0.511 ns, diesel
+-0.180 ns, flow's figures), the routed clock spread (base 1.32 ns), the
+diesel's sign-off, views and the outline and pin comparison, and release 1.0, whose notes
 (`doc/release-notes.rst`) list what it waits for.
 
 ## Testing
