@@ -47,6 +47,8 @@ CTE_GRT_INPUTS = $(CTE_ROOT)/flow/routing.mk $(addprefix $(CTE_ROOT)/flow/script
   global_route_repair.tcl congestion_image.tcl)
 CTE_ROUTE_INPUTS = $(CTE_ROOT)/flow/detail_route.mk \
   $(addprefix $(CTE_ROOT)/flow/scripts/,route_repair.tcl extract_corners.tcl cte_pnr.tcl cte_util.tcl)
+CTE_ECO_INPUTS = $(CTE_ROOT)/flow/route_eco.mk \
+  $(addprefix $(CTE_ROOT)/flow/scripts/,route_eco.tcl extract_corners.tcl cte_pnr.tcl cte_util.tcl)
 CTE_FINISH_INPUTS = $(addprefix $(CTE_ROOT)/flow/scripts/,final_summary.tcl cte_pnr.tcl)
 CTE_CLOCK_INPUTS = $(CTE_ROOT)/scripts/clock_report.tcl $(CTE_ROOT)/flow/scripts/cte_pnr.tcl
 CTE_TOOLS = $(shell { yosys -V; openroad -version; } 2>/dev/null | sha256sum | cut -c1-16)
@@ -79,7 +81,7 @@ $(CTE_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	grep -q 'max_capacitance : 0.064' $@.tmp
 	mv $@.tmp $@
 
-.PHONY: synth core-size floorplan place detail-place cts global-route route finish power-sources views \
+.PHONY: synth core-size floorplan place detail-place cts global-route route route-eco finish power-sources views \
   check-floorplan cell-count \
   flow-times stage-usage clean-flow
 
@@ -155,9 +157,16 @@ route: global-route
 	$(call cte_stage,route,$(CTE_STAMPS)/global-route,$(CTE_ROUTE_INPUTS),,$(CTE_RESULTS)/5_route.odb, \
 	  $(CTE_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Repair what the routed repair left, on the extracted routed database, and
+# fill again. It reads the route stage's 5_2_route.odb and writes 5_route.odb,
+# so a rerun starts from the route stage's result.
+route-eco: route
+	$(call cte_stage,route-eco,$(CTE_STAMPS)/route,$(CTE_ECO_INPUTS),,$(CTE_RESULTS)/5_route.odb, \
+	  $(CTE_ECO_SETTINGS) $(CTE_RUN)$(CTE_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco)
+
 # Extract, time and stream out, then measure the routed tree
-finish: route
-	$(call cte_stage,finish,$(CTE_STAMPS)/route,$(CTE_FINISH_INPUTS),,$(CTE_RESULTS)/6_final.gds, \
+finish: route-eco
+	$(call cte_stage,finish,$(CTE_STAMPS)/route-eco,$(CTE_FINISH_INPUTS),,$(CTE_RESULTS)/6_final.gds, \
 	  $(CTE_ORFS_LATE) do-finish && $(CTE_ORFS_LATE) do-gds)
 	$(call cte_stage,clock-report-final,$(CTE_STAMPS)/finish,$(CTE_CLOCK_INPUTS),,$(CTE_REPORTS)/6_clock_report.txt, \
 	  $(CTE_RUN)$(CTE_ROOT)/scripts/clock_report.tcl CLOCK_ODB=$(CTE_RESULTS)/6_final.odb \
@@ -195,4 +204,5 @@ stage-usage:
 clean-flow:
 	rm -rf $(CTE_WORK_HOME)/*/ihp-sg13g2/cte/$(FLOW_VARIANT) $(CTE_STAMPS)
 
+include $(CTE_ROOT)/flow/route_eco.mk
 include $(CTE_ROOT)/flow/views.mk
