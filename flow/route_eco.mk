@@ -1,14 +1,18 @@
 # Templemore-CTE repair of the last violations on the routed database (ECO)
 #
 # Settings of route_eco.tcl, passed to its session by the route-eco stage
-# (flow.mk). The margins are those of the routed repair (detail_route.mk):
-# the few nets that a round changes are estimated from placement and routed
-# again, and each round is extracted and judged before the next.
-CTE_ECO_ROUNDS = 3
+# (flow.mk). On paths under the setup margin, a stage whose output slew at
+# the slow corner passes CTE_ECO_DRIVER_SLEW (ns; the design's stages mostly
+# stay under 0.6 ns, the limit is 2.507 ns) gets a stronger driver
+# (CTE_ECO_BUFFER, or a buffer or inverter of its size). Slew, capacitance
+# and hold margins are those of the routed repair (detail_route.mk).
+CTE_ECO_ROUNDS = 2
+CTE_ECO_SETUP_MARGIN = 0.1
+CTE_ECO_DRIVER_SLEW = 1.0
+CTE_ECO_BUFFER = sg13g2_buf_8
 CTE_ECO_SLEW_MARGIN = 20
 CTE_ECO_CAP_MARGIN = 20
-CTE_ECO_SETUP_MARGIN = 0.1
 CTE_ECO_HOLD_MARGIN = 0.05
 CTE_ECO_ANTENNA_ROUNDS = 4
-CTE_ECO_SETTINGS = $(foreach name,ROUNDS SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ANTENNA_ROUNDS, \
-  CTE_ECO_$(name)=$(CTE_ECO_$(name)))
+CTE_ECO_SETTINGS = $(foreach name,ROUNDS SETUP_MARGIN DRIVER_SLEW BUFFER SLEW_MARGIN CAP_MARGIN HOLD_MARGIN \
+  ANTENNA_ROUNDS,CTE_ECO_$(name)=$(CTE_ECO_$(name)))

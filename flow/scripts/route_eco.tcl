@@ -2,14 +2,25 @@
 #
 # Runs in a session of its own on the route stage's routed database
 # (5_2_route.odb, before the fill cells), after the routed repair of
-# route_repair.tcl. That repair estimates the nets that it changes from
-# placement, and routing them can undo it: in run 010 the base's second round
-# met setup at +0.123 ns on its estimate, and the rerouted net
-# u_regfile/_1188_ (a sg13g2_nand3_1 driving one pin 253 um away across an
-# SRAM) went round the macro, took 212 fF and ended at -0.511 ns. Here every
-# net keeps its extracted wire, so the repair sees such detours; only the
-# few nets that it changes are estimated and routed again, and each round is
-# extracted and judged again.
+# route_repair.tcl. In run 010 that repair met setup on its own estimate
+# (base +0.123 ns in its second round) and lost it once the changes were
+# routed (-0.511 ns): the resizer estimates every net that it touches from
+# placement, and a pin swap or a new buffer on a net that is routed round an
+# SRAM then looks short. On the base's worst path, a sg13g2_nand3_1 drives
+# one pin 253 um away (u_regfile/_1188_), routed round an SRAM: 212 fF,
+# 2.89 ns of slew. A first trial of this stage with the resizer's setup
+# repair (pin swaps, one resize) read +0.105 ns on its estimate and -0.522 ns
+# once routed and extracted.
+#
+# So this repair decides on the extracted wires alone: on every path under
+# the setup margin, each stage whose output slew at the slow corner passes a
+# threshold, and the driver of every net over the slew or capacitance limit,
+# gets a stronger driver in place: a larger buffer or inverter, or a buffer
+# beside its output pin. The wires keep their course when routed again, so
+# the gain survives routing (run 010's remaining slew misses were all such
+# read-multiplexer drivers, sg13g2_nand3_1, on nets routed round SRAMs).
+# The resizer's slew and capacitance repair and its hold repair then run as
+# in the routed repair. Each round is routed, extracted and judged again.
 #
 # Writes 5_4_eco_N.odb after each round and 5_route.odb with the fill cells;
 # its figures go to 5_4_eco_summary.txt.
@@ -111,18 +122,95 @@ proc cte_eco_router_clean {} {
   }
 }
 
+# Pins over the slew or capacitance limit at any corner, as the timer
+# reports them
+proc cte_eco_electrical_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Stronger drivers, decided on the extracted wires: each output pin on a
+# path under the setup margin whose slow-corner slew passes slew_limit (ns),
+# and the driver of each net with a pin over the slew or capacitance limit.
+# A buffer or inverter takes twice its size, at least the buffer's size and
+# at most 16; any other driver gets the buffer beside its output pin,
+# driving the whole net. Returns the number of drivers changed.
+proc cte_eco_strengthen {margin slew_limit buffer_cell} {
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                  -endpoint_path_count 1 -sort_by_slack -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [sta::sta_to_db_pin $pin] eq "NULL"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $slew_limit} {
+        dict set drivers [get_full_name $pin] [format "setup path, slew %.3f ns" $slew]
+      }
+    }
+  }
+  foreach name [cte_eco_electrical_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      if {[sta::sta_to_db_pin $driver] ne "NULL" && ![dict exists $drivers [get_full_name $driver]]} {
+        dict set drivers [get_full_name $driver] "over the limit at $name"
+      }
+    }
+  }
+  set size [lindex [split $buffer_cell _] end]
+  set count 0
+  dict for {name reason} $drivers {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $master -> kind drive]} {
+      set new [expr {min(16, max($size, 2 * $drive))}]
+      if {$new <= $drive} {
+        cte_eco_note "  $name ($master, $reason) kept: no larger size"
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] sg13g2_${kind}_$new
+      cte_eco_note "  $name ($master, $reason): now sg13g2_${kind}_$new"
+    } else {
+      lassign [cte_centre $iterm] x y
+      set net [get_nets -of_objects $pin]
+      insert_buffer -buffer_cell $buffer_cell -net $net -location [list $x $y] \
+        -buffer_name cte_eco_buffer_$::cte_eco_added -net_name cte_eco_net_$::cte_eco_added
+      cte_eco_note "  $name ($master, $reason): $buffer_cell cte_eco_buffer_$::cte_eco_added on its net"
+      incr ::cte_eco_added
+    }
+    incr count
+  }
+  return $count
+}
+set ::cte_eco_added 0
+
 # One round: repair on the extracted wires, legalize, drop the wires of every
 # net whose pins were added, changed or moved, and route those again
 proc cte_eco_round {round} {
   set block [ord::get_db_block]
   set before [cte_eco_cells]
   global_route -start_incremental
+  cte_eco_note "round $round: stronger drivers on paths under [cte_env CTE_ECO_SETUP_MARGIN 0.0] ns\
+ where the slew passes [cte_env CTE_ECO_DRIVER_SLEW 1.0] ns"
+  set strengthened [cte_eco_strengthen [cte_env CTE_ECO_SETUP_MARGIN 0.0] \
+    [cte_env CTE_ECO_DRIVER_SLEW 1.0] [cte_env CTE_ECO_BUFFER sg13g2_buf_8]]
+  cte_eco_note "round $round: $strengthened drivers made stronger"
   repair_design -slew_margin [cte_env CTE_ECO_SLEW_MARGIN 0] \
     -cap_margin [cte_env CTE_ECO_CAP_MARGIN 0] -verbose
-  # No buffer is removed, as in the routed repair (a removed buffer crashed
-  # the router's update there)
-  repair_timing -setup -setup_margin [cte_env CTE_ECO_SETUP_MARGIN 0.0] \
-    -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin [cte_env CTE_ECO_HOLD_MARGIN 0.0] -verbose
   detailed_placement
   check_placement -verbose
