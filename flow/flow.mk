@@ -158,11 +158,17 @@ route: global-route
 	  $(CTE_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Repair what the routed repair left, on the extracted routed database, and
-# fill again. It reads the route stage's 5_2_route.odb and writes 5_route.odb,
-# so a rerun starts from the route stage's result.
+# fill again: one session a round, until the last one marks 5_4_eco_done. It
+# reads the route stage's 5_2_route.odb and writes 5_route.odb, so a rerun
+# starts from the route stage's result.
 route-eco: route
 	$(call cte_stage,route-eco,$(CTE_STAMPS)/route,$(CTE_ECO_INPUTS),,$(CTE_RESULTS)/5_route.odb, \
-	  $(CTE_ECO_SETTINGS) $(CTE_RUN)$(CTE_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco)
+	  rm -f $(CTE_RESULTS)/5_4_eco_done && \
+	  for round in $$(seq 1 $$(( $(CTE_ECO_ROUNDS) + 1 ))); do \
+	    [ -f $(CTE_RESULTS)/5_4_eco_done ] && break; \
+	    $(CTE_ECO_SETTINGS) CTE_ECO_ROUND=$$round $(CTE_RUN)$(CTE_ROOT)/flow/scripts/route_eco.tcl \
+	      RUN_LOG_NAME_STEM=5_4_route_eco_$$round || exit 1; \
+	  done && [ -f $(CTE_RESULTS)/5_4_eco_done ])
 
 # Extract, time and stream out, then measure the routed tree
 finish: route-eco

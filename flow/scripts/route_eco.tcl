@@ -22,16 +22,29 @@
 # The resizer's slew and capacitance repair and its hold repair then run as
 # in the routed repair. Each round is routed, extracted and judged again.
 #
-# Writes 5_4_eco_N.odb after each round and 5_route.odb with the fill cells;
-# its figures go to 5_4_eco_summary.txt.
+# Each session does one round (CTE_ECO_ROUND, from 1): it loads the last
+# database (5_2_route.odb, then 5_4_eco_N.odb), extracts and judges it, and
+# either repairs and routes it into 5_4_eco_ROUND.odb, or, when nothing
+# misses or the rounds (CTE_ECO_ROUNDS) are spent, places the fill cells,
+# writes 5_route.odb and marks 5_4_eco_done. A second round in the same
+# session stopped in repair_design with EST-0104 (inconsistent parasitics
+# state) on run 011's base, so every round starts from a fresh load.
+# Its figures go to 5_4_eco_summary.txt.
 
 source [file join [file dirname [info script]] cte_util.tcl]
 source [file join [file dirname [info script]] cte_pnr.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set round $::env(CTE_ECO_ROUND)
+set rounds [cte_env CTE_ECO_ROUNDS 0]
+set last [expr {$round == 1 ? "5_2_route" : "5_4_eco_[expr {$round - 1}]"}]
+load_design $last.odb 5_1_grt.sdc
 
 set ::cte_eco_summary 5_4_eco_summary.txt
-file delete [file join $::env(REPORTS_DIR) $::cte_eco_summary]
+set ::cte_eco_done [file join $::env(RESULTS_DIR) 5_4_eco_done]
+file delete $::cte_eco_done
+if {$round == 1} {
+  file delete [file join $::env(REPORTS_DIR) $::cte_eco_summary]
+}
 set ::cte_eco_scripts [file dirname [file normalize [info script]]]
 
 proc cte_eco_note {line} {
@@ -269,23 +282,21 @@ set ::env(CTE_FLOW_SDC) 0
 read_sdc $::env(CTE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-cte_eco_parasitics 5_4_eco_0 [file join $::env(RESULTS_DIR) 5_2_route.odb]
-cte_timing_summary "the routed repair, extracted" $::cte_eco_summary
+set previous [expr {$round - 1}]
+cte_eco_parasitics 5_4_eco_$previous [file join $::env(RESULTS_DIR) $last.odb]
+cte_timing_summary [expr {$round == 1 ? "the routed repair, extracted" : \
+  "route ECO round $previous and its routing, extracted"}] $::cte_eco_summary
 cte_eco_electrical
-set rounds [cte_env CTE_ECO_ROUNDS 0]
-for {set round 1} {$round <= $rounds} {incr round} {
-  if {![cte_eco_needed]} {
-    cte_eco_note "round $round: nothing to repair"
-    break
+if {$round <= $rounds && [cte_eco_needed]} {
+  if {[cte_eco_round $round]} {
+    write_db [file join $::env(RESULTS_DIR) 5_4_eco_${round}.odb]
+    cte_eco_note "round $round: written, judged in the next session"
+    exit
   }
-  if {![cte_eco_round $round]} {
-    break
-  }
-  set odb [file join $::env(RESULTS_DIR) 5_4_eco_${round}.odb]
-  write_db $odb
-  cte_eco_parasitics 5_4_eco_$round $odb
-  cte_timing_summary "route ECO round $round and its routing, extracted" $::cte_eco_summary
-  cte_eco_electrical
+} elseif {$round <= $rounds} {
+  cte_eco_note "round $round: nothing to repair"
+} else {
+  cte_eco_note "rounds spent ($rounds)"
 }
 if {[check_antennas]} {
   error "antenna violations remain after the route ECO"
@@ -299,3 +310,4 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 write_db [file join $::env(RESULTS_DIR) 5_route.odb]
+close [open $::cte_eco_done w]
