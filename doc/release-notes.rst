@@ -6,9 +6,8 @@ Release 1.0 (not yet cut)
 =========================
 
 Release 1.0 will hand off both revisions of the block, base and diesel, in
-one outline with one pin placement. It has not been cut: the diesel
-revision has no finished layout, and the base revision is signed off with
-items still open. This page lists what exists and what the release waits
+one outline with one pin placement. It has not been cut: neither revision passes
+sign-off yet (base: run 009, diesel: run 011, both SIGNOFF FAIL). This page lists what exists and what the release waits
 for.
 
 What exists
@@ -29,6 +28,10 @@ What exists
   Liberty read in OpenSTA, each SDC read alone on the netlist, and a small
   top timed by the Liberty against the block's own port slacks). GDS, final
   netlist and SPEF are built by ``make views`` and not committed.
+* The diesel revision's views from run 011 under ``views/diesel/``, the
+  same set, every check passing.
+* The outline and pin comparison of the two revisions
+  (``doc/outline_pins.rst``, ``make outline-pins``).
 
 What release 1.0 waits for
 --------------------------
@@ -36,24 +39,30 @@ What release 1.0 waits for
 Base revision (run 009, ``make signoff``, which ended SIGNOFF FAIL):
 
 * setup at the slow corner misses by 0.136 ns at 4 clock-gate enables of
-  lane 0's cylinder 2 bank (``cte:slack``);
-* 2 Metal2 width and 11 Metal2 spacing errors in the DRC deck (``cte:drc``);
+  lane 0's cylinder 2 bank (``cte-base:slack``);
+* 2 Metal2 width and 11 Metal2 spacing errors in the DRC deck (``cte-base:drc``);
 * 28,386 minimum-area errors, 24 Metal2 spacing errors and 1 notch in
   sign-off's routing check, because the routed repair's extraction dropped
-  the router's patches (``cte:routing``);
+  the router's patches (``cte-base:routing``);
 * 30 pins over the slew limit and 23 over the capacitance limit at the slow
-  corner after the repair's changes were routed (``cte:electrical``).
+  corner after the repair's changes were routed (``cte-base:electrical``).
 
-Run 010 took both revisions to a final layout with the routed repair's
-parasitics extracted from written copies, so that the router's patches stay
-(flow's final report: base setup -0.511 ns at 2 endpoints, diesel -0.180 ns
-at 1, hold met); neither layout has been signed off yet.
+Run 010 took both revisions to a final layout; run 011's route ECO took the
+base's flow figure from -0.511 to -0.165 ns after one round (its second
+round and the base's sign-off are not done).
 
-Diesel revision:
+Diesel revision (run 011, ``make signoff REVISION=diesel``, SIGNOFF FAIL
+with 27 checks passing, among them functional setup and hold, electrical,
+routing, DRC, LVS and IR drop):
 
-* its sign-off with ``make signoff REVISION=diesel``, its
-  views, and the outline and pin comparison (``make outline-pins``, written
-  to ``doc/outline_pins.rst``).
+* its pins are not placed as the base's: 215 of 237 differ
+  (``cte-diesel:frozen``);
+* recovery in the shift mode misses by 0.877 ns at 333 endpoints behind
+  ``rst_n``'s test bypass (``cte-diesel:slack``);
+* 2 clock pins reach 311 ps of slew at the typical corner
+  (``cte-diesel:clocks``);
+* the west part of its final layout is at 70.0 % density against 65 %
+  (the project's floorplan check).
 
 Both revisions must then pass ``signoff run ... --release``, or keep each
 open item in ``signoff/pending`` with its reason, before this page names

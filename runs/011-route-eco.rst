@@ -132,3 +132,78 @@ rtl, gatesim, power; ``rebuilt`` failed, since its views were rebuilt from
 the new layout), the diesel's after 8 (``rebuilt`` could not run: no
 committed diesel views). Neither verdict counts. A sign-off run must have
 the machine to itself, apart from one flow job.
+
+Diesel sign-off (``make signoff REVISION=diesel NUM_CORES=6``)
+--------------------------------------------------------------
+
+Flow of commit ac22231 (the route ECO as it ran), sign-off configuration
+and RTL as on main; the sign-off run took 2,678 s up to its IR-drop check
+and 3,047 s in all, with the base's route ECO beside it. Verdict::
+
+    SIGNOFF FAIL cte-diesel (not signed off): 27 passed;
+    failed: frozen, slack, clocks, rebuilt; not applicable: levels, faults, record
+
+* ``slack``: setup in the functional mode +0.203 ns at slow, +2.831 ns at
+  typical, +3.581 ns at fast; hold +0.102, +0.080 and +0.030 ns; the shift
+  mode's setup and hold pass too, but its recovery at slow misses by
+  0.877 ns at 333 of 5,136 endpoints, all from ``rst_n`` through the
+  test-mode reset bypass under its ``set_max_delay``: the port's input
+  buffer is a ``sg13g2_buf_1`` at 225 fF (1.42 ns of slew). The routed
+  repair and the route ECO judge only the functional mode, and the flow's
+  own constraints show the same 333 endpoints (``6_final_summary.txt``,
+  first block), which were not read as a miss.
+* ``clocks``: clock slew 311 ps at the typical corner at 2 of 24,270 clock
+  pins (``u_sequencer/event_angle[10]`` and one more) against 150 ps; not
+  traced yet. Both the routed repair and the route ECO reroute the clock
+  net of every cell that they move.
+* ``frozen``: the die and core equal the base's, but 215 of 237 pins lie
+  elsewhere and 196 change order (``doc/outline_pins.rst`` shows the same):
+  the io placer places each revision's pins after its own global
+  placement. The diesel must take the base's pin placement, which reruns
+  it from placement.
+* ``rebuilt``: the diesel's views were not committed when the run started;
+  committed after it, ``signoff run ... --only rebuilt`` passes 6 of 6.
+* Passed: lock, design, size, bench (16), structure, antenna, placement,
+  coverage (98.2 % lines, 96.4 % branches), equiv, grid, crossings, rtl,
+  gatesim (24), electrical (19 of 19: no slew, capacitance or fanout miss),
+  parasitics, corners, macros, power, exceptions, constrained, sdc, mutants
+  (90 % and 90 % in control; five survivors listed in the run's notes),
+  lvs, drc (0 on the kit's main rules; extra rules and density not run),
+  ir (1.37 mV, 0.11 %), routing (0), goals.
+* Figures: 217,922 cells, 3,443,780 um2 of cells, sign-off's utilisation
+  70.3 % of the core (the plan's 55.6 % at floorplan), power 46.6 mW at the
+  sustained workload (clock 27.2 mW), clock latency 2.549 ns and skew
+  0.669 ns at slow, wire length 11.9 m.
+
+The project's own checks after it: four-state check, reset skew (460
+trials, 0 failures), scan shift on the final netlist and its fault test
+pass; the floorplan check fails one item, the west part at 70.0 % density
+against 65 % (63.2 % after global placement, 63.9 % in the base's final
+layout).
+
+Base (commit da1f79e, 8 threads)
+--------------------------------
+
+The base's route ECO was rerun with one session a round. Its first round
+repeated the earlier one (9 drivers strengthened: five read-multiplexer
+``sg13g2_nand3_1`` drivers on the setup paths, the ``nand3_1`` behind the
+fourth slew miss, two ``buf_1`` and an SRAM output over the capacitance
+limits; 151 cells changed, 258 nets rerouted in 4,007 s with 2 antenna
+rounds): setup -0.511 -> -0.165 ns at 4 endpoints, slew and capacitance
+0 and 0, hold met. Its second round strengthens two more ``buf_1`` drivers
+on the setup paths (``lanes[1].u_lane/place89097``, 1.18 ns;
+``fanout95832``, 1.54 ns).
+
+Not done in this run
+--------------------
+
+* The base was not signed off: its sign-off of run 010's layout was
+  stopped out of memory, and its route ECO was still in its second round
+  when this record was written.
+* The route ECO and the routed repair do not judge the shift mode; the
+  diesel's recovery miss comes from there.
+* The diesel's stamps: its route-eco stamp holds the hash of commit
+  ac22231's ``route_eco.tcl``; da1f79e moved each round into a session of
+  its own, so the next ``make`` reruns the diesel's route ECO. Its first
+  round loads the same database as before and its second found nothing to
+  repair, so the result should be the same; that is not checked.

@@ -110,10 +110,20 @@ corner in the functional mode unless a record says otherwise.
      - not checked
      - base 202,269 cells, spread 1.32 ns; diesel 217,903 cells, spread 0.68 ns
 
+   * - 011
+     - ac22231 (diesel), da1f79e (base)
+     - route ECO on both; diesel signed off (SIGNOFF FAIL: frozen, slack, clocks, rebuilt); base in its second ECO round
+     - diesel +0.203 in ``func`` (sign-off), shift recovery -0.877; base -0.165 after ECO round 1 (flow)
+     - diesel 0 in ``func``, -146.2 in shift recovery; base -0.509 (flow)
+     - diesel met at every corner (+0.030 fast)
+     - 0 (flow)
+     - diesel 0 (main rules)
+     - diesel 217,922 cells, 46.6 mW; spread 0.67 ns at the flops
+
 Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``003-operand-selection.rst``, ``004-placement-density.rst``, ``005-placed-timing-met.rst``, ``006-clock-tree.rst``, ``007-first-routing.rst``,
 ``008-clock-gates-by-region.rst``, ``009-repair-on-global-routes.rst``,
-``010-routed-repair-from-copies.rst``.
+``010-routed-repair-from-copies.rst``, ``011-route-eco.rst``.
 WNS is the flow's figure after detailed placement up to run 005 and the
 sign-off figure from run 007 on, except where the row says otherwise; TNS is
 at the slow corner in ``func``.

@@ -9,22 +9,33 @@ hardened block in IHP SG13G2 with ten single-port SRAMs, a 117.5 MHz core
 clock and a 50 MHz register port, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed base revision, run 009: SRAMs orange, integrators dark blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-route-9.png)
+![Routed base revision, run 010: SRAMs orange, integrators dark blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-route-10.png)
+
+![Routed diesel revision, run 011, same colours](runs/img/diesel-route-11.png)
 
 ## Status
 
-Run 010 (`runs/010-routed-repair-from-copies.rst`, flow of commits 4493724,
-ffa8388 and c47596e) reran the route stage of both revisions from run 009's
-global routes, with a routed repair that extracts written copies of the
-database in a process of its own (run 009's extraction in the router's
-session had dropped every router patch), and took both revisions to a final
-layout. The flow's final report, extracted as sign-off does: base setup
--0.511 ns at 2 endpoints, diesel -0.180 ns at 1, both on the register
-file's read multiplexer behind `u_regfile/table_select`; hold met at both
-corners; 0 router violations and 0 antenna nets in both. Run 010 has not
-been signed off: the sign-off figures in the table below are still run
-009's base sign-off (SIGNOFF FAIL), and the diesel has no sign-off, views or
-outline and pin comparison yet. The base RTL is frozen at commit 0b5d428.
+Run 011 (`runs/011-route-eco.rst`) added a route ECO stage (`route-eco`,
+between the route stage and the finish): on the extracted routed database it
+gives the drivers behind each setup, slew and capacitance miss a stronger
+cell or a buffer, decided on the extracted wires, and routes only their
+nets again. Run 010's misses came from read-multiplexer gates of the
+register file driving nets routed round SRAMs, which the resizer had judged
+from placement.
+
+The diesel revision (flow of commit ac22231) was signed off with
+`make signoff REVISION=diesel`: SIGNOFF FAIL with 27 checks passing
+(setup +0.203 ns and hold +0.030 ns in the functional mode, electrical,
+routing, DRC, LVS, IR drop and antennas all pass) and four failing: its pins
+are not placed as the base's (`frozen`, 215 of 237 pins), recovery in the
+shift mode misses by 0.877 ns at 333 endpoints behind `rst_n`'s test
+bypass (`slack`), 2 clock pins reach 311 ps of slew at typical (`clocks`),
+and its views were committed only after the run (`rebuilt`, which passes
+now). The base revision was last signed off in run 009 (SIGNOFF FAIL);
+run 011's route ECO took its flow figure from -0.511 to -0.165 ns after a
+first round, and its second round was still running when this was written.
+The base RTL is frozen at commit 0b5d428. Figures below name their run;
+this page describes the tree of the commit that adds it.
 
 | Target (specification) | Measured | Status |
 |---|---|---|
@@ -36,50 +47,50 @@ outline and pin comparison yet. The base RTL is frozen at commit 0b5d428.
 | A reset at any moment leaves only complete accesses | reset skew check, 460 trials, 0 failures (`scripts/reset_skew.sh`) | met |
 | Mutants: 26 of 30, 14 of 20 in control | base 27 of 30 and 18 of 20 (sign-off `mutants`, run 009), diesel 27 of 30 and 18 of 20 (commit 8edb66b) | met |
 | Coverage: 90 % of lines and branches | base 98.26 % lines, 96.62 % branches; diesel 98.2 % and 96.43 % | met |
-| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | base, run 009, signed off: setup -0.136 ns in `func` at the slow corner, 4 of 44,886 endpoints, TNS -0.45 ns; run 010, flow's final report (not signed off): base -0.511 ns at 2 endpoints, diesel -0.180 ns at 1 (read multiplexer) | missed |
-| Hold at every corner | base, run 009, signed off: met in both modes at every corner | met |
-| Recovery and removal of the resets | met in both modes at every corner (run 009) | met |
-| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | base, run 009: sign-off `clocks` passes; SRAM clocks lead the flops by 1.23 ns (slow, routed); flops spread 1.28 ns routed (0.43 ns after the tree with placement parasitics) | slew met, spread open |
+| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | diesel, run 011, signed off: setup +0.203 ns in `func` at slow, but recovery in the shift mode -0.877 ns at 333 endpoints (`rst_n` through the test bypass); base, run 009, signed off: -0.136 ns at 4 endpoints; base run 011 after one ECO round, flow: -0.165 ns at 4 | missed |
+| Hold at every corner | diesel, run 011, signed off: met in both modes at every corner (+0.030 ns at fast); base, run 009: met | met |
+| Recovery and removal of the resets | base run 009: met in both modes; diesel run 011: shift-mode recovery misses by 0.877 ns at slow | missed (diesel) |
+| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | diesel, run 011: spread 0.67 ns at the flops (slow, routed), SRAM lead 1.21 ns, clock slew 311 ps at 2 of 24,270 pins (sign-off `clocks` fails); base, run 009: `clocks` passes, spread 1.28 ns | open |
 | About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | 152,046 cells synthesized, 202,044 in the final layout with scan, tree and repair (run 009) | met |
 | Die at most 6,443,300 um2, both revisions | 4,721.76 x 1,364.58 um, 6,443,219 um2, fixed in the flow | met |
 | Outline about 3.5:1 at 50 % utilization | core 4,701.6 x 1,341.9 um, 50.9 % (run 009) | met |
-| Diesel near 54 % in the base outline | 55.6 % at floorplan; lane bands 55.7 % and 55.8 %, west part 63.2 % after global placement (run 009); final layout of run 010: 217,903 cells, setup -0.180 ns at 1 endpoint in the flow's final report | finished, not signed off |
+| Diesel near 54 % in the base outline | 55.6 % at floorplan; run 011 final layout 217,922 cells, sign-off utilisation 70.3 % of the core; the west part reaches 70.0 % density in the final layout (limit 65 %, floorplan check) | open |
 | Ten SRAMs in three rows, pins facing the bands | placed and checked; sign-off `macros` passes (run 009) | met |
-| Pins: inputs north, results south, register port and scan west | placed and checked | met |
-| Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | run 009: these layers, but sign-off `routing` fails on 28,386 minimum-area errors (patches dropped by the repair's extraction), 24 Metal2 spacing errors and 1 notch | open |
-| Band density at most about 65 % | run 009: base lane bands 51.6 % and 50.9 %, west part 57.5 %; diesel 55.7 %, 55.8 % and 63.2 % | met at placement |
+| Pins: inputs north, results south, register port and scan west; one pin placement for both revisions | sides placed and checked in both; but the diesel's pins sit elsewhere on their sides (215 of 237, `doc/outline_pins.rst`, sign-off `frozen`, run 011) | open |
+| Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | diesel, run 011: these layers, sign-off `routing` passes; base, run 009: `routing` failed on 28,386 minimum-area errors (patches dropped by that run's extraction), base not checked since | diesel met, base open |
+| Band density at most about 65 % | run 009: base lane bands 51.6 % and 50.9 %, west part 57.5 % at placement; final layouts: base (run 010) 63.9 % west, diesel (run 011) 70.0 % west | missed (diesel) |
 | Scan chains shift | 8 chains, 21,852 of 21,852 flops, shift on the final netlist of run 009 (`scripts/scan_shift.sh`, SCAN PASS); the check fails on a cut chain (`make scan-shift-fault`) | met |
-| Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | sign-off `ir` passes (run 009) | met |
-| Antennas | sign-off `antenna` passes (run 009); the router's own check found 0 nets after its last round | met |
-| Slew and capacitance limits | run 009, base: 30 pins over the slew limit at slow (worst 3.30 ns against 2.51 ns, read multiplexer), 23 over the capacitance limit at slow (worst 480 fF against 300 fF) | missed |
-| DRC and LVS | DRC: 2 Metal2 width (M2.a) and 11 Metal2 spacing (M2.b) errors on the kit's main rules (extra rules left out, density not checked); LVS passes (run 009) | DRC open, LVS met |
-| Sign-off (`signoff run signoff/cte.toml`) | run 009, base: the sign-off run ended SIGNOFF FAIL: 22 checks pass; routing and drc fail, slack and electrical are open, and rtl, antenna and clocks failed only because their pending rows had nothing left under them (the rows are now removed) | open |
-| Hand-off views | base: LEF, Liberty at three corners and SDC per mode committed under `views/base/` from run 009, with their checks passing; diesel: not built | base built |
+| Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | diesel run 011: 0.11 %; base run 009: `ir` passes | met |
+| Antennas | sign-off `antenna` passes (base run 009, diesel run 011) | met |
+| Slew and capacitance limits | diesel, run 011, signed off: none over (`electrical` 19 of 19); base, run 009: 30 slew and 23 capacitance pins at slow; base run 011 after one ECO round: 0 and 0 (flow) | diesel met, base open |
+| DRC and LVS | diesel, run 011: 0 DRC errors on the kit's main rules (extra rules and density not run), LVS passes; base, run 009: 13 Metal2 errors, LVS passes | diesel met, base open |
+| Sign-off (`signoff run signoff/cte.toml`) | diesel, run 011: SIGNOFF FAIL, 27 passed, failed frozen, slack, clocks, rebuilt; base, run 009: SIGNOFF FAIL | open |
+| Hand-off views | diesel: LEF, Liberty at three corners and SDC per mode from run 011 under `views/diesel/`, every check of `make views` passing; base: run 009's under `views/base/`, older than its layout | diesel built, base stale |
 
-The sign-off figures come from run 009: the flow of commits 294dd5e and
-ed0c24c from an empty build folder, signed off by `make signoff` on the same
-tree (committed with the run record). The bench and coverage figures of the
-base revision come from that sign-off run; the diesel's bench, mutant and
-coverage figures from `signoff run --only bench,mutants,coverage` on commit
-8edb66b, and the model's figures from `make model-check` on the same commit.
-`signoff/pending` lists the misses, with their figures.
+The base's sign-off figures come from run 009 (flow of commits 294dd5e and
+ed0c24c from an empty build folder, `make signoff` on the same tree); the
+diesel's from run 011 (`make signoff REVISION=diesel NUM_CORES=6`, started
+on commit ac22231; the sign-off configuration and RTL are unchanged since). `signoff/pending`
+lists the misses of each revision, with their figures.
 
 Closed: specification, interface and review tables for both revisions
 (`doc/`), reference model and bench cases for both, RTL of every unit at
 full size (base frozen, diesel behind `CTE_DIESEL` with the base netlist
 unchanged), self-checking bench with mutant and coverage checks, reset skew
 and scan shift checks, constraints for both modes, flow to GDS with its
-floorplan check and its repairs after the tree, on the global routes and on
-the routed database, IR-drop feed points, the base revision's views with
-their checks, CI; on the base revision's layout: hold, antennas, clock slew,
-the rtl and equivalence checks, IR drop.
+floorplan check and its repairs after the tree, on the global routes, on the
+routed database and the route ECO, IR-drop feed points, CI; on the diesel's
+layout: functional setup and hold, electrical limits, routing, DRC, LVS,
+antennas, IR drop, the rtl and equivalence checks, and its views with their
+checks.
 
-Open: sign-off of run 010's layouts of both revisions (routing, DRC and
-electrical are measured only on run 009's base layout), the setup miss on
-the register file's read multiplexer (run 010: base -0.511 ns, diesel
--0.180 ns, flow's figures), the routed clock spread (base 1.32 ns), the
-diesel's sign-off, views and the outline and pin comparison, and release 1.0, whose notes
-(`doc/release-notes.rst`) list what it waits for.
+Open: the diesel's pin placement (it must take the base's, a rerun from
+placement), recovery in the shift mode (the repairs judge only the
+functional mode), clock slew at 2 diesel clock pins, the diesel's west part
+density (70.0 %), the base's closure (setup after its route ECO, then its
+sign-off, views and routing and DRC checks), the base's routed clock spread
+(1.32 ns in run 010), and release 1.0, whose notes (`doc/release-notes.rst`)
+list what it waits for.
 
 ## Testing
 
@@ -124,7 +135,9 @@ sizing hash the thread count, so another count reruns the flow from the
 floorplan (`make views` takes `CTE_VIEW_THREADS` for its own tools). A
 flow run beside a sign-off run needs about 25 GB of the machine's memory
 between them; in run 009 a third job took the diesel's router over the
-47 GB and the kernel stopped it. Build results go to
+47 GB and the kernel stopped it, and in run 011 two sign-off runs side by
+side with a router session were stopped the same way. Run one sign-off at a
+time. Build results go to
 `build/`.
 
 ## Tools
