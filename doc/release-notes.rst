@@ -48,8 +48,9 @@ Base revision (run 009, ``make signoff``, which ended SIGNOFF FAIL):
   corner after the repair's changes were routed (``cte-base:electrical``).
 
 Run 010 took both revisions to a final layout; run 011's route ECO took the
-base's flow figure from -0.511 to -0.165 ns after one round (its second
-round and the base's sign-off are not done).
+base's flow figure from -0.511 to -0.165 ns after one round; its second
+round stopped with EST-0104 in the resizer, so the base has no new final
+layout or sign-off yet.
 
 Diesel revision (run 011, ``make signoff REVISION=diesel``, SIGNOFF FAIL
 with 27 checks passing, among them functional setup and hold, electrical,

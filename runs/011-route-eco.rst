@@ -190,16 +190,23 @@ repeated the earlier one (9 drivers strengthened: five read-multiplexer
 fourth slew miss, two ``buf_1`` and an SRAM output over the capacitance
 limits; 151 cells changed, 258 nets rerouted in 4,007 s with 2 antenna
 rounds): setup -0.511 -> -0.165 ns at 4 endpoints, slew and capacitance
-0 and 0, hold met. Its second round strengthens two more ``buf_1`` drivers
-on the setup paths (``lanes[1].u_lane/place89097``, 1.18 ns;
-``fanout95832``, 1.54 ns).
+0 and 0, hold met. Its second round, in a session of its own, made two more
+``buf_1`` drivers on the setup paths ``sg13g2_buf_8``
+(``lanes[1].u_lane/place89097``, 1.18 ns; ``fanout95832``, 1.54 ns) and
+stopped again in ``repair_design`` with EST-0104 (inconsistent parasitics
+state). So the fresh session did not cure it: in both stops, the round's
+changes were ``replace_cell`` alone, while every first round that passed
+(base and diesel) also inserted buffers. Not traced further. The stage
+therefore has not finished on the base: ``5_4_eco_1.odb`` (after round 1)
+is the base's latest database, and no final layout, worst-path or clock
+report of it was made.
 
 Not done in this run
 --------------------
 
 * The base was not signed off: its sign-off of run 010's layout was
-  stopped out of memory, and its route ECO was still in its second round
-  when this record was written.
+  stopped out of memory, and its route ECO stopped in its second round
+  (EST-0104).
 * The route ECO and the routed repair do not judge the shift mode; the
   diesel's recovery miss comes from there.
 * The diesel's stamps: its route-eco stamp holds the hash of commit

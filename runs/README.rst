@@ -112,7 +112,7 @@ corner in the functional mode unless a record says otherwise.
 
    * - 011
      - ac22231 (diesel), da1f79e (base)
-     - route ECO on both; diesel signed off (SIGNOFF FAIL: frozen, slack, clocks, rebuilt); base in its second ECO round
+     - route ECO on both; diesel signed off (SIGNOFF FAIL: frozen, slack, clocks, rebuilt); base ECO stopped in its second round (EST-0104)
      - diesel +0.203 in ``func`` (sign-off), shift recovery -0.877; base -0.165 after ECO round 1 (flow)
      - diesel 0 in ``func``, -146.2 in shift recovery; base -0.509 (flow)
      - diesel met at every corner (+0.030 fast)

@@ -33,7 +33,8 @@ bypass (`slack`), 2 clock pins reach 311 ps of slew at typical (`clocks`),
 and its views were committed only after the run (`rebuilt`, which passes
 now). The base revision was last signed off in run 009 (SIGNOFF FAIL);
 run 011's route ECO took its flow figure from -0.511 to -0.165 ns after a
-first round, and its second round was still running when this was written.
+first round, and its second round stopped with EST-0104 in the resizer, so
+the base has no new final layout yet.
 The base RTL is frozen at commit 0b5d428. Figures below name their run;
 this page describes the tree of the commit that adds it.
 
