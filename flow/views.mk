@@ -214,3 +214,14 @@ outline-pins-fault: $(CTE_OUTLINE_DB_base)
 	grep -qx '1 difference: clk.' $(CTE_VIEW_FAULTS)/outline_moved.rst
 	rm $(CTE_VIEW_FAULTS)/moved_pin.odb
 	@echo "outline-pins-fault: no difference against itself, one for the moved pin"
+
+# The pin map that the diesel revision's route ECO moves its pins to, taken
+# from the base revision's final database (committed as
+# flow/constraints/pin_map.tcl; run 'make pin-map' only when the base's pins
+# are meant to change, and the diesel's route ECO reruns then)
+CTE_PIN_MAP_SOURCE ?= $(CTE_OUTLINE_DB_base)
+CTE_PIN_MAP_RUN ?= run 010, whose pins the route ECO keeps
+.PHONY: pin-map
+pin-map:
+	CTE_ROOT=$(CTE_ROOT) CTE_PIN_MAP_SOURCE=$(CTE_PIN_MAP_SOURCE) CTE_PIN_MAP=$(CTE_PIN_MAP) \
+	  CTE_PIN_MAP_RUN="$(CTE_PIN_MAP_RUN)" $(CTE_OPENROAD) $(CTE_VIEW_SCRIPTS)/pin_map.tcl

@@ -26,10 +26,12 @@
 # database (5_2_route.odb, then 5_4_eco_N.odb), extracts and judges it, and
 # either repairs and routes it into 5_4_eco_ROUND.odb, or, when nothing
 # misses or the rounds (CTE_ECO_ROUNDS) are spent, places the fill cells,
-# writes 5_route.odb and marks 5_4_eco_done. A second round in the same
-# session stopped in repair_design with EST-0104 (inconsistent parasitics
-# state) on run 011's base, so every round starts from a fresh load.
-# Its figures go to 5_4_eco_summary.txt.
+# writes 5_route.odb and marks 5_4_eco_done. Its figures go to
+# 5_4_eco_summary.txt.
+#
+# A revision that must show the chip another's pins (the diesel takes the
+# base's, CTE_ECO_PIN_MAP) gets its pins moved to that map in the first
+# round, and their nets routed again with the rest.
 
 source [file join [file dirname [info script]] cte_util.tcl]
 source [file join [file dirname [info script]] cte_pnr.tcl]
@@ -75,14 +77,24 @@ proc cte_eco_parasitics {prefix odb} {
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     [file join $::cte_eco_scripts extract_corners.tcl] >& $log
   cte_eco_note "[file tail $odb] extracted in [expr {[clock seconds] - $start}] s"
-  # The placement estimate serves the nets that the next repair changes
-  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     if {![file exists ${base}_${corner}.spef]} {
       error "extraction wrote no ${base}_${corner}.spef, see $log"
     }
-    read_spef -corner $corner ${base}_${corner}.spef
   }
+  set ::cte_eco_spef $base
+  cte_eco_read_parasitics
+}
+
+# The placement estimate serves the nets that the next repair changes; the
+# extracted parasitics cover every other net
+proc cte_eco_read_parasitics {} {
+  set start [clock seconds]
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${::cte_eco_spef}_${corner}.spef
+  }
+  puts "Route ECO: parasitics read in [expr {[clock seconds] - $start}] s"
 }
 
 # True while the extracted timing or the electrical limits miss
@@ -95,7 +107,108 @@ proc cte_eco_needed {} {
       }
     }
   }
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 || \
+    [llength [cte_eco_pins_off_map]] > 0}]
+}
+
+# The pin map that this revision must take (CTE_ECO_PIN_MAP, the base
+# revision's pins, written by scripts/views/pin_map.tcl): each pin's shapes,
+# as {layer xmin ymin xmax ymax} in database units
+proc cte_eco_read_pin_map {path} {
+  set map [dict create]
+  set file [open $path]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[catch {llength $line} words] || $words != 7 || [lindex $line 0] ne "cte_pin_shape"} {
+      close $file
+      error "pin map $path line $number: not a cte_pin_shape line: $line"
+    }
+    lassign $line - name layer x0 y0 x1 y1
+    dict lappend map $name [list $layer $x0 $y0 $x1 $y1]
+  }
+  close $file
+  if {![dict size $map]} {
+    error "pin map $path holds no pin"
+  }
+  return $map
+}
+
+proc cte_eco_pin_shapes {bterm} {
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+# Signal pins whose shapes differ from the map. A pin missing on either
+# side stops the stage: the map must name this design's pins and no others.
+proc cte_eco_pins_off_map {} {
+  if {![info exists ::cte_eco_pin_map]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set off {}
+  set seen {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $::cte_eco_pin_map $name]} {
+      error "pin $name is not in the pin map $::env(CTE_ECO_PIN_MAP)"
+    }
+    lappend seen $name
+    if {[cte_eco_pin_shapes $bterm] ne [lsort [dict get $::cte_eco_pin_map $name]]} {
+      lappend off $name
+    }
+  }
+  set missing {}
+  foreach name [dict keys $::cte_eco_pin_map] {
+    if {$name ni $seen} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "the pin map names pins that the design lacks: [join $missing {, }]"
+  }
+  return $off
+}
+
+# Draw each pin off the map at its mapped shapes, and return its nets. The
+# pin is disconnected and connected again, so that the incremental global
+# routing takes its net as changed.
+proc cte_eco_move_pins {names} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set nets {}
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    set status PLACED
+    foreach bpin [$bterm getBPins] {
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape [dict get $::cte_eco_pin_map $name] {
+      lassign $shape layer x0 y0 x1 y1
+      odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    $bpin setPlacementStatus $status
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      $bterm disconnect
+      $bterm connect $net
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # Cell, master and origin of every instance, to find what the repair changed
@@ -182,8 +295,15 @@ proc cte_eco_strengthen {margin slew_limit buffer_cell} {
       }
     }
   }
+  # Larger buffers and inverters first. replace_cell leaves the parasitics
+  # of the nets that it touches marked invalid, and the resizer's next
+  # repair then stops with EST-0104 (inconsistent parasitics state), as both
+  # second rounds on run 011's base did. The connections stay as they were,
+  # so the extracted parasitics are read again after the swaps (and after
+  # the pin moves), which also clears that mark; the new buffers come after.
   set size [lindex [split $buffer_cell _] end]
   set count 0
+  set inserts {}
   dict for {name reason} $drivers {
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
@@ -197,14 +317,25 @@ proc cte_eco_strengthen {margin slew_limit buffer_cell} {
       }
       replace_cell [get_cells [$inst getName]] sg13g2_${kind}_$new
       cte_eco_note "  $name ($master, $reason): now sg13g2_${kind}_$new"
+      incr count
     } else {
-      lassign [cte_centre $iterm] x y
-      set net [get_nets -of_objects $pin]
-      insert_buffer -buffer_cell $buffer_cell -net $net -location [list $x $y] \
-        -buffer_name cte_eco_buffer_$::cte_eco_added -net_name cte_eco_net_$::cte_eco_added
-      cte_eco_note "  $name ($master, $reason): $buffer_cell cte_eco_buffer_$::cte_eco_added on its net"
-      incr ::cte_eco_added
+      lappend inserts $name $master $reason
     }
+  }
+  return [list $count $inserts]
+}
+
+# A buffer beside each listed driver's output pin, driving its whole net
+proc cte_eco_insert_buffers {inserts buffer_cell} {
+  set count 0
+  foreach {name master reason} $inserts {
+    set pin [get_pins $name]
+    lassign [cte_centre [sta::sta_to_db_pin $pin]] x y
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell $buffer_cell -net $net -location [list $x $y] \
+      -buffer_name cte_eco_buffer_$::cte_eco_added -net_name cte_eco_net_$::cte_eco_added
+    cte_eco_note "  $name ($master, $reason): $buffer_cell cte_eco_buffer_$::cte_eco_added on its net"
+    incr ::cte_eco_added
     incr count
   }
   return $count
@@ -219,9 +350,18 @@ proc cte_eco_round {round} {
   global_route -start_incremental
   cte_eco_note "round $round: stronger drivers on paths under [cte_env CTE_ECO_SETUP_MARGIN 0.0] ns\
  where the slew passes [cte_env CTE_ECO_DRIVER_SLEW 1.0] ns"
-  set strengthened [cte_eco_strengthen [cte_env CTE_ECO_SETUP_MARGIN 0.0] \
-    [cte_env CTE_ECO_DRIVER_SLEW 1.0] [cte_env CTE_ECO_BUFFER sg13g2_buf_8]]
-  cte_eco_note "round $round: $strengthened drivers made stronger"
+  set buffer_cell [cte_env CTE_ECO_BUFFER sg13g2_buf_8]
+  lassign [cte_eco_strengthen [cte_env CTE_ECO_SETUP_MARGIN 0.0] \
+    [cte_env CTE_ECO_DRIVER_SLEW 1.0] $buffer_cell] resized inserts
+  set pin_nets [cte_eco_move_pins [cte_eco_pins_off_map]]
+  if {[llength $pin_nets]} {
+    cte_eco_note "round $round: [llength $pin_nets] pins moved to the pin map"
+  }
+  if {$resized || [llength $pin_nets]} {
+    cte_eco_read_parasitics
+  }
+  set inserted [cte_eco_insert_buffers $inserts $buffer_cell]
+  cte_eco_note "round $round: [expr {$resized + $inserted}] drivers made stronger"
   repair_design -slew_margin [cte_env CTE_ECO_SLEW_MARGIN 0] \
     -cap_margin [cte_env CTE_ECO_CAP_MARGIN 0] -verbose
   repair_timing -hold -hold_margin [cte_env CTE_ECO_HOLD_MARGIN 0.0] -verbose
@@ -230,6 +370,9 @@ proc cte_eco_round {round} {
 
   set after [cte_eco_cells]
   set nets [dict create]
+  foreach net $pin_nets {
+    dict set nets [$net getName] $net
+  }
   set changed 0
   dict for {name state} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $state} {
@@ -251,7 +394,9 @@ proc cte_eco_round {round} {
       incr destroyed
     }
   }
-  cte_eco_note "round $round: cells added, resized or moved $changed; wires dropped on $destroyed nets"
+  cte_eco_note "round $round: cells added, resized or moved $changed, pins moved [llength $pin_nets];\
+ wires dropped on $destroyed nets"
+  incr changed [llength $pin_nets]
   if {!$changed} {
     return 0
   }
@@ -275,12 +420,26 @@ proc cte_eco_round {round} {
   return $changed
 }
 
-# Judge against the functional mode as sign-off constrains it, with the test
-# controls held, as the routed repair does
+# Judge against the flow's constraints: the functional mode's, with the test
+# controls free, so that the shift mode's paths are timed too. Run 011's
+# diesel met setup and hold in the functional mode as signed off, and its
+# sign-off then found the shift mode's reset bypass 0.877 ns late: rst_n
+# through its input buffer (sg13g2_buf_1 at 225 fF) and the bypass into the
+# flops' reset pins, under the 8.5 ns bound that both modes give the resets.
+# With test_mode free that path is timed here under the same bound. The
+# shift mode's scan paths are timed at the functional period, which is
+# stricter than its own.
 set ::clock_tree_built 1
-set ::env(CTE_FLOW_SDC) 0
+set ::env(CTE_FLOW_SDC) 1
 read_sdc $::env(CTE_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The pin map, for a revision that takes another's pins
+if {[cte_env CTE_ECO_PIN_MAP ""] ne ""} {
+  set ::cte_eco_pin_map [cte_eco_read_pin_map $::env(CTE_ECO_PIN_MAP)]
+  cte_eco_note "pin map [file tail $::env(CTE_ECO_PIN_MAP)]: [dict size $::cte_eco_pin_map] pins,\
+ [llength [cte_eco_pins_off_map]] placed elsewhere"
+}
 
 set previous [expr {$round - 1}]
 cte_eco_parasitics 5_4_eco_$previous [file join $::env(RESULTS_DIR) $last.odb]
@@ -297,6 +456,9 @@ if {$round <= $rounds && [cte_eco_needed]} {
   cte_eco_note "round $round: nothing to repair"
 } else {
   cte_eco_note "rounds spent ($rounds)"
+}
+if {[llength [cte_eco_pins_off_map]]} {
+  error "pins remain off the pin map after the route ECO: [join [cte_eco_pins_off_map] {, }]"
 }
 if {[check_antennas]} {
   error "antenna violations remain after the route ECO"
