@@ -563,6 +563,11 @@ module cte_tb;
                      word, word[63:60], word[59:40], word[39:24], word[23:0]);
   endfunction
 
+  // With mirror_checks set, lane 1 repeats lane 0, and each result of cylinder 8 + i must equal the one of
+  // cylinder i just before it in port order, apart from the cylinder field
+  logic mirror_checks = 1'b0;
+  logic [63:0] mirror_previous = '0;
+
   function automatic void accept_result(input logic [63:0] word);
     logic [63:0] expected;
     if (!sink_enable) begin
@@ -573,11 +578,22 @@ module cte_tb;
       fail($sformatf("extra result %s after all %0d expected results", describe_result(word), expect_count));
       return;
     end
-    expected = expect_words[result_index + 1];
-    if (word !== expected)
-      fail($sformatf("result %0d (step %0d, cylinder %0d) mismatch\n    expected %s\n    got      %s",
-                     result_index, result_index / CYLINDERS, port_cylinder(result_index),
-                     describe_result(expected), describe_result(word)));
+    if (mirror_checks) begin
+      if (int'(word[63:60]) != port_cylinder(result_index))
+        fail($sformatf("result %0d is for cylinder %0d, port order needs %0d", result_index, word[63:60],
+                       port_cylinder(result_index)));
+      else if (result_index % 2 == 1 && word[59:0] !== mirror_previous[59:0])
+        fail($sformatf("result %0d (step %0d) differs between the mirrored lanes\n    lane 0 %s\n    lane 1 %s",
+                       result_index, result_index / CYLINDERS, describe_result(mirror_previous),
+                       describe_result(word)));
+      mirror_previous = word;
+    end else begin
+      expected = expect_words[result_index + 1];
+      if (word !== expected)
+        fail($sformatf("result %0d (step %0d, cylinder %0d) mismatch\n    expected %s\n    got      %s",
+                       result_index, result_index / CYLINDERS, port_cylinder(result_index),
+                       describe_result(expected), describe_result(word)));
+    end
     result_cycle[result_index] = cycle;
     result_index++;
     if (result_index % (CYLINDERS * progress_interval) == 0 || result_index == expect_count)
@@ -816,39 +832,54 @@ module cte_tb;
 
   // Check the live state words and the pressure of every cylinder after the last step, at full width.
   // The result fields keep only the top bits, so a small error in the loop can stay hidden there.
+  // In mirror mode, lane 1 is compared with lane 0 instead.
   task automatic check_final_state();
     logic [31:0] select;
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] pressure;
+    logic [63:0] found [3 * CYLINDERS];
+    logic [63:0] expected;
     int mismatches;
     mismatches = 0;
+
+    // Read the live words and the pressures
     read_register(ADDR_TABLE_SELECT, select);
     for (int zone = 0; zone < 2; zone++)
       for (int lane = 0; lane < LANES; lane++) begin
         write_register(ADDR_TABLE_SELECT, 32'(1 + 5 * lane + zone));
         for (int slot = 0; slot < CYLINDERS_PER_LANE; slot++) begin
-          int n;
-          n = CYLINDERS_PER_LANE * lane + slot;
           read_register(window_address(8 * slot, 1'b0), low);
           read_register(window_address(8 * slot, 1'b1), high);
-          if ({high, low} !== final_words[3 * n + zone + 1]) begin
-            mismatches++;
-            fail($sformatf("cylinder %0d %s live word after the run reads 0x%016h, expected 0x%016h", n,
-                           zone ? "burned" : "unburned", {high, low}, final_words[3 * n + zone + 1]));
-          end
+          found[3 * (CYLINDERS_PER_LANE * lane + slot) + zone] = {high, low};
         end
       end
     write_register(ADDR_TABLE_SELECT, select);
     for (int n = 0; n < CYLINDERS; n++) begin
       read_register(cylinder_address(n, 9), pressure);
-      if (pressure !== final_words[3 * n + 3][31:0]) begin
-        mismatches++;
-        fail($sformatf("cylinder %0d PRESSURE after the run reads 0x%08h, expected 0x%08h", n, pressure,
-                       final_words[3 * n + 3][31:0]));
-      end
+      found[3 * n + 2] = {32'h0, pressure};
     end
-    if (mismatches == 0)
+
+    // Compare them with the model or with the other lane
+    for (int n = mirror_checks ? CYLINDERS_PER_LANE : 0; n < CYLINDERS; n++)
+      for (int word = 0; word < 3; word++) begin
+        string names [3] = '{"unburned live word", "burned live word", "PRESSURE"};
+        expected = mirror_checks ? found[3 * (n - CYLINDERS_PER_LANE) + word] : final_words[3 * n + word + 1];
+        if (word == 2)
+          expected[63:32] = '0;
+        if (found[3 * n + word] !== expected) begin
+          mismatches++;
+          if (mirror_checks)
+            fail($sformatf("cylinder %0d %s after the run reads 0x%016h, cylinder %0d reads 0x%016h", n,
+                           names[word], found[3 * n + word], n - CYLINDERS_PER_LANE, expected));
+          else
+            fail($sformatf("cylinder %0d %s after the run reads 0x%016h, expected 0x%016h", n, names[word],
+                           found[3 * n + word], expected));
+        end
+      end
+    if (mismatches == 0 && mirror_checks)
+      $display("[%0.1f ns] live words and pressures of all cylinders match between the lanes", $realtime);
+    else if (mismatches == 0)
       $display("[%0.1f ns] live words and pressures of all cylinders match the model", $realtime);
   endtask
 
@@ -1292,6 +1323,109 @@ module cte_tb;
                        test_index[t], {high, low}, test_word[t]));
     end
     $display("[%0.1f ns] table words kept across core reset", $realtime);
+    run_lane_mirror();
+  endtask
+
+  // Run lane 1 as a copy of lane 0, with a log/exp table that drives the top bit of f
+  // True log/exp tables keep f below a half. With KERNEL at zero, cylinder 0 of the short case has dxb = 89
+  // and mh = 44 in step 4, and the exponent of f falls in exp row 2 (table word 130). Loaded with its largest
+  // base and slope, that row gives f = 0x200B1. The results then no longer match the model, so each lane
+  // is checked against the other.
+  localparam int MIRROR_EXP_WORD = 130;
+
+  task automatic run_lane_mirror();
+    logic [63:0] lane_stream [$];
+    logic [63:0] held_events [$];
+    logic [63:0] word;
+    logic [63:0] property_word;
+    int entry;
+
+    // Reload the case registers and live words after the core reset
+    apply_setup(1'b1);
+
+    // Copy the registers of cylinders 0 to 7 to cylinders 8 to 15, then clear KERNEL of cylinders 0 and 8
+    for (int n = 0; n < CYLINDERS_PER_LANE; n++)
+      for (int r = 0; r < 16; r++) begin
+        if (r == 10 || r == 11 || (r >= 12 && WIEBE_COUNT == 1))
+          continue;
+        entry = setup_entry_of(cylinder_address(n, r));
+        write_register(cylinder_address(n + CYLINDERS_PER_LANE, r), entry != 0 ? setup_words[entry][31:0] : 32'h0);
+      end
+    write_register(cylinder_address(0, 6), 32'h0);
+    write_register(cylinder_address(CYLINDERS_PER_LANE, 6), 32'h0);
+
+    // Copy the state words and the geometry rows of lane 0 to lane 1
+    foreach (table_keys[k]) begin
+      int select;
+      int index;
+      select = table_keys[k] / 1024;
+      index = table_keys[k] % 1024;
+      if (select == 1 || select == 2 || select == 4) begin
+        word = table_image[table_keys[k]];
+        write_register(ADDR_TABLE_SELECT, 32'(select + 5));
+        write_register(window_address(index, 1'b0), word[31:0]);
+        write_register(window_address(index, 1'b1), word[63:32]);
+      end
+    end
+
+    // Fill both property maps with one row of the case
+    // The larger f drives the burned zone into rows that the case does not load, and those must not differ
+    // between the lanes. The low half stays in the holding register, so each row needs only its high half.
+    property_word = '0;
+    foreach (table_keys[k])
+      if (table_keys[k] / 1024 == 3 && property_word == '0)
+        property_word = table_image[table_keys[k]];
+    write_register(ADDR_TABLE_SELECT, 32'd3);
+    write_register(window_address(0, 1'b0), property_word[31:0]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_register(ADDR_TABLE_SELECT, 32'(3 + 5 * lane));
+      for (int index = 0; index < table_depth(3); index++)
+        write_register(window_address(index, 1'b1), property_word[63:32]);
+    end
+
+    // Load the exp row with its largest base and slope in both lanes
+    word = table_image[5 * 1024 + MIRROR_EXP_WORD];
+    word[63:22] = {24'hFF_FFFF, 18'h3_FFFF};
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_register(ADDR_TABLE_SELECT, 32'(5 + 5 * lane));
+      write_register(window_address(MIRROR_EXP_WORD, 1'b0), word[31:0]);
+      write_register(window_address(MIRROR_EXP_WORD, 1'b1), word[63:32]);
+    end
+    write_register(ADDR_TABLE_SELECT, 32'h0);
+
+    // Repeat each event of lane 0 for lane 1 after the next crank word, and drop those of lane 1
+    // The copy is applied a step later, which is early enough for the event of the short case.
+    for (int i = 1; i <= stream_count; i++)
+      if (stream_words[i][63:60] == 4'd1) begin
+        lane_stream.push_back(stream_words[i]);
+        while (held_events.size() > 0)
+          lane_stream.push_back(held_events.pop_front());
+      end else if (stream_words[i][31] == 1'b0) begin
+        lane_stream.push_back(stream_words[i]);
+        word = stream_words[i];
+        word[31] = 1'b1;
+        held_events.push_back(word);
+      end
+    stream_count = lane_stream.size();
+    main_event_total = 0;
+    pilot_event_total = 0;
+    foreach (lane_stream[i]) begin
+      stream_words[i + 1] = lane_stream[i];
+      if (lane_stream[i][63:60] == 4'd2) begin
+        if (lane_stream[i][27])
+          pilot_event_total++;
+        else
+          main_event_total++;
+      end
+    end
+    $display("[%0.1f ns] lane 1 loaded as a copy of lane 0, %0d main and %0d pilot events", $realtime,
+             main_event_total, pilot_event_total);
+
+    // Run and compare the lanes
+    mirror_checks = 1'b1;
+    start_run(GAP_NONE, READY_ALWAYS);
+    finish_run();
+    mirror_checks = 1'b0;
   endtask
 
   // Sink holds at every FIFO position, credit timing, and a short core reset with the FIFO full
