@@ -22,7 +22,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1846.46 1363.86 1846.66 1364.58 ;
+        RECT  1788.86 1363.86 1789.06 1364.58 ;
     END
   END crank_data[0]
   PIN crank_data[10]
@@ -30,7 +30,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1994.3 1363.86 1994.5 1364.58 ;
+        RECT  1766.78 1363.86 1766.98 1364.58 ;
     END
   END crank_data[10]
   PIN crank_data[11]
@@ -38,7 +38,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1816.7 1363.86 1816.9 1364.58 ;
+        RECT  1676.54 1363.86 1676.74 1364.58 ;
     END
   END crank_data[11]
   PIN crank_data[12]
@@ -46,7 +46,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1831.1 1363.86 1831.3 1364.58 ;
+        RECT  1750.46 1363.86 1750.66 1364.58 ;
     END
   END crank_data[12]
   PIN crank_data[13]
@@ -54,7 +54,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1812.86 1363.86 1813.06 1364.58 ;
+        RECT  1705.34 1363.86 1705.54 1364.58 ;
     END
   END crank_data[13]
   PIN crank_data[14]
@@ -62,7 +62,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1811.9 1363.86 1812.1 1364.58 ;
+        RECT  1718.78 1363.86 1718.98 1364.58 ;
     END
   END crank_data[14]
   PIN crank_data[15]
@@ -70,7 +70,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1833.02 1363.86 1833.22 1364.58 ;
+        RECT  1717.82 1363.86 1718.02 1364.58 ;
     END
   END crank_data[15]
   PIN crank_data[16]
@@ -110,7 +110,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2017.34 1363.86 2017.54 1364.58 ;
+        RECT  1700.54 1363.86 1700.74 1364.58 ;
     END
   END crank_data[1]
   PIN crank_data[20]
@@ -198,7 +198,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2005.82 1363.86 2006.02 1364.58 ;
+        RECT  1699.58 1363.86 1699.78 1364.58 ;
     END
   END crank_data[2]
   PIN crank_data[30]
@@ -222,7 +222,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1928.06 1363.86 1928.26 1364.58 ;
+        RECT  1720.7 1363.86 1720.9 1364.58 ;
     END
   END crank_data[3]
   PIN crank_data[4]
@@ -230,7 +230,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1995.26 1363.86 1995.46 1364.58 ;
+        RECT  1796.54 1363.86 1796.74 1364.58 ;
     END
   END crank_data[4]
   PIN crank_data[5]
@@ -238,7 +238,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1824.38 1363.86 1824.58 1364.58 ;
+        RECT  1679.42 1363.86 1679.62 1364.58 ;
     END
   END crank_data[5]
   PIN crank_data[6]
@@ -246,7 +246,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  2016.38 1363.86 2016.58 1364.58 ;
+        RECT  1678.46 1363.86 1678.66 1364.58 ;
     END
   END crank_data[6]
   PIN crank_data[7]
@@ -254,7 +254,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1897.34 1363.86 1897.54 1364.58 ;
+        RECT  1737.02 1363.86 1737.22 1364.58 ;
     END
   END crank_data[7]
   PIN crank_data[8]
@@ -262,7 +262,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1845.5 1363.86 1845.7 1364.58 ;
+        RECT  1698.62 1363.86 1698.82 1364.58 ;
     END
   END crank_data[8]
   PIN crank_data[9]
@@ -270,7 +270,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1899.26 1363.86 1899.46 1364.58 ;
+        RECT  1797.5 1363.86 1797.7 1364.58 ;
     END
   END crank_data[9]
   PIN crank_ready
@@ -278,7 +278,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1858.94 1363.86 1859.14 1364.58 ;
+        RECT  1713.02 1363.86 1713.22 1364.58 ;
     END
   END crank_ready
   PIN crank_valid
@@ -286,7 +286,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1860.86 1363.86 1861.06 1364.58 ;
+        RECT  1713.98 1363.86 1714.18 1364.58 ;
     END
   END crank_valid
   PIN event_data[0]
@@ -294,7 +294,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  273.02 1363.86 273.22 1364.58 ;
+        RECT  533.18 1363.86 533.38 1364.58 ;
     END
   END event_data[0]
   PIN event_data[10]
@@ -302,7 +302,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  340.22 1363.86 340.42 1364.58 ;
+        RECT  467.9 1363.86 468.1 1364.58 ;
     END
   END event_data[10]
   PIN event_data[11]
@@ -310,7 +310,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  169.34 1363.86 169.54 1364.58 ;
+        RECT  507.26 1363.86 507.46 1364.58 ;
     END
   END event_data[11]
   PIN event_data[12]
@@ -318,7 +318,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  168.38 1363.86 168.58 1364.58 ;
+        RECT  943.1 1363.86 943.3 1364.58 ;
     END
   END event_data[12]
   PIN event_data[13]
@@ -326,7 +326,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  256.7 1363.86 256.9 1364.58 ;
+        RECT  1026.62 1363.86 1026.82 1364.58 ;
     END
   END event_data[13]
   PIN event_data[14]
@@ -334,7 +334,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  478.46 1363.86 478.66 1364.58 ;
+        RECT  860.54 1363.86 860.74 1364.58 ;
     END
   END event_data[14]
   PIN event_data[15]
@@ -342,7 +342,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  381.5 1363.86 381.7 1364.58 ;
+        RECT  911.42 1363.86 911.62 1364.58 ;
     END
   END event_data[15]
   PIN event_data[16]
@@ -350,7 +350,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  167.42 1363.86 167.62 1364.58 ;
+        RECT  825.98 1363.86 826.18 1364.58 ;
     END
   END event_data[16]
   PIN event_data[17]
@@ -358,7 +358,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  605.18 1363.86 605.38 1364.58 ;
+        RECT  985.34 1363.86 985.54 1364.58 ;
     END
   END event_data[17]
   PIN event_data[18]
@@ -366,7 +366,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  249.02 1363.86 249.22 1364.58 ;
+        RECT  956.54 1363.86 956.74 1364.58 ;
     END
   END event_data[18]
   PIN event_data[19]
@@ -374,7 +374,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  556.22 1363.86 556.42 1364.58 ;
+        RECT  1011.26 1363.86 1011.46 1364.58 ;
     END
   END event_data[19]
   PIN event_data[1]
@@ -382,7 +382,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  203.9 1363.86 204.1 1364.58 ;
+        RECT  542.78 1363.86 542.98 1364.58 ;
     END
   END event_data[1]
   PIN event_data[20]
@@ -390,7 +390,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  277.82 1363.86 278.02 1364.58 ;
+        RECT  853.82 1363.86 854.02 1364.58 ;
     END
   END event_data[20]
   PIN event_data[21]
@@ -398,7 +398,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  657.02 1363.86 657.22 1364.58 ;
+        RECT  1111.1 1363.86 1111.3 1364.58 ;
     END
   END event_data[21]
   PIN event_data[22]
@@ -406,7 +406,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  617.66 1363.86 617.86 1364.58 ;
+        RECT  1110.14 1363.86 1110.34 1364.58 ;
     END
   END event_data[22]
   PIN event_data[23]
@@ -414,7 +414,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  403.58 1363.86 403.78 1364.58 ;
+        RECT  926.78 1363.86 926.98 1364.58 ;
     END
   END event_data[23]
   PIN event_data[24]
@@ -422,7 +422,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  241.34 1363.86 241.54 1364.58 ;
+        RECT  836.54 1363.86 836.74 1364.58 ;
     END
   END event_data[24]
   PIN event_data[25]
@@ -446,7 +446,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1778.3 1363.86 1778.5 1364.58 ;
+        RECT  1690.94 1363.86 1691.14 1364.58 ;
     END
   END event_data[27]
   PIN event_data[28]
@@ -454,7 +454,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  319.1 1363.86 319.3 1364.58 ;
+        RECT  909.5 1363.86 909.7 1364.58 ;
     END
   END event_data[28]
   PIN event_data[29]
@@ -462,7 +462,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  310.46 1363.86 310.66 1364.58 ;
+        RECT  924.86 1363.86 925.06 1364.58 ;
     END
   END event_data[29]
   PIN event_data[2]
@@ -470,7 +470,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  234.62 1363.86 234.82 1364.58 ;
+        RECT  457.34 1363.86 457.54 1364.58 ;
     END
   END event_data[2]
   PIN event_data[30]
@@ -478,7 +478,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  331.58 1363.86 331.78 1364.58 ;
+        RECT  1132.22 1363.86 1132.42 1364.58 ;
     END
   END event_data[30]
   PIN event_data[31]
@@ -486,7 +486,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  328.7 1363.86 328.9 1364.58 ;
+        RECT  1126.46 1363.86 1126.66 1364.58 ;
     END
   END event_data[31]
   PIN event_data[3]
@@ -494,7 +494,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  216.38 1363.86 216.58 1364.58 ;
+        RECT  585.02 1363.86 585.22 1364.58 ;
     END
   END event_data[3]
   PIN event_data[4]
@@ -502,7 +502,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  309.5 1363.86 309.7 1364.58 ;
+        RECT  521.66 1363.86 521.86 1364.58 ;
     END
   END event_data[4]
   PIN event_data[5]
@@ -510,7 +510,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  175.1 1363.86 175.3 1364.58 ;
+        RECT  485.18 1363.86 485.38 1364.58 ;
     END
   END event_data[5]
   PIN event_data[6]
@@ -518,7 +518,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  210.62 1363.86 210.82 1364.58 ;
+        RECT  465.02 1363.86 465.22 1364.58 ;
     END
   END event_data[6]
   PIN event_data[7]
@@ -526,7 +526,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  250.94 1363.86 251.14 1364.58 ;
+        RECT  619.58 1363.86 619.78 1364.58 ;
     END
   END event_data[7]
   PIN event_data[8]
@@ -534,7 +534,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  261.5 1363.86 261.7 1364.58 ;
+        RECT  489.98 1363.86 490.18 1364.58 ;
     END
   END event_data[8]
   PIN event_data[9]
@@ -542,7 +542,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  170.3 1363.86 170.5 1364.58 ;
+        RECT  456.38 1363.86 456.58 1364.58 ;
     END
   END event_data[9]
   PIN event_ready
@@ -550,7 +550,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1786.94 1363.86 1787.14 1364.58 ;
+        RECT  1695.74 1363.86 1695.94 1364.58 ;
     END
   END event_ready
   PIN event_valid
@@ -558,7 +558,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1785.02 1363.86 1785.22 1364.58 ;
+        RECT  1696.7 1363.86 1696.9 1364.58 ;
     END
   END event_valid
   PIN host_clk
@@ -566,7 +566,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 783.2 0.72 783.4 ;
+        RECT  0 765.56 0.72 765.76 ;
     END
   END host_clk
   PIN host_rst_n
@@ -574,7 +574,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 656.36 0.72 656.56 ;
+        RECT  0 660.56 0.72 660.76 ;
     END
   END host_rst_n
   PIN reg_ack
@@ -582,7 +582,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 666.44 0.72 666.64 ;
+        RECT  0 661.4 0.72 661.6 ;
     END
   END reg_ack
   PIN reg_addr[0]
@@ -590,7 +590,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 678.2 0.72 678.4 ;
+        RECT  0 679.04 0.72 679.24 ;
     END
   END reg_addr[0]
   PIN reg_addr[10]
@@ -598,7 +598,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 684.08 0.72 684.28 ;
+        RECT  0 684.92 0.72 685.12 ;
     END
   END reg_addr[10]
   PIN reg_addr[11]
@@ -606,7 +606,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 676.52 0.72 676.72 ;
+        RECT  0 681.56 0.72 681.76 ;
     END
   END reg_addr[11]
   PIN reg_addr[1]
@@ -614,7 +614,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 681.56 0.72 681.76 ;
+        RECT  0 732.8 0.72 733 ;
     END
   END reg_addr[1]
   PIN reg_addr[2]
@@ -622,7 +622,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 679.04 0.72 679.24 ;
+        RECT  0 725.24 0.72 725.44 ;
     END
   END reg_addr[2]
   PIN reg_addr[3]
@@ -630,7 +630,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 675.68 0.72 675.88 ;
+        RECT  0 721.04 0.72 721.24 ;
     END
   END reg_addr[3]
   PIN reg_addr[4]
@@ -638,7 +638,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 663.08 0.72 663.28 ;
+        RECT  0 695 0.72 695.2 ;
     END
   END reg_addr[4]
   PIN reg_addr[5]
@@ -646,7 +646,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 668.12 0.72 668.32 ;
+        RECT  0 686.6 0.72 686.8 ;
     END
   END reg_addr[5]
   PIN reg_addr[6]
@@ -654,7 +654,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 680.72 0.72 680.92 ;
+        RECT  0 742.88 0.72 743.08 ;
     END
   END reg_addr[6]
   PIN reg_addr[7]
@@ -662,7 +662,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 670.64 0.72 670.84 ;
+        RECT  0 715.16 0.72 715.36 ;
     END
   END reg_addr[7]
   PIN reg_addr[8]
@@ -670,7 +670,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 682.4 0.72 682.6 ;
+        RECT  0 679.88 0.72 680.08 ;
     END
   END reg_addr[8]
   PIN reg_addr[9]
@@ -678,7 +678,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 668.96 0.72 669.16 ;
+        RECT  0 690.8 0.72 691 ;
     END
   END reg_addr[9]
   PIN reg_rdata[0]
@@ -686,7 +686,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 765.56 0.72 765.76 ;
+        RECT  0 672.32 0.72 672.52 ;
     END
   END reg_rdata[0]
   PIN reg_rdata[10]
@@ -694,7 +694,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 711.8 0.72 712 ;
+        RECT  0 663.92 0.72 664.12 ;
     END
   END reg_rdata[10]
   PIN reg_rdata[11]
@@ -702,7 +702,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 722.72 0.72 722.92 ;
+        RECT  0 663.08 0.72 663.28 ;
     END
   END reg_rdata[11]
   PIN reg_rdata[12]
@@ -710,7 +710,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 728.6 0.72 728.8 ;
+        RECT  0 668.96 0.72 669.16 ;
     END
   END reg_rdata[12]
   PIN reg_rdata[13]
@@ -718,7 +718,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 763.88 0.72 764.08 ;
+        RECT  0 683.24 0.72 683.44 ;
     END
   END reg_rdata[13]
   PIN reg_rdata[14]
@@ -726,7 +726,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 741.2 0.72 741.4 ;
+        RECT  0 694.16 0.72 694.36 ;
     END
   END reg_rdata[14]
   PIN reg_rdata[15]
@@ -734,7 +734,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 782.36 0.72 782.56 ;
+        RECT  0 666.44 0.72 666.64 ;
     END
   END reg_rdata[15]
   PIN reg_rdata[16]
@@ -742,7 +742,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 729.44 0.72 729.64 ;
+        RECT  0 703.4 0.72 703.6 ;
     END
   END reg_rdata[16]
   PIN reg_rdata[17]
@@ -750,7 +750,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 723.56 0.72 723.76 ;
+        RECT  0 689.12 0.72 689.32 ;
     END
   END reg_rdata[17]
   PIN reg_rdata[18]
@@ -758,7 +758,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 725.24 0.72 725.44 ;
+        RECT  0 674.84 0.72 675.04 ;
     END
   END reg_rdata[18]
   PIN reg_rdata[19]
@@ -766,7 +766,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 750.44 0.72 750.64 ;
+        RECT  0 711.8 0.72 712 ;
     END
   END reg_rdata[19]
   PIN reg_rdata[1]
@@ -774,7 +774,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 749.6 0.72 749.8 ;
+        RECT  0 675.68 0.72 675.88 ;
     END
   END reg_rdata[1]
   PIN reg_rdata[20]
@@ -782,7 +782,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 714.32 0.72 714.52 ;
+        RECT  0 669.8 0.72 670 ;
     END
   END reg_rdata[20]
   PIN reg_rdata[21]
@@ -790,7 +790,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 735.32 0.72 735.52 ;
+        RECT  0 707.6 0.72 707.8 ;
     END
   END reg_rdata[21]
   PIN reg_rdata[22]
@@ -798,7 +798,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 781.52 0.72 781.72 ;
+        RECT  0 668.12 0.72 668.32 ;
     END
   END reg_rdata[22]
   PIN reg_rdata[23]
@@ -806,7 +806,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 689.96 0.72 690.16 ;
+        RECT  0 673.16 0.72 673.36 ;
     END
   END reg_rdata[23]
   PIN reg_rdata[24]
@@ -814,7 +814,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 727.76 0.72 727.96 ;
+        RECT  0 713.48 0.72 713.68 ;
     END
   END reg_rdata[24]
   PIN reg_rdata[25]
@@ -822,7 +822,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 742.04 0.72 742.24 ;
+        RECT  0 710.12 0.72 710.32 ;
     END
   END reg_rdata[25]
   PIN reg_rdata[26]
@@ -830,7 +830,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 767.24 0.72 767.44 ;
+        RECT  0 706.76 0.72 706.96 ;
     END
   END reg_rdata[26]
   PIN reg_rdata[27]
@@ -838,7 +838,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 756.32 0.72 756.52 ;
+        RECT  0 687.44 0.72 687.64 ;
     END
   END reg_rdata[27]
   PIN reg_rdata[28]
@@ -846,7 +846,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 780.68 0.72 780.88 ;
+        RECT  0 709.28 0.72 709.48 ;
     END
   END reg_rdata[28]
   PIN reg_rdata[29]
@@ -854,7 +854,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 774.8 0.72 775 ;
+        RECT  0 705.08 0.72 705.28 ;
     END
   END reg_rdata[29]
   PIN reg_rdata[2]
@@ -862,7 +862,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 713.48 0.72 713.68 ;
+        RECT  0 665.6 0.72 665.8 ;
     END
   END reg_rdata[2]
   PIN reg_rdata[30]
@@ -870,7 +870,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 742.88 0.72 743.08 ;
+        RECT  0 689.96 0.72 690.16 ;
     END
   END reg_rdata[30]
   PIN reg_rdata[31]
@@ -878,7 +878,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 779.84 0.72 780.04 ;
+        RECT  0 677.36 0.72 677.56 ;
     END
   END reg_rdata[31]
   PIN reg_rdata[3]
@@ -886,7 +886,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 689.12 0.72 689.32 ;
+        RECT  0 676.52 0.72 676.72 ;
     END
   END reg_rdata[3]
   PIN reg_rdata[4]
@@ -894,7 +894,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 721.04 0.72 721.24 ;
+        RECT  0 667.28 0.72 667.48 ;
     END
   END reg_rdata[4]
   PIN reg_rdata[5]
@@ -902,7 +902,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 724.4 0.72 724.6 ;
+        RECT  0 671.48 0.72 671.68 ;
     END
   END reg_rdata[5]
   PIN reg_rdata[6]
@@ -910,7 +910,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 720.2 0.72 720.4 ;
+        RECT  0 670.64 0.72 670.84 ;
     END
   END reg_rdata[6]
   PIN reg_rdata[7]
@@ -918,7 +918,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 726.92 0.72 727.12 ;
+        RECT  0 674 0.72 674.2 ;
     END
   END reg_rdata[7]
   PIN reg_rdata[8]
@@ -926,7 +926,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 710.96 0.72 711.16 ;
+        RECT  0 662.24 0.72 662.44 ;
     END
   END reg_rdata[8]
   PIN reg_rdata[9]
@@ -934,7 +934,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 773.96 0.72 774.16 ;
+        RECT  0 710.96 0.72 711.16 ;
     END
   END reg_rdata[9]
   PIN reg_req
@@ -942,7 +942,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 662.24 0.72 662.44 ;
+        RECT  0 680.72 0.72 680.92 ;
     END
   END reg_req
   PIN reg_wdata[0]
@@ -950,7 +950,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 669.8 0.72 670 ;
+        RECT  0 752.96 0.72 753.16 ;
     END
   END reg_wdata[0]
   PIN reg_wdata[10]
@@ -958,7 +958,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 674 0.72 674.2 ;
+        RECT  0 749.6 0.72 749.8 ;
     END
   END reg_wdata[10]
   PIN reg_wdata[11]
@@ -966,7 +966,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 673.16 0.72 673.36 ;
+        RECT  0 735.32 0.72 735.52 ;
     END
   END reg_wdata[11]
   PIN reg_wdata[12]
@@ -974,7 +974,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 647.96 0.72 648.16 ;
+        RECT  0 747.92 0.72 748.12 ;
     END
   END reg_wdata[12]
   PIN reg_wdata[13]
@@ -982,7 +982,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 642.92 0.72 643.12 ;
+        RECT  0 744.56 0.72 744.76 ;
     END
   END reg_wdata[13]
   PIN reg_wdata[14]
@@ -990,7 +990,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 663.92 0.72 664.12 ;
+        RECT  0 739.52 0.72 739.72 ;
     END
   END reg_wdata[14]
   PIN reg_wdata[15]
@@ -998,7 +998,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 642.08 0.72 642.28 ;
+        RECT  0 761.36 0.72 761.56 ;
     END
   END reg_wdata[15]
   PIN reg_wdata[16]
@@ -1006,7 +1006,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 649.64 0.72 649.84 ;
+        RECT  0 716.84 0.72 717.04 ;
     END
   END reg_wdata[16]
   PIN reg_wdata[17]
@@ -1014,7 +1014,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 653 0.72 653.2 ;
+        RECT  0 756.32 0.72 756.52 ;
     END
   END reg_wdata[17]
   PIN reg_wdata[18]
@@ -1022,7 +1022,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 654.68 0.72 654.88 ;
+        RECT  0 762.2 0.72 762.4 ;
     END
   END reg_wdata[18]
   PIN reg_wdata[19]
@@ -1030,7 +1030,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 636.2 0.72 636.4 ;
+        RECT  0 755.48 0.72 755.68 ;
     END
   END reg_wdata[19]
   PIN reg_wdata[1]
@@ -1038,7 +1038,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 637.04 0.72 637.24 ;
+        RECT  0 721.88 0.72 722.08 ;
     END
   END reg_wdata[1]
   PIN reg_wdata[20]
@@ -1046,7 +1046,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 645.44 0.72 645.64 ;
+        RECT  0 712.64 0.72 712.84 ;
     END
   END reg_wdata[20]
   PIN reg_wdata[21]
@@ -1054,7 +1054,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 648.8 0.72 649 ;
+        RECT  0 757.16 0.72 757.36 ;
     END
   END reg_wdata[21]
   PIN reg_wdata[22]
@@ -1062,7 +1062,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 638.72 0.72 638.92 ;
+        RECT  0 730.28 0.72 730.48 ;
     END
   END reg_wdata[22]
   PIN reg_wdata[23]
@@ -1070,7 +1070,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 664.76 0.72 664.96 ;
+        RECT  0 751.28 0.72 751.48 ;
     END
   END reg_wdata[23]
   PIN reg_wdata[24]
@@ -1078,7 +1078,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 650.48 0.72 650.68 ;
+        RECT  0 700.88 0.72 701.08 ;
     END
   END reg_wdata[24]
   PIN reg_wdata[25]
@@ -1086,7 +1086,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 643.76 0.72 643.96 ;
+        RECT  0 682.4 0.72 682.6 ;
     END
   END reg_wdata[25]
   PIN reg_wdata[26]
@@ -1094,7 +1094,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 652.16 0.72 652.36 ;
+        RECT  0 685.76 0.72 685.96 ;
     END
   END reg_wdata[26]
   PIN reg_wdata[27]
@@ -1102,7 +1102,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 641.24 0.72 641.44 ;
+        RECT  0 704.24 0.72 704.44 ;
     END
   END reg_wdata[27]
   PIN reg_wdata[28]
@@ -1110,7 +1110,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 644.6 0.72 644.8 ;
+        RECT  0 759.68 0.72 759.88 ;
     END
   END reg_wdata[28]
   PIN reg_wdata[29]
@@ -1118,7 +1118,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 647.12 0.72 647.32 ;
+        RECT  0 760.52 0.72 760.72 ;
     END
   END reg_wdata[29]
   PIN reg_wdata[2]
@@ -1126,7 +1126,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 679.88 0.72 680.08 ;
+        RECT  0 748.76 0.72 748.96 ;
     END
   END reg_wdata[2]
   PIN reg_wdata[30]
@@ -1134,7 +1134,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 639.56 0.72 639.76 ;
+        RECT  0 763.04 0.72 763.24 ;
     END
   END reg_wdata[30]
   PIN reg_wdata[31]
@@ -1142,7 +1142,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 640.4 0.72 640.6 ;
+        RECT  0 684.08 0.72 684.28 ;
     END
   END reg_wdata[31]
   PIN reg_wdata[3]
@@ -1150,7 +1150,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 672.32 0.72 672.52 ;
+        RECT  0 731.12 0.72 731.32 ;
     END
   END reg_wdata[3]
   PIN reg_wdata[4]
@@ -1158,7 +1158,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 657.2 0.72 657.4 ;
+        RECT  0 733.64 0.72 733.84 ;
     END
   END reg_wdata[4]
   PIN reg_wdata[5]
@@ -1166,7 +1166,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 646.28 0.72 646.48 ;
+        RECT  0 705.92 0.72 706.12 ;
     END
   END reg_wdata[5]
   PIN reg_wdata[6]
@@ -1174,7 +1174,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 637.88 0.72 638.08 ;
+        RECT  0 731.96 0.72 732.16 ;
     END
   END reg_wdata[6]
   PIN reg_wdata[7]
@@ -1182,7 +1182,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 665.6 0.72 665.8 ;
+        RECT  0 750.44 0.72 750.64 ;
     END
   END reg_wdata[7]
   PIN reg_wdata[8]
@@ -1190,7 +1190,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 671.48 0.72 671.68 ;
+        RECT  0 734.48 0.72 734.68 ;
     END
   END reg_wdata[8]
   PIN reg_wdata[9]
@@ -1198,7 +1198,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 674.84 0.72 675.04 ;
+        RECT  0 720.2 0.72 720.4 ;
     END
   END reg_wdata[9]
   PIN reg_write
@@ -1206,7 +1206,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 677.36 0.72 677.56 ;
+        RECT  0 695.84 0.72 696.04 ;
     END
   END reg_write
   PIN result_data[0]
@@ -1214,7 +1214,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1624.7 0 1624.9 0.72 ;
+        RECT  1410.62 0 1410.82 0.72 ;
     END
   END result_data[0]
   PIN result_data[10]
@@ -1222,7 +1222,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1635.26 0 1635.46 0.72 ;
+        RECT  1737.98 0 1738.18 0.72 ;
     END
   END result_data[10]
   PIN result_data[11]
@@ -1230,7 +1230,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1553.66 0 1553.86 0.72 ;
+        RECT  1366.46 0 1366.66 0.72 ;
     END
   END result_data[11]
   PIN result_data[12]
@@ -1238,7 +1238,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1592.06 0 1592.26 0.72 ;
+        RECT  1104.38 0 1104.58 0.72 ;
     END
   END result_data[12]
   PIN result_data[13]
@@ -1246,7 +1246,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1504.7 0 1504.9 0.72 ;
+        RECT  1089.98 0 1090.18 0.72 ;
     END
   END result_data[13]
   PIN result_data[14]
@@ -1254,7 +1254,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1383.74 0 1383.94 0.72 ;
+        RECT  1095.74 0 1095.94 0.72 ;
     END
   END result_data[14]
   PIN result_data[15]
@@ -1262,7 +1262,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1753.34 0 1753.54 0.72 ;
+        RECT  1681.34 0 1681.54 0.72 ;
     END
   END result_data[15]
   PIN result_data[16]
@@ -1270,7 +1270,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1690.94 0 1691.14 0.72 ;
+        RECT  1134.14 0 1134.34 0.72 ;
     END
   END result_data[16]
   PIN result_data[17]
@@ -1278,7 +1278,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1545.98 0 1546.18 0.72 ;
+        RECT  1096.7 0 1096.9 0.72 ;
     END
   END result_data[17]
   PIN result_data[18]
@@ -1286,7 +1286,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1779.26 0 1779.46 0.72 ;
+        RECT  1561.34 0 1561.54 0.72 ;
     END
   END result_data[18]
   PIN result_data[19]
@@ -1294,7 +1294,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1818.62 0 1818.82 0.72 ;
+        RECT  1784.06 0 1784.26 0.72 ;
     END
   END result_data[19]
   PIN result_data[1]
@@ -1302,7 +1302,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1619.9 0 1620.1 0.72 ;
+        RECT  1637.18 0 1637.38 0.72 ;
     END
   END result_data[1]
   PIN result_data[20]
@@ -1310,7 +1310,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1712.06 0 1712.26 0.72 ;
+        RECT  1442.3 0 1442.5 0.72 ;
     END
   END result_data[20]
   PIN result_data[21]
@@ -1318,7 +1318,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1666.94 0 1667.14 0.72 ;
+        RECT  1644.86 0 1645.06 0.72 ;
     END
   END result_data[21]
   PIN result_data[22]
@@ -1326,7 +1326,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1648.7 0 1648.9 0.72 ;
+        RECT  1329.98 0 1330.18 0.72 ;
     END
   END result_data[22]
   PIN result_data[23]
@@ -1334,7 +1334,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1725.5 0 1725.7 0.72 ;
+        RECT  1427.9 0 1428.1 0.72 ;
     END
   END result_data[23]
   PIN result_data[24]
@@ -1342,7 +1342,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1844.54 0 1844.74 0.72 ;
+        RECT  1207.1 0 1207.3 0.72 ;
     END
   END result_data[24]
   PIN result_data[25]
@@ -1350,7 +1350,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1676.54 0 1676.74 0.72 ;
+        RECT  1799.42 0 1799.62 0.72 ;
     END
   END result_data[25]
   PIN result_data[26]
@@ -1358,7 +1358,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1784.06 0 1784.26 0.72 ;
+        RECT  1929.98 0 1930.18 0.72 ;
     END
   END result_data[26]
   PIN result_data[27]
@@ -1366,7 +1366,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1579.58 0 1579.78 0.72 ;
+        RECT  1827.26 0 1827.46 0.72 ;
     END
   END result_data[27]
   PIN result_data[28]
@@ -1374,7 +1374,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1472.06 0 1472.26 0.72 ;
+        RECT  1881.98 0 1882.18 0.72 ;
     END
   END result_data[28]
   PIN result_data[29]
@@ -1382,7 +1382,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1508.54 0 1508.74 0.72 ;
+        RECT  2008.7 0 2008.9 0.72 ;
     END
   END result_data[29]
   PIN result_data[2]
@@ -1390,7 +1390,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1810.94 0 1811.14 0.72 ;
+        RECT  1600.7 0 1600.9 0.72 ;
     END
   END result_data[2]
   PIN result_data[30]
@@ -1398,7 +1398,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1522.94 0 1523.14 0.72 ;
+        RECT  1833.02 0 1833.22 0.72 ;
     END
   END result_data[30]
   PIN result_data[31]
@@ -1406,7 +1406,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1461.5 0 1461.7 0.72 ;
+        RECT  1662.14 0 1662.34 0.72 ;
     END
   END result_data[31]
   PIN result_data[32]
@@ -1414,7 +1414,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1904.06 0 1904.26 0.72 ;
+        RECT  1602.62 0 1602.82 0.72 ;
     END
   END result_data[32]
   PIN result_data[33]
@@ -1422,7 +1422,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1647.74 0 1647.94 0.72 ;
+        RECT  1965.5 0 1965.7 0.72 ;
     END
   END result_data[33]
   PIN result_data[34]
@@ -1430,7 +1430,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1865.66 0 1865.86 0.72 ;
+        RECT  2062.46 0 2062.66 0.72 ;
     END
   END result_data[34]
   PIN result_data[35]
@@ -1438,7 +1438,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1492.22 0 1492.42 0.72 ;
+        RECT  1520.06 0 1520.26 0.72 ;
     END
   END result_data[35]
   PIN result_data[36]
@@ -1446,7 +1446,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1775.42 0 1775.62 0.72 ;
+        RECT  1517.18 0 1517.38 0.72 ;
     END
   END result_data[36]
   PIN result_data[37]
@@ -1454,7 +1454,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1580.54 0 1580.74 0.72 ;
+        RECT  1302.14 0 1302.34 0.72 ;
     END
   END result_data[37]
   PIN result_data[38]
@@ -1462,7 +1462,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1799.42 0 1799.62 0.72 ;
+        RECT  1245.5 0 1245.7 0.72 ;
     END
   END result_data[38]
   PIN result_data[39]
@@ -1470,7 +1470,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1633.34 0 1633.54 0.72 ;
+        RECT  1105.34 0 1105.54 0.72 ;
     END
   END result_data[39]
   PIN result_data[3]
@@ -1478,7 +1478,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1678.46 0 1678.66 0.72 ;
+        RECT  1270.46 0 1270.66 0.72 ;
     END
   END result_data[3]
   PIN result_data[40]
@@ -1486,7 +1486,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1655.42 0 1655.62 0.72 ;
+        RECT  1224.38 0 1224.58 0.72 ;
     END
   END result_data[40]
   PIN result_data[41]
@@ -1494,7 +1494,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1523.9 0 1524.1 0.72 ;
+        RECT  1565.18 0 1565.38 0.72 ;
     END
   END result_data[41]
   PIN result_data[42]
@@ -1502,7 +1502,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1652.54 0 1652.74 0.72 ;
+        RECT  1113.98 0 1114.18 0.72 ;
     END
   END result_data[42]
   PIN result_data[43]
@@ -1510,7 +1510,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1462.46 0 1462.66 0.72 ;
+        RECT  1094.78 0 1094.98 0.72 ;
     END
   END result_data[43]
   PIN result_data[44]
@@ -1518,7 +1518,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1469.18 0 1469.38 0.72 ;
+        RECT  1891.58 0 1891.78 0.72 ;
     END
   END result_data[44]
   PIN result_data[45]
@@ -1526,7 +1526,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1381.82 0 1382.02 0.72 ;
+        RECT  1840.7 0 1840.9 0.72 ;
     END
   END result_data[45]
   PIN result_data[46]
@@ -1534,7 +1534,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1763.9 0 1764.1 0.72 ;
+        RECT  1728.38 0 1728.58 0.72 ;
     END
   END result_data[46]
   PIN result_data[47]
@@ -1542,7 +1542,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1917.5 0 1917.7 0.72 ;
+        RECT  2073.02 0 2073.22 0.72 ;
     END
   END result_data[47]
   PIN result_data[48]
@@ -1550,7 +1550,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1915.58 0 1915.78 0.72 ;
+        RECT  1751.42 0 1751.62 0.72 ;
     END
   END result_data[48]
   PIN result_data[49]
@@ -1558,7 +1558,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1552.7 0 1552.9 0.72 ;
+        RECT  1961.66 0 1961.86 0.72 ;
     END
   END result_data[49]
   PIN result_data[4]
@@ -1566,7 +1566,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1443.26 0 1443.46 0.72 ;
+        RECT  1407.74 0 1407.94 0.72 ;
     END
   END result_data[4]
   PIN result_data[50]
@@ -1574,7 +1574,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1602.62 0 1602.82 0.72 ;
+        RECT  1913.66 0 1913.86 0.72 ;
     END
   END result_data[50]
   PIN result_data[51]
@@ -1582,7 +1582,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1722.62 0 1722.82 0.72 ;
+        RECT  1711.1 0 1711.3 0.72 ;
     END
   END result_data[51]
   PIN result_data[52]
@@ -1590,7 +1590,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1529.66 0 1529.86 0.72 ;
+        RECT  2068.22 0 2068.42 0.72 ;
     END
   END result_data[52]
   PIN result_data[53]
@@ -1598,7 +1598,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1918.46 0 1918.66 0.72 ;
+        RECT  2039.42 0 2039.62 0.72 ;
     END
   END result_data[53]
   PIN result_data[54]
@@ -1606,7 +1606,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1864.7 0 1864.9 0.72 ;
+        RECT  1741.82 0 1742.02 0.72 ;
     END
   END result_data[54]
   PIN result_data[55]
@@ -1614,7 +1614,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1632.38 0 1632.58 0.72 ;
+        RECT  1479.74 0 1479.94 0.72 ;
     END
   END result_data[55]
   PIN result_data[56]
@@ -1622,7 +1622,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1919.42 0 1919.62 0.72 ;
+        RECT  2070.14 0 2070.34 0.72 ;
     END
   END result_data[56]
   PIN result_data[57]
@@ -1630,7 +1630,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1829.18 0 1829.38 0.72 ;
+        RECT  1892.54 0 1892.74 0.72 ;
     END
   END result_data[57]
   PIN result_data[58]
@@ -1638,7 +1638,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1834.94 0 1835.14 0.72 ;
+        RECT  2027.9 0 2028.1 0.72 ;
     END
   END result_data[58]
   PIN result_data[59]
@@ -1646,7 +1646,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1828.22 0 1828.42 0.72 ;
+        RECT  1252.22 0 1252.42 0.72 ;
     END
   END result_data[59]
   PIN result_data[5]
@@ -1654,7 +1654,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1634.3 0 1634.5 0.72 ;
+        RECT  1081.34 0 1081.54 0.72 ;
     END
   END result_data[5]
   PIN result_data[60]
@@ -1662,7 +1662,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1497.02 0 1497.22 0.72 ;
+        RECT  1994.3 0 1994.5 0.72 ;
     END
   END result_data[60]
   PIN result_data[61]
@@ -1670,7 +1670,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1767.74 0 1767.94 0.72 ;
+        RECT  2069.18 0 2069.38 0.72 ;
     END
   END result_data[61]
   PIN result_data[62]
@@ -1678,7 +1678,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1714.94 0 1715.14 0.72 ;
+        RECT  1938.62 0 1938.82 0.72 ;
     END
   END result_data[62]
   PIN result_data[63]
@@ -1686,7 +1686,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1565.18 0 1565.38 0.72 ;
+        RECT  1545.98 0 1546.18 0.72 ;
     END
   END result_data[63]
   PIN result_data[6]
@@ -1694,7 +1694,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1859.9 0 1860.1 0.72 ;
+        RECT  1640.06 0 1640.26 0.72 ;
     END
   END result_data[6]
   PIN result_data[7]
@@ -1702,7 +1702,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1697.66 0 1697.86 0.72 ;
+        RECT  1390.46 0 1390.66 0.72 ;
     END
   END result_data[7]
   PIN result_data[8]
@@ -1710,7 +1710,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1737.98 0 1738.18 0.72 ;
+        RECT  1281.98 0 1282.18 0.72 ;
     END
   END result_data[8]
   PIN result_data[9]
@@ -1718,7 +1718,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1442.3 0 1442.5 0.72 ;
+        RECT  1097.66 0 1097.86 0.72 ;
     END
   END result_data[9]
   PIN result_ready
@@ -1726,7 +1726,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1582.46 0 1582.66 0.72 ;
+        RECT  1833.98 0 1834.18 0.72 ;
     END
   END result_ready
   PIN result_valid
@@ -1734,7 +1734,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal2 ;
-        RECT  1570.94 0 1571.14 0.72 ;
+        RECT  1821.5 0 1821.7 0.72 ;
     END
   END result_valid
   PIN rst_n
@@ -1750,7 +1750,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1348.52 0.72 1348.72 ;
+        RECT  0 1346 0.72 1346.2 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1758,7 +1758,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 201.08 0.72 201.28 ;
+        RECT  0 187.64 0.72 187.84 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1766,7 +1766,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 410.24 0.72 410.44 ;
+        RECT  0 342.2 0.72 342.4 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1774,7 +1774,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 500.96 0.72 501.16 ;
+        RECT  0 511.04 0.72 511.24 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1782,7 +1782,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 731.12 0.72 731.32 ;
+        RECT  0 678.2 0.72 678.4 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1790,7 +1790,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 889.04 0.72 889.24 ;
+        RECT  0 931.04 0.72 931.24 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1798,7 +1798,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1061.24 0.72 1061.44 ;
+        RECT  0 1073.84 0.72 1074.04 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1806,7 +1806,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1216.64 0.72 1216.84 ;
+        RECT  0 1210.76 0.72 1210.96 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1814,7 +1814,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 683.24 0.72 683.44 ;
+        RECT  0 742.04 0.72 742.24 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -1822,7 +1822,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 157.4 0.72 157.6 ;
+        RECT  0 93.56 0.72 93.76 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1830,7 +1830,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 313.64 0.72 313.84 ;
+        RECT  0 295.16 0.72 295.36 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1838,7 +1838,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 438.8 0.72 439 ;
+        RECT  0 485 0.72 485.2 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1846,7 +1846,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 595.04 0.72 595.24 ;
+        RECT  0 627.8 0.72 628 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1854,7 +1854,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 846.2 0.72 846.4 ;
+        RECT  0 829.4 0.72 829.6 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1862,7 +1862,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 973.88 0.72 974.08 ;
+        RECT  0 942.8 0.72 943 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1870,7 +1870,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 1112.48 0.72 1112.68 ;
+        RECT  0 1115 0.72 1115.2 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1878,7 +1878,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 658.04 0.72 658.24 ;
+        RECT  0 688.28 0.72 688.48 ;
     END
   END scan_out[7]
   PIN test_mode
@@ -1886,7 +1886,7 @@ MACRO cte_top
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 658.88 0.72 659.08 ;
+        RECT  0 664.76 0.72 664.96 ;
     END
   END test_mode
   PIN VSS

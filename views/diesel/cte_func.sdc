@@ -5,8 +5,8 @@
 # Port budgets count from the clock's arrival at a reference register, the
 # one nearest the mean arrival of its clock at every corner. The mean
 # arrivals after the clock port, in ns, are:
-#   clk       slow 2.549 typ 1.612 fast 1.078
-#   host_clk  slow 0.503 typ 0.323 fast 0.222
+#   clk       slow 2.548 typ 1.612 fast 1.077
+#   host_clk  slow 0.546 typ 0.349 fast 0.237
 
 ###############################################################################
 # Created by write_sdc
