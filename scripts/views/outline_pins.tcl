@@ -77,7 +77,7 @@ foreach revision $revisions {
     dict set pins [$bterm getName] [list [lsort -real -index 1 [lsort -real -index 2 $shapes]] [lsort $exact]]
   }
   dict set outline $revision pins $pins
-  set source [string map [list $::env(CTE_ROOT)/ ""] [file normalize $path]]
+  set source [string map [list $::env(CTE_ROOT)/ ""] $path]
   puts "outline_pins: $revision from $source, [dict size $pins] pins"
   lappend sources "``$source`` ($revision)"
 }
