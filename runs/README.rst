@@ -119,11 +119,21 @@ corner in the functional mode unless a record says otherwise.
      - 0 (flow)
      - diesel 0 (main rules)
      - diesel 217,922 cells, 46.6 mW; spread 0.67 ns at the flops
+   * - 012
+     - b7c37dd (flow), e414e7e (base sign-off), 108e46a (diesel sign-off)
+     - route ECO in both modes, diesel pins on the base's map; base SIGNOFF PASS; diesel passes all but ``clocks``
+     - base +0.146, diesel +0.208 in ``func``; shift +0.517 and +0.890
+     - 0
+     - met at every corner (base +0.023, diesel +0.031 fast)
+     - 0 (flow)
+     - 0 (main rules), both
+     - base 202,362 cells, 44.6 mW; diesel 217,979 cells, 46.6 mW, clock slew 311 ps
 
 Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``003-operand-selection.rst``, ``004-placement-density.rst``, ``005-placed-timing-met.rst``, ``006-clock-tree.rst``, ``007-first-routing.rst``,
 ``008-clock-gates-by-region.rst``, ``009-repair-on-global-routes.rst``,
-``010-routed-repair-from-copies.rst``, ``011-route-eco.rst``.
+``010-routed-repair-from-copies.rst``, ``011-route-eco.rst``,
+``012-eco-both-modes-and-pins.rst``.
 WNS is the flow's figure after detailed placement up to run 005 and the
 sign-off figure from run 007 on, except where the row says otherwise; TNS is
 at the slow corner in ``func``.

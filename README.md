@@ -9,70 +9,69 @@ hardened block in IHP SG13G2 with ten single-port SRAMs, a 117.5 MHz core
 clock and a 50 MHz register port, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed base revision, run 010: SRAMs orange, integrators dark blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-route-10.png)
+![Routed base revision, run 012: SRAMs orange, integrators dark blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-route-12.png)
 
-![Routed diesel revision, run 011, same colours](runs/img/diesel-route-11.png)
+![Routed diesel revision, run 012, same colours](runs/img/diesel-route-12.png)
 
 ## Status
 
-Run 011 (`runs/011-route-eco.rst`) added a route ECO stage (`route-eco`,
-between the route stage and the finish): on the extracted routed database it
-gives the drivers behind each setup, slew and capacitance miss a stronger
-cell or a buffer, decided on the extracted wires, and routes only their
-nets again. Run 010's misses came from read-multiplexer gates of the
-register file driving nets routed round SRAMs, which the resizer had judged
-from placement.
+Run 012 (`runs/012-eco-both-modes-and-pins.rst`) reran the route ECO stage
+of both revisions with three changes: it judges the flow's constraints, in
+which the test controls are free, so that the shift mode's reset bypass is
+timed too; it reads the extracted parasitics again after resizing, which
+cured the EST-0104 stop of run 011; and it moves the diesel's pins to the
+base's pin map (`flow/constraints/pin_map.tcl`, `make pin-map`).
 
-The diesel revision (flow of commit ac22231) was signed off with
-`make signoff REVISION=diesel`: SIGNOFF FAIL with 27 checks passing
-(setup +0.203 ns and hold +0.030 ns in the functional mode, electrical,
-routing, DRC, LVS, IR drop and antennas all pass) and four failing: its pins
-are not placed as the base's (`frozen`, 215 of 237 pins), recovery in the
-shift mode misses by 0.877 ns at 333 endpoints behind `rst_n`'s test
-bypass (`slack`), 2 clock pins reach 311 ps of slew at typical (`clocks`),
-and its views were committed only after the run (`rebuilt`, which passes
-now). The base revision was last signed off in run 009 (SIGNOFF FAIL);
-run 011's route ECO took its flow figure from -0.511 to -0.165 ns after a
-first round, and its second round stopped with EST-0104 in the resizer, so
-the base has no new final layout yet.
+The base revision is signed off: `signoff run signoff/cte.toml
+-D revision=base --release` on the layout of run 012 ended SIGNOFF PASS
+with an empty pending list for the base (figures below). The diesel
+revision (`make signoff REVISION=diesel`) passes every check but one:
+2 clock pins reach 311 ps of slew at the typical corner against 150 ps
+(`cte-diesel:clocks`, traced to two 2.07 mm nets of the register tree that
+the tree builder left behind one buffer each). Its pins now equal the
+base's (sign-off `frozen`, and `doc/outline_pins.rst`: 0 differences), and
+its shift-mode recovery passes. Release 1.0 is not cut: it waits for the
+diesel's clock slew and the west part's density of its final layout
+(`doc/release-notes.rst`).
 The base RTL is frozen at commit 0b5d428. Figures below name their run;
-this page describes the tree of the commit that adds it.
+the flow of run 012 is commit b7c37dd, and this page describes the tree of
+the commit that adds it.
 
 | Target (specification) | Measured | Status |
 |---|---|---|
-| 128 cycles per crank step, sustained | 128 in both revisions (bench run `workload`; sign-off `bench`, run 009) | met |
-| Bit-exact against the reference model | base 10 of 10 bench runs pass, diesel 12 of 12, 0 mismatches; on the synthesis and final netlists of run 009 (sign-off `gatesim`, 20 of 20) | met |
+| 128 cycles per crank step, sustained | 128 in both revisions (bench run `workload`; sign-off `bench`, run 012) | met |
+| Bit-exact against the reference model | base 10 of 10 bench runs pass, diesel 12 of 12, 0 mismatches; on the synthesis and final netlists of run 012 (sign-off `gatesim`: base 20 of 20, diesel 24 of 24) | met |
 | Fixed point against floating point over an engine cycle | base: peak pressure -0.022 %, temperatures within 0.17 %; diesel pilot-and-main cycle: peak pressure -0.106 %, temperatures within 0.08 %, each burned fraction within 0.1 % (`model/float_check.py`) | met |
 | Zone masses moved every sub-step | growing zone within 3.8 % of the exact release at a doubling step (44 % before) | met |
 | First step of a run | within 0.03 % of a run passing the same angle (3.7 % before the priming step) | met |
 | A reset at any moment leaves only complete accesses | reset skew check, 460 trials, 0 failures (`scripts/reset_skew.sh`) | met |
-| Mutants: 26 of 30, 14 of 20 in control | base 27 of 30 and 18 of 20 (sign-off `mutants`, run 009), diesel 27 of 30 and 18 of 20 (commit 8edb66b) | met |
+| Mutants: 26 of 30, 14 of 20 in control | sign-off `mutants` passes for both revisions (run 012); 4 survivors of the diesel's draw change no port and are listed in `tb/README.rst` | met |
 | Coverage: 90 % of lines and branches | base 98.26 % lines, 96.62 % branches; diesel 98.2 % and 96.43 % | met |
-| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | diesel, run 011, signed off: setup +0.203 ns in `func` at slow, but recovery in the shift mode -0.877 ns at 333 endpoints (`rst_n` through the test bypass); base, run 009, signed off: -0.136 ns at 4 endpoints; base run 011 after one ECO round, flow: -0.165 ns at 4 | missed |
-| Hold at every corner | diesel, run 011, signed off: met in both modes at every corner (+0.030 ns at fast); base, run 009: met | met |
-| Recovery and removal of the resets | base run 009: met in both modes; diesel run 011: shift-mode recovery misses by 0.877 ns at slow | missed (diesel) |
-| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | diesel, run 011: spread 0.67 ns at the flops (slow, routed), SRAM lead 1.21 ns, clock slew 311 ps at 2 of 24,270 pins (sign-off `clocks` fails); base, run 009: `clocks` passes, spread 1.28 ns | open |
-| About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | 152,046 cells synthesized, 202,044 in the final layout with scan, tree and repair (run 009) | met |
+| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | run 012, signed off: base setup +0.146 ns in `func` and +0.517 ns in `shift` at slow; diesel +0.208 ns and +0.890 ns | met |
+| Hold at every corner | run 012, signed off: met in both modes at every corner (base +0.023 ns, diesel +0.031 ns at fast) | met |
+| Recovery and removal of the resets | run 012: met in both modes in both revisions (diesel's shift-mode recovery -0.877 ns in run 011) | met |
+| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | base, run 012: `clocks` passes, clock slew 148 ps, spread 1.27 ns at the flops (slow, routed), SRAM lead 1.22 ns; diesel: spread 0.67 ns, SRAM lead 1.21 ns, clock slew 311 ps at 2 of 24,270 pins (`clocks` open) | base met, diesel open |
+| About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | base 176,197 cells synthesized with scan, 202,362 in the final layout (run 012) | met |
 | Die at most 6,443,300 um2, both revisions | 4,721.76 x 1,364.58 um, 6,443,219 um2, fixed in the flow | met |
 | Outline about 3.5:1 at 50 % utilization | core 4,701.6 x 1,341.9 um, 50.9 % (run 009) | met |
-| Diesel near 54 % in the base outline | 55.6 % at floorplan; run 011 final layout 217,922 cells, sign-off utilisation 70.3 % of the core; the west part reaches 70.0 % density in the final layout (limit 65 %, floorplan check) | open |
-| Ten SRAMs in three rows, pins facing the bands | placed and checked; sign-off `macros` passes (run 009) | met |
-| Pins: inputs north, results south, register port and scan west; one pin placement for both revisions | sides placed and checked in both; but the diesel's pins sit elsewhere on their sides (215 of 237, `doc/outline_pins.rst`, sign-off `frozen`, run 011) | open |
-| Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | diesel, run 011: these layers, sign-off `routing` passes; base, run 009: `routing` failed on 28,386 minimum-area errors (patches dropped by that run's extraction), base not checked since | diesel met, base open |
-| Band density at most about 65 % | run 009: base lane bands 51.6 % and 50.9 %, west part 57.5 % at placement; final layouts: base (run 010) 63.9 % west, diesel (run 011) 70.0 % west | missed (diesel) |
-| Scan chains shift | 8 chains, 21,852 of 21,852 flops, shift on the final netlist of run 009 (`scripts/scan_shift.sh`, SCAN PASS); the check fails on a cut chain (`make scan-shift-fault`) | met |
-| Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | diesel run 011: 0.11 %; base run 009: `ir` passes | met |
-| Antennas | sign-off `antenna` passes (base run 009, diesel run 011) | met |
-| Slew and capacitance limits | diesel, run 011, signed off: none over (`electrical` 19 of 19); base, run 009: 30 slew and 23 capacitance pins at slow; base run 011 after one ECO round: 0 and 0 (flow) | diesel met, base open |
-| DRC and LVS | diesel, run 011: 0 DRC errors on the kit's main rules (extra rules and density not run), LVS passes; base, run 009: 13 Metal2 errors, LVS passes | diesel met, base open |
-| Sign-off (`signoff run signoff/cte.toml`) | diesel, run 011: SIGNOFF FAIL, 27 passed, failed frozen, slack, clocks, rebuilt; base, run 009: SIGNOFF FAIL | open |
-| Hand-off views | diesel: LEF, Liberty at three corners and SDC per mode from run 011 under `views/diesel/`, every check of `make views` passing; base: run 009's under `views/base/`, older than its layout | diesel built, base stale |
+| Diesel near 54 % in the base outline | 55.6 % at floorplan; run 012 final layout 217,979 cells, sign-off utilisation 70.3 % of the core; the west part reaches 70.0 % density in the final layout (limit 65 %, floorplan check) | open |
+| Ten SRAMs in three rows, pins facing the bands | placed and checked; sign-off `macros` passes (run 012) | met |
+| Pins: inputs north, results south, register port and scan west; one pin placement for both revisions | sides placed and checked in both; the diesel's 237 pins equal the base's (sign-off `frozen` and `doc/outline_pins.rst`, run 012) | met |
+| Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | run 012, both revisions: these layers, sign-off `routing` passes | met |
+| Band density at most about 65 % | run 009: base lane bands 51.6 % and 50.9 %, west part 57.5 % at placement; final layouts of run 012: base 63.9 % west, diesel 70.0 % west | missed (diesel) |
+| Scan chains shift | 8 chains, every flop, shift on the final netlists of run 012 (`scripts/scan_shift.sh`, SCAN PASS); the check fails on a cut chain (`make scan-shift-fault`) | met |
+| Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | run 012: base 0.13 %, diesel 0.11 % | met |
+| Antennas | sign-off `antenna` passes (run 012, both) | met |
+| Slew and capacitance limits | run 012, signed off: none over in either revision (`electrical`) | met |
+| DRC and LVS | run 012, both: 0 DRC errors on the kit's main rules (extra rules and density not run), LVS passes | met |
+| Sign-off (`signoff run signoff/cte.toml`) | run 012: base SIGNOFF PASS (`--release`); diesel 29 of 30 checks pass, `clocks` open | base met, diesel open |
+| Hand-off views | both revisions from run 012 under `views/`, every check of `make views` passing | met |
 
-The base's sign-off figures come from run 009 (flow of commits 294dd5e and
-ed0c24c from an empty build folder, `make signoff` on the same tree); the
-diesel's from run 011 (`make signoff REVISION=diesel NUM_CORES=6`, started
-on commit ac22231; the sign-off configuration and RTL are unchanged since). `signoff/pending`
-lists the misses of each revision, with their figures.
+The sign-off figures come from run 012: the base's from `signoff run
+signoff/cte.toml -D revision=base --release` on commit e414e7e (flow of
+b7c37dd), the diesel's from `make signoff REVISION=diesel NUM_CORES=6` on
+commit 108e46a with the same flow. `signoff/pending` lists what stays open,
+with its figures.
 
 Closed: specification, interface and review tables for both revisions
 (`doc/`), reference model and bench cases for both, RTL of every unit at
@@ -80,18 +79,17 @@ full size (base frozen, diesel behind `CTE_DIESEL` with the base netlist
 unchanged), self-checking bench with mutant and coverage checks, reset skew
 and scan shift checks, constraints for both modes, flow to GDS with its
 floorplan check and its repairs after the tree, on the global routes, on the
-routed database and the route ECO, IR-drop feed points, CI; on the diesel's
-layout: functional setup and hold, electrical limits, routing, DRC, LVS,
-antennas, IR drop, the rtl and equivalence checks, and its views with their
+routed database and the route ECO, IR-drop feed points, CI; the base
+revision's sign-off; on the diesel's layout every sign-off check but
+`clocks`; one pin placement for both revisions; views of both with their
 checks.
 
-Open: the diesel's pin placement (it must take the base's, a rerun from
-placement), recovery in the shift mode (the repairs judge only the
-functional mode), clock slew at 2 diesel clock pins, the diesel's west part
-density (70.0 %), the base's closure (setup after its route ECO, then its
-sign-off, views and routing and DRC checks), the base's routed clock spread
-(1.32 ns in run 010), and release 1.0, whose notes (`doc/release-notes.rst`)
-list what it waits for.
+Open: clock slew at 2 diesel clock pins (a shorter reach per buffer on the
+register tree, which reruns the diesel from its tree), the diesel's west
+part density (70.0 %, which needs a placement with more room in the west
+part), the base's routed clock spread (1.27 ns, within sign-off's checks but
+above the 0.4 ns aimed at), and release 1.0, whose notes
+(`doc/release-notes.rst`) list what it waits for.
 
 ## Testing
 
@@ -104,10 +102,10 @@ It runs the model's floating-point check, the four-state check
 `signoff run --only lock,design,bench,mutants,coverage`, the
 flow through placement (`make place`), `signoff run --early` on the placed
 database, and the floorplan check's own test on a database with one SRAM
-turned away from its band. On a clean checkout of commit 8edb66b with an
-empty `HOME` it passed in 58 minutes at 8 threads while run 008's detailed
-route shared the machine (32 minutes alone, on commit fef09fe), about half
-of them in timing-driven global placement. The flow itself fails on an unconstrained
+turned away from its band. On a clean checkout of commit 108e46a with an
+empty `HOME` it passed in 34 minutes at 8 threads while run 012's finish
+and views shared the machine, about half of it in timing-driven global
+placement. The flow itself fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, and checks the placed design against the floorplan and
 scan targets (`scripts/check_floorplan.tcl`).
@@ -124,7 +122,9 @@ standalone SDC per mode, in `build/views/NAME/`, with their checks; on run
 007's database the GDS was 251 MB, the netlist 49 MB and each SPEF 210 MB),
 `make view-faults` (each view check on its planted fault), `make
 outline-pins` (the outline and pin comparison of the two revisions, written
-to `doc/outline_pins.rst`), and
+to `doc/outline_pins.rst`), `make pin-map` (the base's pins from its
+final database, written to `flow/constraints/pin_map.tcl`, which the
+diesel's route ECO moves its pins to), and
 `make signoff`, which rebuilds the revision to GDS, builds its views, runs
 `signoff` in full and the project's own checks (outside CI). In run 009,
 `make finish REVISION=base NUM_CORES=8` rebuilt the base revision from an
