@@ -120,7 +120,7 @@ corner in the functional mode unless a record says otherwise.
      - diesel 0 (main rules)
      - diesel 217,922 cells, 46.6 mW; spread 0.67 ns at the flops
    * - 012
-     - b7c37dd (flow), e414e7e (base sign-off), 108e46a (diesel sign-off)
+     - b7c37dd (flow), 3beddda (base sign-off), 108e46a (diesel sign-off)
      - route ECO in both modes, diesel pins on the base's map; base SIGNOFF PASS; diesel passes all but ``clocks``
      - base +0.146, diesel +0.208 in ``func``; shift +0.517 and +0.890
      - 0

@@ -68,7 +68,7 @@ the commit that adds it.
 | Hand-off views | both revisions from run 012 under `views/`, every check of `make views` passing | met |
 
 The sign-off figures come from run 012: the base's from `signoff run
-signoff/cte.toml -D revision=base --release` on commit e414e7e (flow of
+signoff/cte.toml -D revision=base --release` on the tree of commit 3beddda (flow of
 b7c37dd), the diesel's from `make signoff REVISION=diesel NUM_CORES=6` on
 commit 108e46a with the same flow. `signoff/pending` lists what stays open,
 with its figures.
