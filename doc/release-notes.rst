@@ -9,7 +9,7 @@ Release 1.0 will hand off both revisions of the block, base and diesel, in
 one outline with one pin placement. It has not been cut. The base revision
 passes sign-off on run 012's layout (``signoff run signoff/cte.toml
 -D revision=base --release``, SIGNOFF PASS); the diesel revision passes
-every check but one. This page lists what exists and what the release waits
+every check but one (SIGNOFF OPEN, 31 passed, ``clocks`` open). This page lists what exists and what the release waits
 for.
 
 What exists

@@ -118,7 +118,11 @@ nothing failed any more (``frozen`` 3 of 4 items, ``slack`` 39 of 40); the
 rows were removed. ``rebuilt`` compared the views committed from run 011;
 run 012's were committed after the run. Run again alone on the same layout,
 ``signoff run signoff/cte-diesel.toml -D revision=diesel --only rebuilt``
-passed 6 of 6 and ``--only frozen`` 3 of 3.
+passed 6 of 6 and ``--only frozen`` 3 of 3. A full ``signoff run
+signoff/cte-diesel.toml -D revision=diesel`` on the tree of commit e474f76
+(2,601 s) then ended::
+
+    SIGNOFF OPEN cte-diesel (not signed off): 31 passed; open: clocks
 
 =============================  =========  =============
 Figure (sign-off)              run 011    run 012

@@ -121,7 +121,7 @@ corner in the functional mode unless a record says otherwise.
      - diesel 217,922 cells, 46.6 mW; spread 0.67 ns at the flops
    * - 012
      - b7c37dd (flow), 3beddda (base sign-off), 108e46a (diesel sign-off)
-     - route ECO in both modes, diesel pins on the base's map; base SIGNOFF PASS; diesel passes all but ``clocks``
+     - route ECO in both modes, diesel pins on the base's map; base SIGNOFF PASS; diesel SIGNOFF OPEN (31 passed, ``clocks`` open)
      - base +0.146, diesel +0.208 in ``func``; shift +0.517 and +0.890
      - 0
      - met at every corner (base +0.023, diesel +0.031 fast)

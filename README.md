@@ -25,7 +25,8 @@ base's pin map (`flow/constraints/pin_map.tcl`, `make pin-map`).
 The base revision is signed off: `signoff run signoff/cte.toml
 -D revision=base --release` on the layout of run 012 ended SIGNOFF PASS
 with an empty pending list for the base (figures below). The diesel
-revision (`make signoff REVISION=diesel`) passes every check but one:
+revision passes every check but one (`signoff run signoff/cte-diesel.toml
+-D revision=diesel` on the tree of commit e474f76: SIGNOFF OPEN, 31 passed):
 2 clock pins reach 311 ps of slew at the typical corner against 150 ps
 (`cte-diesel:clocks`, traced to two 2.07 mm nets of the register tree that
 the tree builder left behind one buffer each). Its pins now equal the
@@ -64,13 +65,14 @@ the commit that adds it.
 | Antennas | sign-off `antenna` passes (run 012, both) | met |
 | Slew and capacitance limits | run 012, signed off: none over in either revision (`electrical`) | met |
 | DRC and LVS | run 012, both: 0 DRC errors on the kit's main rules (extra rules and density not run), LVS passes | met |
-| Sign-off (`signoff run signoff/cte.toml`) | run 012: base SIGNOFF PASS (`--release`); diesel 29 of 30 checks pass, `clocks` open | base met, diesel open |
+| Sign-off (`signoff run signoff/cte.toml`) | run 012: base SIGNOFF PASS (`--release`); diesel SIGNOFF OPEN, 31 passed, `clocks` open | base met, diesel open |
 | Hand-off views | both revisions from run 012 under `views/`, every check of `make views` passing | met |
 
 The sign-off figures come from run 012: the base's from `signoff run
 signoff/cte.toml -D revision=base --release` on the tree of commit 3beddda (flow of
 b7c37dd), the diesel's from `make signoff REVISION=diesel NUM_CORES=6` on
-commit 108e46a with the same flow. `signoff/pending` lists what stays open,
+commit 108e46a with the same flow, and its verdict from `signoff run
+signoff/cte-diesel.toml -D revision=diesel` on the tree of commit e474f76. `signoff/pending` lists what stays open,
 with its figures.
 
 Closed: specification, interface and review tables for both revisions
@@ -102,10 +104,10 @@ It runs the model's floating-point check, the four-state check
 `signoff run --only lock,design,bench,mutants,coverage`, the
 flow through placement (`make place`), `signoff run --early` on the placed
 database, and the floorplan check's own test on a database with one SRAM
-turned away from its band. On a clean checkout of commit 108e46a with an
-empty `HOME` it passed in 34 minutes at 8 threads while run 012's finish
-and views shared the machine, about half of it in timing-driven global
-placement. The flow itself fails on an unconstrained
+turned away from its band. On a clean checkout of commit e474f76 with an
+empty `HOME` it passed in 31 minutes at 8 threads while a diesel sign-off
+shared the machine (34 minutes on 108e46a beside run 012's finish), about
+half of it in timing-driven global placement. The flow itself fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, and checks the placed design against the floorplan and
 scan targets (`scripts/check_floorplan.tcl`).
