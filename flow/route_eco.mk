@@ -14,7 +14,14 @@ CTE_ECO_SLEW_MARGIN = 20
 CTE_ECO_CAP_MARGIN = 20
 CTE_ECO_HOLD_MARGIN = 0.05
 CTE_ECO_ANTENNA_ROUNDS = 4
+# A register clock pin whose slew at the slow corner passes CTE_ECO_CLOCK_SLEW
+# (ns) gets a CTE_ECO_CLOCK_BUFFER of its own. Sign-off's limit is 150 ps at
+# the typical corner; run 012's diesel pins over it read 0.61 to 0.71 times
+# their slow-corner slew at typical (311 of 456 ps, 152 of 214 ps), so
+# 0.19 ns at slow keeps a pin under 135 ps at typical.
+CTE_ECO_CLOCK_SLEW = 0.19
+CTE_ECO_CLOCK_BUFFER = sg13g2_buf_4
 # CTE_ECO_PIN_MAP (flow.mk) names the pin map that a revision takes, empty
 # for the base.
 CTE_ECO_SETTINGS = $(foreach name,ROUNDS SETUP_MARGIN DRIVER_SLEW BUFFER SLEW_MARGIN CAP_MARGIN HOLD_MARGIN \
-  ANTENNA_ROUNDS PIN_MAP,CTE_ECO_$(name)=$(CTE_ECO_$(name)))
+  ANTENNA_ROUNDS CLOCK_SLEW CLOCK_BUFFER PIN_MAP,CTE_ECO_$(name)=$(CTE_ECO_$(name)))

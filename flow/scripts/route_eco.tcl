@@ -32,6 +32,18 @@
 # A revision that must show the chip another's pins (the diesel takes the
 # base's, CTE_ECO_PIN_MAP) gets its pins moved to that map in the first
 # round, and their nets routed again with the rest.
+#
+# Clock sinks: a register's clock pin whose slew at the slow corner passes
+# CTE_ECO_CLOCK_SLEW gets a buffer of its own (CTE_ECO_CLOCK_BUFFER) beside
+# it, driving that pin alone. The tree builder hangs some flops directly on
+# long nets of the upper tree: in run 012 the diesel's
+# u_sequencer/event_angle[10] sat on a level-6 net of 2.07 mm behind one
+# sg13g2_buf_8 and read 311 ps at the typical corner against the 150 ps
+# limit (456 ps at slow). The buffer's input stays on the long wire, which
+# the limit does not judge there; its output reaches one pin over a short
+# wire. The sink's clock arrives later by about the buffer's delay, which
+# brings it nearer the leaves of the tree, and the hold repair of the same
+# round covers the paths into it.
 
 source [file join [file dirname [info script]] cte_util.tcl]
 source [file join [file dirname [info script]] cte_pnr.tcl]
@@ -60,6 +72,13 @@ proc cte_eco_electrical {} {
   foreach kind {slew capacitance} {
     cte_eco_note [format "%-11s violations %d" $kind [sta::max_${kind}_violation_count]]
   }
+  set worst 0.0
+  set sinks [cte_eco_clock_sinks]
+  foreach {name slew} $sinks {
+    set worst [expr {max($worst, $slew)}]
+  }
+  cte_eco_note [format "clock sinks over %s ns: %d of %d (worst %.3f ns)" [cte_env CTE_ECO_CLOCK_SLEW {}] \
+    [expr {[llength [cte_eco_clock_pins]] / 2}] [expr {[llength $sinks] / 2}] $worst]
 }
 
 # Extract a written database in a process of its own (extract_corners.tcl,
@@ -108,7 +127,56 @@ proc cte_eco_needed {} {
     }
   }
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 || \
-    [llength [cte_eco_pins_off_map]] > 0}]
+    [llength [cte_eco_pins_off_map]] > 0 || [llength [cte_eco_clock_pins]] > 0}]
+}
+
+# Clock pins of the standard-cell registers whose slew passes
+# CTE_ECO_CLOCK_SLEW (ns, the worst corner's, which is the slow one), as
+# {name slew} pairs. The SRAMs' clock pins hang on their own early branch
+# and are left out.
+proc cte_eco_clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend sinks [get_full_name $pin] [get_property $pin slew_max]
+    }
+  }
+  if {![llength $sinks]} {
+    error "no register clock pin found"
+  }
+  return $sinks
+}
+
+proc cte_eco_clock_pins {} {
+  set limit [cte_env CTE_ECO_CLOCK_SLEW ""]
+  if {$limit eq ""} {
+    error "CTE_ECO_CLOCK_SLEW is not set"
+  }
+  set found {}
+  foreach {name slew} [cte_eco_clock_sinks] {
+    if {$slew > $limit} {
+      lappend found $name $slew
+    }
+  }
+  return $found
+}
+
+# A buffer beside each listed clock pin, driving that pin alone
+proc cte_eco_clock_buffers {round} {
+  set cell [cte_env CTE_ECO_CLOCK_BUFFER sg13g2_buf_4]
+  set count 0
+  foreach {name slew} [cte_eco_clock_pins] {
+    set pin [get_pins $name]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    lassign [cte_centre [sta::sta_to_db_pin $pin]] x y
+    set buffer cte_eco_clock_buffer_${round}_$count
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+      -buffer_name $buffer -net_name cte_eco_clock_net_${round}_$count
+    cte_eco_note [format "  %s (clock sink on %s, slew %.3f ns): %s %s beside it" $name $net $slew $cell $buffer]
+    incr count
+  }
+  return $count
 }
 
 # The pin map that this revision must take (CTE_ECO_PIN_MAP, the base
@@ -362,6 +430,9 @@ proc cte_eco_round {round} {
   }
   set inserted [cte_eco_insert_buffers $inserts $buffer_cell]
   cte_eco_note "round $round: [expr {$resized + $inserted}] drivers made stronger"
+  cte_eco_note "round $round: clock sinks whose slew passes [cte_env CTE_ECO_CLOCK_SLEW {}] ns"
+  set clock_buffers [cte_eco_clock_buffers $round]
+  cte_eco_note "round $round: $clock_buffers clock sinks buffered"
   repair_design -slew_margin [cte_env CTE_ECO_SLEW_MARGIN 0] \
     -cap_margin [cte_env CTE_ECO_CAP_MARGIN 0] -verbose
   repair_timing -hold -hold_margin [cte_env CTE_ECO_HOLD_MARGIN 0.0] -verbose
