@@ -5,7 +5,7 @@
 # Port budgets count from the clock's arrival at a reference register, the
 # one nearest the mean arrival of its clock at every corner. The mean
 # arrivals after the clock port, in ns, are:
-#   clk       slow 2.472 typ 1.565 fast 1.047
+#   clk       slow 2.472 typ 1.566 fast 1.047
 #   host_clk  slow 0.480 typ 0.308 fast 0.213
 
 ###############################################################################
