@@ -2,18 +2,36 @@
 Templemore-CTE release notes
 ==================================
 
-Release 1.0 (not yet cut)
-=========================
+Release 1.0
+===========
 
-Release 1.0 will hand off both revisions of the block, base and diesel, in
-one outline with one pin placement. It has not been cut. The base revision
-passes sign-off on run 012's layout (``signoff run signoff/cte.toml
--D revision=base --release``, SIGNOFF PASS); the diesel revision passes
-every check but one (SIGNOFF OPEN, 31 passed, ``clocks`` open). This page lists what exists and what the release waits
-for.
+Release 1.0 hands off both revisions of the block, base and diesel, in one
+outline with one pin placement. Its design content is that of commit
+2584fed: RTL, constraints, flow, sign-off configuration and the views of
+both revisions from run 013. The commits after it up to the one that adds
+this page change only records and documents (``runs/``, ``README.md``,
+``doc/``, ``views/README.rst``).
 
-What exists
------------
+Sign-off
+--------
+
+Both revisions pass the release run of sign-off on run 013's layouts
+(``runs/013-clock-sinks.rst``):
+
+* base: ``signoff run signoff/cte.toml -D revision=base --release`` on the
+  tree of commit 2584fed: SIGNOFF PASS, 31 passed (not applicable: frozen,
+  levels, faults);
+* diesel: ``signoff run signoff/cte-diesel.toml -D revision=diesel
+  --release`` on the tree of commit c2a637a, which differs from 2584fed
+  only in the base's view files: SIGNOFF PASS, 32 passed (not applicable:
+  levels, faults).
+
+``signoff/pending`` is empty. Both modes meet setup and hold at the slow,
+typical and fast corners in both revisions (base setup +0.135 ns and hold
++0.023 ns, diesel +0.223 ns and +0.031 ns, worst of both modes).
+
+What the release holds
+----------------------
 
 * RTL of both revisions (``rtl/``; the diesel revision behind
   ``CTE_DIESEL``, with the base netlist unchanged by it), the reference
@@ -24,29 +42,39 @@ What exists
   revision: ``signoff/cte.toml`` for the base, ``signoff/cte-diesel.toml``
   for the diesel, which adds the comparison of its outline, pins and pin
   order with the base's final layout.
-* The views of both revisions from run 012 under ``views/base/`` and
-  ``views/diesel/``: the LEF abstract, Liberty at the slow, typical and fast
-  corners and the SDC of each mode, each checked by ``make views`` (pins
-  against the database, each Liberty read in OpenSTA, each SDC read alone
-  on the netlist, and a small top timed by the Liberty against the block's
-  own port slacks). GDS, final netlist and SPEF are built by ``make views``
-  and not committed.
+* The views of both revisions from run 013 under ``views/base/`` and
+  ``views/diesel/``: the LEF abstract, Liberty at the slow, typical and
+  fast corners (each written with only its own corner loaded) and the SDC of
+  each mode. GDS, final netlist and SPEF are built by ``make views`` into
+  ``build/views/NAME/`` and not committed (``views/README.rst`` gives their
+  sizes).
 * The outline and pin comparison of the two revisions
-  (``doc/outline_pins.rst``, ``make outline-pins``): 0 differences in run
-  012.
+  (``doc/outline_pins.rst``, ``make outline-pins``): 237 pins, 0
+  differences on run 013's final databases.
+* Integration notes for both revisions (``doc/integration.rst``).
 
-What release 1.0 waits for
---------------------------
+Open items
+----------
 
-Diesel revision (run 012, ``make signoff REVISION=diesel``):
+These stand open in release 1.0. None is a sign-off item; each is a check
+or an aim of the project's own.
 
-* 2 clock pins reach 311 ps of slew at the typical corner against 150 ps
-  (``cte-diesel:clocks``). They sit on a net of the register tree that
-  spans 2.07 mm behind one ``sg13g2_buf_8``, as the tree builder left it,
-  so the cure reruns the diesel from its tree stage.
-* The west part of its final layout is at 70.0 % density against 65 %
-  (the project's floorplan check).
-
-``signoff run ... --release`` allows nothing open, so the diesel's release
-run waits for the first item. Once both pass, this page names the release
-commit.
+* The diesel's final layout places its west part at 70.0 % density, above
+  the 65 % of the project's floorplan check (63.5 % at placement, where the
+  plan judges the bands). ``make signoff REVISION=diesel`` fails on it.
+* The diesel's views fail the project's top check at the fast corner: at
+  ``reg_wdata[2]`` and ``reg_wdata[26]`` a top that times the block by its
+  fast Liberty reads up to 33 ps later data than the block does, against a
+  margin of 23 ps (``views/README.rst``). The slow and typical views pass.
+  ``make views REVISION=diesel``, and so ``make signoff REVISION=diesel``,
+  fail on it. The cause was not traced.
+* The base's ``clk`` flops spread over 1.26 ns at the slow corner, against
+  0.4 ns aimed at. Sign-off ``clocks`` passes, and timing is met with it.
+* ``make signoff`` was not run from a clean checkout for either revision.
+  The sign-off runs above used the cached build, in which run 013 reran the
+  route ECO and every later stage; the earlier stages come from runs 009 and
+  010 with unchanged hashes.
+* ``runs/signoff.csv`` holds run 012's figures; run 013's lie within 2 %
+  of them (sign-off ``record`` passes in both release runs).
+* The kit's extra DRC rules and its density rules were not run by sign-off,
+  and the SRAMs are checked as black boxes.

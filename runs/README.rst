@@ -128,12 +128,21 @@ corner in the functional mode unless a record says otherwise.
      - 0 (flow)
      - 0 (main rules), both
      - base 202,362 cells, 44.6 mW; diesel 217,979 cells, 46.6 mW, clock slew 311 ps
+   * - 013
+     - aad798e (flow), c2a637a (diesel sign-off), 2584fed (base sign-off)
+     - route ECO with a buffer for each clock sink over 0.19 ns at slow; both revisions SIGNOFF PASS with ``--release``
+     - base +0.135, diesel +0.223 in ``func``; shift +0.517 and +0.883
+     - 0
+     - met at every corner (base +0.023, diesel +0.031 fast)
+     - 0 (flow)
+     - 0 (main rules), both
+     - base 202,360 cells, 44.6 mW, clock slew 143 ps; diesel 218,013 cells, 46.6 mW, clock slew 122 ps
 
 Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``003-operand-selection.rst``, ``004-placement-density.rst``, ``005-placed-timing-met.rst``, ``006-clock-tree.rst``, ``007-first-routing.rst``,
 ``008-clock-gates-by-region.rst``, ``009-repair-on-global-routes.rst``,
 ``010-routed-repair-from-copies.rst``, ``011-route-eco.rst``,
-``012-eco-both-modes-and-pins.rst``.
+``012-eco-both-modes-and-pins.rst``, ``013-clock-sinks.rst``.
 WNS is the flow's figure after detailed placement up to run 005 and the
 sign-off figure from run 007 on, except where the row says otherwise; TNS is
 at the slow corner in ``func``.
