@@ -67,7 +67,7 @@ or an aim of the project's own.
   fast Liberty reads up to 33 ps later data than the block does, against a
   margin of 23 ps (``views/README.rst``). The slow and typical views pass.
   ``make views REVISION=diesel``, and so ``make signoff REVISION=diesel``,
-  fail on it. The cause was not traced.
+  fail on it. The cause is partly traced (``views/README.rst``).
 * The base's ``clk`` flops spread over 1.26 ns at the slow corner, against
   0.4 ns aimed at. Sign-off ``clocks`` passes, and timing is met with it.
 * ``make signoff`` was not run from a clean checkout for either revision.

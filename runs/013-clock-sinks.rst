@@ -192,7 +192,11 @@ the top, timing the block by its fast Liberty, reads setup 0.032 and
 0.024 ns worse and hold 0.033 ns better than the block itself, against the
 0.023 ns margin of ``host_clk`` at that corner (``views/README.rst``). The
 slow and typical tops pass. Run 012's diesel views passed the same check
-(``reg_wdata[2]`` 3 ps apart). The cause was not traced. Since ``make
+(``reg_wdata[2]`` 3 ps apart). A probe on both runs' final databases,
+with the same constraints, timed ``reg_wdata[2]`` into its register within
+2 ps alike; between the runs the views' SDC took another budget reference
+register for ``host_clk`` and the block's own slack at the port moved by
+0.034 ns, while the top's stayed (``views/README.rst``). Since ``make
 signoff`` builds the views first, ``make signoff REVISION=diesel`` fails
 on this check and on the floorplan check; ``signoff run`` itself passes.
 

@@ -87,7 +87,7 @@ views of both with their checks; release 1.0.
 
 Open: the diesel's west part density in its final layout (70.0 %, which
 needs a placement with more room in the west part), the diesel's
-fast-corner view check at two register-port inputs (cause not traced), the
+fast-corner view check at two register-port inputs (cause partly traced), the
 base's routed clock spread (1.26 ns, within sign-off's checks but above the
 0.4 ns aimed at), and `make signoff` from a clean checkout for either
 revision; `doc/release-notes.rst` lists them as release 1.0's open items.
@@ -103,9 +103,9 @@ It runs the model's floating-point check, the four-state check
 `signoff run --only lock,design,bench,mutants,coverage`, the
 flow through placement (`make place`), `signoff run --early` on the placed
 database, and the floorplan check's own test on a database with one SRAM
-turned away from its band. On a clean checkout of commit e474f76 with an
-empty `HOME` it passed in 31 minutes at 8 threads while a diesel sign-off
-shared the machine (34 minutes on 108e46a beside run 012's finish), about
+turned away from its band. On a clean checkout of commit 46758f2 with an
+empty `HOME` it passed in 26 minutes at 8 threads with the machine
+otherwise idle (31 minutes on e474f76 beside a diesel sign-off), about
 half of it in timing-driven global placement. The flow itself fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, and checks the placed design against the floorplan and
