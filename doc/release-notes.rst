@@ -26,7 +26,9 @@ Both revisions pass the release run of sign-off on run 013's layouts
   only in the base's view files: SIGNOFF PASS, 32 passed (not applicable:
   levels, faults).
 
-``signoff/pending`` is empty. Both modes meet setup and hold at the slow,
+Both release runs compared their figures with run 012's in
+``runs/signoff.csv`` (``record``, within 2 %); recording runs afterwards
+wrote run 013's figures there. ``signoff/pending`` is empty. Both modes meet setup and hold at the slow,
 typical and fast corners in both revisions (base setup +0.135 ns and hold
 +0.023 ns, diesel +0.223 ns and +0.031 ns, worst of both modes).
 
@@ -74,7 +76,5 @@ or an aim of the project's own.
   The sign-off runs above used the cached build, in which run 013 reran the
   route ECO and every later stage; the earlier stages come from runs 009 and
   010 with unchanged hashes.
-* ``runs/signoff.csv`` holds run 012's figures; run 013's lie within 2 %
-  of them (sign-off ``record`` passes in both release runs).
 * The kit's extra DRC rules and its density rules were not run by sign-off,
   and the SRAMs are checked as black boxes.

@@ -200,6 +200,15 @@ register for ``host_clk`` and the block's own slack at the port moved by
 signoff`` builds the views first, ``make signoff REVISION=diesel`` fails
 on this check and on the floorplan check; ``signoff run`` itself passes.
 
+Recording runs
+--------------
+
+After the release runs, ``signoff run ... --record`` wrote run 013's
+figures to ``runs/signoff.csv``: the diesel's on the tree of commit
+cf84fea (SIGNOFF PASS, 31 passed; ``record`` is not applicable in a
+recording run), the base's on the tree of commit 1289dcb (SIGNOFF PASS,
+30 passed).
+
 Run times
 ---------
 
@@ -224,8 +233,6 @@ What stays open
   ``reg_wdata[26]`` (above).
 * The base's clock spread of 1.26 ns at the flops against the 0.4 ns aimed
   at; sign-off ``clocks`` passes.
-* ``runs/signoff.csv`` still holds run 012's figures; run 013's lie within
-  2 % of them (``record`` passes), and no ``--record`` run was made.
 * ``make signoff`` from a clean checkout was not run for either revision
   (a rebuild takes over 4 hours a revision); this run's results come from
   the cached build, with the stages named above rerun.

@@ -71,8 +71,10 @@ signoff/cte.toml -D revision=base --release` on the tree of commit 2584fed,
 the diesel's from `signoff run signoff/cte-diesel.toml -D revision=diesel
 --release` on the tree of commit c2a637a, both with the flow of aad798e on
 the cached build (the route ECO and every later stage rerun; `make signoff`
-from a clean checkout was not run). `runs/signoff.csv` holds run 012's
-figures, which run 013's match within 2 % (sign-off `record`).
+from a clean checkout was not run). Both release runs compared their
+figures with run 012's in `runs/signoff.csv` (sign-off `record`, within
+2 %); `signoff run --record` then wrote run 013's figures there (diesel on
+the tree of commit cf84fea, base on that of 1289dcb, both SIGNOFF PASS).
 `signoff/pending` is empty.
 
 Closed: specification, interface and review tables for both revisions
