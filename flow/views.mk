@@ -56,6 +56,7 @@ cte_check_top = CTE_VIEW_CORNER=$(1) CTE_VIEW_WORK=$(CTE_VIEWS_WORK) \
   $(CTE_VIEWS_WORK)/cte_model_$(corner).sdc)
 
 .PHONY: views view-files view-checks view-faults view-fault-lef view-fault-liberty view-fault-sdc view-fault-top \
+  view-fault-netlist \
   outline-pins outline-pins-fault
 
 # Build and check the views of the finished revision
@@ -67,14 +68,17 @@ view-files: $(CTE_VIEW_FILES)
 
 view-checks: $(CTE_VIEW_FILES) $(CTE_VIEW_CHECKS)
 
-# Copy the layout and the netlist as the flow wrote them
+# Copy the layout as the flow wrote it
 $(CTE_VIEWS)/cte.gds: $(CTE_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(CTE_VIEWS)/cte.v: $(CTE_RESULTS)/6_final.v
-	@mkdir -p $(@D)
-	cp $< $@
+# Write the netlist with every cell that the parasitics name. The flow's
+# 6_final.v leaves out the antenna diodes too.
+$(CTE_VIEWS)/cte.v: $(CTE_VIEW_DB) $(CTE_VIEW_SCRIPTS)/write_verilog.tcl
+	@mkdir -p $(CTE_VIEWS_WORK)
+	CTE_VIEW_DB=$< CTE_VIEW_VERILOG=$@ \
+	  $(CTE_OPENROAD) -log $(CTE_VIEWS_WORK)/verilog.log $(CTE_VIEW_SCRIPTS)/write_verilog.tcl
 
 $(CTE_VIEWS)/cte.lef: $(CTE_VIEW_DB) $(CTE_VIEW_SCRIPTS)/write_lef.tcl
 	@mkdir -p $(CTE_VIEWS_WORK)
@@ -145,7 +149,7 @@ $(CTE_VIEWS_WORK)/check_top_%.txt: $(CTE_VIEWS_WORK)/block_ports_%.txt $(CTE_VIE
 	mv $@.tmp $@
 
 # Each check must fail on a view with a planted fault
-view-faults: view-fault-lef view-fault-liberty view-fault-sdc view-fault-top
+view-faults: view-fault-lef view-fault-liberty view-fault-sdc view-fault-top view-fault-netlist
 
 view-fault-lef: $(CTE_VIEWS)/cte.lef
 	@mkdir -p $(CTE_VIEW_FAULTS)
@@ -189,6 +193,19 @@ view-fault-top: $(CTE_VIEWS_WORK)/block_ports_slow.txt $(CTE_VIEWS)/cte_slow.lib
 	grep -q '^FAIL result_valid setup' $(CTE_VIEW_FAULTS)/check_top_slow.txt
 	grep -qx 'FAIL, 1 slack out of the margin' $(CTE_VIEW_FAULTS)/check_top_slow.txt
 	@echo "view-fault-top: the top check fails on the one lengthened arc alone"
+
+# The block's timing must stop on a netlist that lacks cells whose pins the
+# parasitics name: the flow's own 6_final.v, which leaves out the antenna diodes
+view-fault-netlist: $(CTE_RESULTS)/6_final.v $(CTE_VIEWS)/cte_fast.spef $(CTE_VIEWS)/cte_func.sdc \
+    $(CTE_VIEW_SCRIPTS)/block_ports.tcl
+	@mkdir -p $(CTE_VIEW_FAULTS)
+	! CTE_VIEW_CORNER=fast CTE_VIEW_LIBS="$(CTE_VIEW_LIBS_fast)" CTE_VIEW_VERILOG=$< CTE_VIEW_SPEF=$(word 2,$^) \
+	  CTE_VIEW_SDC=$(word 3,$^) CTE_VIEW_PORTS=$(CTE_VIEW_FAULTS)/block_ports_fast.txt \
+	  $(CTE_STA) $(CTE_VIEW_SCRIPTS)/block_ports.tcl > $(CTE_VIEW_FAULTS)/block_ports_fast.log 2>&1
+	grep '^block_ports: FAIL' $(CTE_VIEW_FAULTS)/block_ports_fast.log
+	grep -qE '^block_ports: FAIL, [0-9]+ parasitic names not in the netlist, first: Warning 16(48|50): .*ANTENNA_[0-9]+' \
+	  $(CTE_VIEW_FAULTS)/block_ports_fast.log
+	@echo "view-fault-netlist: the block's timing stops on a netlist without the antenna diodes"
 
 # Compare the outline and pins of the two revisions
 CTE_OUTLINE_DB_base ?= $(CTE_WORK_HOME)/results/ihp-sg13g2/cte/base/6_final.odb

@@ -10,9 +10,21 @@ foreach lib $::env(CTE_VIEW_LIBS) {
 }
 read_verilog $::env(CTE_VIEW_VERILOG)
 link_design cte_top
-# Drop the warnings about the antenna diodes, which the netlist leaves out and the parasitics still name
-suppress_msg 1648 1650
+# The parasitics must name only what the netlist holds: a timer drops the RC
+# network of a net with an unknown pin and times it as a lumped load
+sta::redirect_string_begin
 read_spef $::env(CTE_VIEW_SPEF)
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+set unknown [regexp -all -line -inline {^Warning 16(?:48|50): .*} $messages]
+if {[llength $unknown]} {
+  puts "block_ports: FAIL, [llength $unknown] parasitic names not in the netlist, first: [lindex $unknown 0]"
+  exit 1
+}
+if {[regexp -line {^(Warning|Error) .*} $messages line]} {
+  puts "block_ports: FAIL, reading the parasitics raised: $line"
+  exit 1
+}
 read_sdc $sdc_file
 puts "block_ports: $corner corner loaded in [expr {[clock seconds] - $start}] s"
 
