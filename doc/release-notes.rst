@@ -2,6 +2,64 @@
 Templemore-CTE release notes
 ==================================
 
+Release 1.1
+===========
+
+Release 1.1 corrects the hand-off netlist of both revisions and changes no
+layout: its design content is that of commit ead4498, with run 013's
+layouts and the same committed LEF, Liberty and SDC files as release 1.0.
+
+What changed
+------------
+
+* ``make views`` writes ``cte.v`` from the final database with the antenna
+  diodes, which the SPEF files name (``scripts/views/write_verilog.tcl``).
+  Release 1.0's netlist was the flow's ``6_final.v``, which leaves them
+  out, so a timer reading it with the SPEF dropped the RC network of every
+  net with a diode (``runs/014-views-netlist.rst``).
+* The views' port timing stops on any parasitic name that the netlist
+  lacks, and ``make view-fault-netlist`` shows it failing on ``6_final.v``.
+* Every check of ``make views`` now passes for both revisions. Release
+  1.0's open item on the diesel's fast-corner view is closed: the top and
+  the block now read ``reg_wdata[2]`` within 2 ps.
+
+Sign-off
+--------
+
+On the tree of commit ead4498, with run 013's layouts:
+
+* diesel: ``signoff run signoff/cte-diesel.toml -D revision=diesel
+  --release``: SIGNOFF PASS, 32 passed (not applicable: levels, faults),
+  about 2,830 s;
+* base: ``signoff run signoff/cte.toml -D revision=base --release``:
+  SIGNOFF PASS, 31 passed (not applicable: frozen, levels, faults), about
+  2,360 s.
+
+Both compared their figures with run 013's in ``runs/signoff.csv``
+(``record``, 16 of 16 within the bar). ``signoff/pending`` is empty.
+
+Open items
+----------
+
+* The diesel's final layout places its west part at 70.0 % density, above
+  the 65 % of the project's floorplan check (63.5 % at placement, where the
+  plan judges the bands). ``make signoff REVISION=diesel`` fails on it. A
+  probe of the diesel's databases puts 6.0 points of the west part's
+  density in the 4,257 clock-tree buffers that the tree stage adds there
+  (63.5 % after detailed placement, 69.8 % after the tree, 70.0 % routed),
+  so a cure reruns the revision from its placement or its tree.
+* The base's ``clk`` flops spread over 1.26 ns at the slow corner, against
+  0.4 ns aimed at. Sign-off ``clocks`` passes, and timing is met with it.
+* ``make signoff`` was not run from a clean checkout for either revision:
+  a rebuild from synthesis takes longer than a working session (run 009
+  rebuilt the base to its final layout in about 4 h 32 min, before the
+  route ECO stage, which took 1 h 47 min in run 013). The sign-off runs
+  above used the cached build, in which run 013 reran the route ECO and
+  every later stage; the earlier stages come from runs 009 and 010 with
+  unchanged hashes.
+* The kit's extra DRC rules and its density rules were not run by sign-off,
+  and the SRAMs are checked as black boxes.
+
 Release 1.0
 ===========
 

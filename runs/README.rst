@@ -137,12 +137,22 @@ corner in the functional mode unless a record says otherwise.
      - 0 (flow)
      - 0 (main rules), both
      - base 202,360 cells, 44.6 mW, clock slew 143 ps; diesel 218,013 cells, 46.6 mW, clock slew 122 ps
+   * - 014
+     - ead4498
+     - no layout change: views' netlist with the antenna diodes; every ``make views`` check passes in both; both SIGNOFF PASS with ``--release``
+     - as run 013
+     - 0
+     - as run 013
+     - 0 (flow)
+     - 0 (main rules), both
+     - as run 013
 
 Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``003-operand-selection.rst``, ``004-placement-density.rst``, ``005-placed-timing-met.rst``, ``006-clock-tree.rst``, ``007-first-routing.rst``,
 ``008-clock-gates-by-region.rst``, ``009-repair-on-global-routes.rst``,
 ``010-routed-repair-from-copies.rst``, ``011-route-eco.rst``,
-``012-eco-both-modes-and-pins.rst``, ``013-clock-sinks.rst``.
+``012-eco-both-modes-and-pins.rst``, ``013-clock-sinks.rst``,
+``014-views-netlist.rst``.
 WNS is the flow's figure after detailed placement up to run 005 and the
 sign-off figure from run 007 on, except where the row says otherwise; TNS is
 at the slow corner in ``func``.

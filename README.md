@@ -15,23 +15,24 @@ project's own Tcl hooks.
 
 ## Status
 
-Both revisions are signed off, and release 1.0 is cut
-(`doc/release-notes.rst`). Run 013 (`runs/013-clock-sinks.rst`) reran the
-route ECO stage of both revisions with one new rule (commit aad798e): a
-register whose clock pin passes 0.19 ns of slew at the slow corner gets a
-buffer of its own, which took the diesel's worst clock slew at typical
-from 311 ps to 121.5 ps (limit 150 ps). On run 013's layouts,
-`signoff run signoff/cte.toml -D revision=base --release` (tree of commit
-2584fed) and `signoff run signoff/cte-diesel.toml -D revision=diesel
---release` (tree of commit c2a637a) both end SIGNOFF PASS, with an empty
-pending list. The pins of both revisions are equal (sign-off `frozen`, and
+Both revisions are signed off, and release 1.1 is cut
+(`doc/release-notes.rst`). The layouts are run 013's
+(`runs/013-clock-sinks.rst`): that run reran the route ECO stage of both
+revisions with one new rule (commit aad798e), a buffer of its own for each
+register whose clock pin passes 0.19 ns of slew at the slow corner, which
+took the diesel's worst clock slew at typical from 311 ps to 121.5 ps
+(limit 150 ps). Run 014 (`runs/014-views-netlist.rst`) changed no layout:
+it writes the hand-off netlist with the antenna diodes that the SPEF files
+name, after which every check of `make views` passes in both revisions. On
+the tree of commit ead4498, `signoff run signoff/cte-diesel.toml -D
+revision=diesel --release` and `signoff run signoff/cte.toml -D
+revision=base --release` both end SIGNOFF PASS, with an empty pending
+list. The pins of both revisions are equal (sign-off `frozen`, and
 `doc/outline_pins.rst`: 237 pins, 0 differences).
 
-Two of the project's own checks fail on the diesel, so `make signoff
+One of the project's own checks fails on the diesel, so `make signoff
 REVISION=diesel` fails although `signoff run` passes: its final layout
-places the west part at 70.0 % density (floorplan check, limit 65 %), and
-its fast-corner Liberty, timed in a top, is up to 33 ps off the block at
-two register-port inputs against a 23 ps margin (`views/README.rst`).
+places the west part at 70.0 % density (floorplan check, limit 65 %).
 The base RTL is frozen at commit 0b5d428. Figures below name their run;
 the flow of run 013 is commit aad798e, and this page describes the tree of
 the commit that adds it.
@@ -63,19 +64,20 @@ the commit that adds it.
 | Antennas | sign-off `antenna` passes (run 013, both) | met |
 | Slew and capacitance limits | run 013, signed off: none over in either revision (`electrical`) | met |
 | DRC and LVS | run 013, both: 0 DRC errors on the kit's main rules (extra rules and density not run), LVS passes | met |
-| Sign-off (`signoff run signoff/cte.toml`) | run 013: base SIGNOFF PASS and diesel SIGNOFF PASS, both with `--release` | met |
-| Hand-off views | both revisions from run 013 under `views/`; every check of `make views` passes for the base; the diesel's fast-corner top check fails at `reg_wdata[2]` and `reg_wdata[26]` (33 ps against 23 ps) | open (diesel, one check) |
+| Sign-off (`signoff run signoff/cte.toml`) | run 013's layouts on the tree of ead4498: base SIGNOFF PASS and diesel SIGNOFF PASS, both with `--release` | met |
+| Hand-off views | both revisions from run 013 under `views/`; every check of `make views` passes in both with the scripts of ead4498 (run 014; nearest the margin: diesel fast top +0.018 of 0.032 ns) | met |
 
-The sign-off figures come from run 013: the base's from `signoff run
-signoff/cte.toml -D revision=base --release` on the tree of commit 2584fed,
-the diesel's from `signoff run signoff/cte-diesel.toml -D revision=diesel
---release` on the tree of commit c2a637a, both with the flow of aad798e on
-the cached build (the route ECO and every later stage rerun; `make signoff`
-from a clean checkout was not run). Both release runs compared their
-figures with run 012's in `runs/signoff.csv` (sign-off `record`, within
-2 %); `signoff run --record` then wrote run 013's figures there (diesel on
-the tree of commit cf84fea, base on that of 1289dcb, both SIGNOFF PASS).
-`signoff/pending` is empty.
+The sign-off figures come from run 013's layouts, signed off again in run
+014 on the tree of commit ead4498: the base's from `signoff run
+signoff/cte.toml -D revision=base --release` (SIGNOFF PASS, 31 passed), the
+diesel's from `signoff run signoff/cte-diesel.toml -D revision=diesel
+--release` (SIGNOFF PASS, 32 passed), both with the flow of aad798e on the
+cached build (run 013 reran the route ECO and every later stage; `make
+signoff` from a clean checkout was not run). Both release runs compared
+their figures with run 013's in `runs/signoff.csv` (sign-off `record`, 16
+of 16 within the bar); `signoff run --record` wrote run 013's figures there
+(diesel on the tree of commit cf84fea, base on that of 1289dcb, both
+SIGNOFF PASS). `signoff/pending` is empty.
 
 Closed: specification, interface and review tables for both revisions
 (`doc/`), reference model and bench cases for both, RTL of every unit at
@@ -85,14 +87,16 @@ and scan shift checks, constraints for both modes, flow to GDS with its
 floorplan check and its repairs after the tree, on the global routes, on the
 routed database and the route ECO, IR-drop feed points, CI; sign-off of
 both revisions with `--release`; one pin placement for both revisions;
-views of both with their checks; release 1.0.
+views of both with every check passing; releases 1.0 and 1.1.
 
-Open: the diesel's west part density in its final layout (70.0 %, which
-needs a placement with more room in the west part), the diesel's
-fast-corner view check at two register-port inputs (cause partly traced), the
-base's routed clock spread (1.26 ns, within sign-off's checks but above the
-0.4 ns aimed at), and `make signoff` from a clean checkout for either
-revision; `doc/release-notes.rst` lists them as release 1.0's open items.
+Open: the diesel's west part density in its final layout (70.0 %; 6.0
+points of it are the clock tree's buffers, so a cure reruns the revision
+from its placement or its tree), the base's routed clock spread (1.26 ns,
+within sign-off's checks but above the 0.4 ns aimed at), `make signoff`
+from a clean checkout for either revision (a rebuild takes longer than a
+working session), and the kit's extra DRC and density rules, which
+sign-off leaves out at this size; `doc/release-notes.rst` lists them as
+release 1.1's open items.
 
 ## Testing
 
@@ -136,7 +140,9 @@ routing, its antenna rounds and the routed repair), beside a diesel build
 at 6 threads; `make signoff` then ran its sign-off in 57 minutes. Keep
 `NUM_CORES` the same for every target on one build: the stages after
 sizing hash the thread count, so another count reruns the flow from the
-floorplan (`make views` takes `CTE_VIEW_THREADS` for its own tools). A
+floorplan (`make views` takes `CTE_VIEW_THREADS` for its own tools).
+The hashes also hold each input file's path, so a checkout at another
+path reruns the flow from synthesis. A
 flow run beside a sign-off run needs about 25 GB of the machine's memory
 between them; in run 009 a third job took the diesel's router over the
 47 GB and the kernel stopped it, and in run 011 two sign-off runs side by
