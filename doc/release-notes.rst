@@ -56,7 +56,11 @@ Open items
   route ECO stage, which took 1 h 47 min in run 013). The sign-off runs
   above used the cached build, in which run 013 reran the route ECO and
   every later stage; the earlier stages come from runs 009 and 010 with
-  unchanged hashes.
+  unchanged hashes. On that cached build ``make signoff REVISION=base``
+  passed every step; the diesel's was stopped for memory before its end.
+  A rebuild of the base from an empty build folder reproduced the cached
+  stages' figures through global routing (``runs/014-views-netlist.rst``);
+  its detailed routing and later stages had not ended.
 * The kit's extra DRC rules and its density rules were not run by sign-off,
   and the SRAMs are checked as black boxes.
 

@@ -156,3 +156,26 @@ part's placed area by cell kind on each stage's database:
 Hold delay cells and antenna diodes add 0.3 points after the tree. The rise
 comes from the clock tree, so a cure reruns the diesel from its placement or
 its tree (about 8 hours at 6 threads); it was not attempted.
+
+make signoff
+------------
+
+* ``make signoff REVISION=base NUM_CORES=8`` on the cached build, commit
+  78ef9b6: every step passed in 2,859 s (every flow stage kept by its
+  hash; ``signoff run --record`` SIGNOFF PASS, 30 passed, and
+  ``runs/signoff.csv`` unchanged; floorplan check on the final layout,
+  west part 63.9 %; xcheck; reset skew; scan shift and its fault test).
+* ``make signoff REVISION=diesel NUM_CORES=6`` on the cached build was
+  stopped by hand after 1,770 s, inside its sign-off run, when the
+  machine's free memory fell to 3 GB beside the clean rebuild below (the
+  sign-off's own process held 16 GB). Its outcome is not known from this
+  run; the floorplan step is expected to fail as above.
+* A rebuild from an empty build folder: a worktree of commit 78ef9b6 with
+  ``build`` linked to an empty folder ran ``make signoff REVISION=base
+  NUM_CORES=8``. Synthesis took 165 s, the floorplan 102 s, global
+  placement 1,075 s, detailed placement 812 s, the tree 291 s and global
+  routing 948 s. Against the cached build of runs 009 and 010, the
+  synthesized netlist is identical once its source-line attributes are
+  removed, and every area, count, slack, wire length and overflow figure
+  in the stage metrics of floorplan, placement, tree and global route is
+  equal. Detailed routing was still running when this record was written.

@@ -30,9 +30,12 @@ revision=base --release` both end SIGNOFF PASS, with an empty pending
 list. The pins of both revisions are equal (sign-off `frozen`, and
 `doc/outline_pins.rst`: 237 pins, 0 differences).
 
-One of the project's own checks fails on the diesel, so `make signoff
-REVISION=diesel` fails although `signoff run` passes: its final layout
-places the west part at 70.0 % density (floorplan check, limit 65 %).
+One of the project's own checks fails on the diesel: its final layout
+places the west part at 70.0 % density (floorplan check, limit 65 %, run
+013). `make signoff` runs that check on the final layout, so `make signoff
+REVISION=diesel` cannot pass although `signoff run` does; its run in run
+014 was stopped for memory before it reached that step. On the cached
+build, `make signoff REVISION=base` passed every step (run 014).
 The base RTL is frozen at commit 0b5d428. Figures below name their run;
 the flow of run 013 is commit aad798e, and this page describes the tree of
 the commit that adds it.
@@ -94,7 +97,9 @@ points of it are the clock tree's buffers, so a cure reruns the revision
 from its placement or its tree), the base's routed clock spread (1.26 ns,
 within sign-off's checks but above the 0.4 ns aimed at), `make signoff`
 from a clean checkout for either revision (a rebuild takes longer than a
-working session), and the kit's extra DRC and density rules, which
+working session; on the cached build the base's passed every step, and a
+base rebuild from an empty build folder matched the cached stages through
+global routing, run 014), and the kit's extra DRC and density rules, which
 sign-off leaves out at this size; `doc/release-notes.rst` lists them as
 release 1.1's open items.
 
