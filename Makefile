@@ -25,12 +25,15 @@ model-check:
 bench:
 	scripts/run_bench.sh
 
+# The four-state and reset skew checks take the revision's design description
+CTE_DESIGN = designs/$(REVISION).json
+
 xcheck:
-	scripts/xcheck.sh
+	DESIGN=$(CTE_DESIGN) scripts/xcheck.sh
 
 # Reset skew check of memory contents and registers (about 2.5 minutes on 4 cores)
 reset-skew:
-	scripts/reset_skew.sh
+	DESIGN=$(CTE_DESIGN) scripts/reset_skew.sh
 
 # Shift a pattern through every scan chain of a flow database
 SCAN_DB ?= build/flow/results/ihp-sg13g2/cte/$(REVISION)/6_final.odb

@@ -169,7 +169,17 @@ make signoff
   stopped by hand after 1,770 s, inside its sign-off run, when the
   machine's free memory fell to 3 GB beside the clean rebuild below (the
   sign-off's own process held 16 GB). Its outcome is not known from this
-  run; the floorplan step is expected to fail as above.
+  run. Its other steps were then run one by one on the same build: the
+  floorplan check on the final layout fails (west part 70.0 %, every other
+  line passes, lane bands 60.9 % and 61.2 %); xcheck passes; reset skew
+  passes (460 trials, 0 failures, 437 flops with an asynchronous reset);
+  scan shift (8 chains, SCAN PASS) and its fault test pass.
+* Until this run ``make xcheck`` and ``make reset-skew``, and so ``make
+  signoff``, checked the base RTL whatever ``REVISION`` said: the scripts
+  read ``designs/base.json`` unless ``DESIGN`` names another. The Makefile
+  now passes ``designs/$(REVISION).json``. The diesel's runs above are the
+  first on its own RTL (the base's elaborates 323 flops with an
+  asynchronous reset, the diesel's 437).
 * A rebuild from an empty build folder: a worktree of commit 78ef9b6 with
   ``build`` linked to an empty folder ran ``make signoff REVISION=base
   NUM_CORES=8``. Synthesis took 165 s, the floorplan 102 s, global
