@@ -8,6 +8,10 @@ Release 1.1
 Release 1.1 corrects the hand-off netlist of both revisions and changes no
 layout: its design content is that of commit ead4498, with run 013's
 layouts and the same committed LEF, Liberty and SDC files as release 1.0.
+The commits after it change records and documents, and (71bde98) make
+``make xcheck`` and ``make reset-skew``, and so ``make signoff``, check the
+RTL of the revision named: before it they checked the base's RTL for both.
+The diesel's RTL passes both (reset skew: 460 trials, 0 failures).
 
 What changed
 ------------

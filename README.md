@@ -116,7 +116,8 @@ flow through placement (`make place`), `signoff run --early` on the placed
 database, and the floorplan check's own test on a database with one SRAM
 turned away from its band. On a clean checkout of commit 46758f2 with an
 empty `HOME` it passed in 26 minutes at 8 threads with the machine
-otherwise idle (31 minutes on e474f76 beside a diesel sign-off), about
+otherwise idle (31 minutes on e474f76 beside a diesel sign-off, 36 minutes
+on 4c1a8e1 beside a detailed route at 8 threads), about
 half of it in timing-driven global placement. The flow itself fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, and checks the placed design against the floorplan and
