@@ -189,3 +189,36 @@ make signoff
   removed, and every area, count, slack, wire length and overflow figure
   in the stage metrics of floorplan, placement, tree and global route is
   equal. Detailed routing was still running when this record was written.
+
+A stricter antenna deck
+-----------------------
+
+Sign-off's ``antenna`` check passes on both revisions. As an extra probe,
+the kit's ``antenna.drc`` was run on the base's ``6_final.gds`` in a
+stricter copy, which counts no protection from diffusion that only a higher
+metal joins (the copy that 'signoff help closing' gives for hardened
+blocks; KLayout, 4 threads, 46 min, 7.5 GB). It marked three nets under
+rule Ant.b, the cumulative metal to gate area ratio of 200:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Ratio
+     - Gate at (um)
+     - Instance over the gate
+   * - 246.2 (Metal2)
+     - 4,301.3, 158.0
+     - ``lanes[1].u_lane/u_property_map.u_macro`` (``RM_IHPSG13_1P_512x64``)
+   * - 214.4 (Metal2 and Metal3)
+     - 4,313.0, 729.0
+     - ``lanes[0].u_lane/u_state_unburned.u_macro`` (``RM_IHPSG13_1P_64x64``)
+   * - 200.06 (Metal2 to Metal4)
+     - 827.6, 349.5
+     - ``lanes[1].u_lane/u_burn_rate/place85202`` (``sg13g2_buf_1``)
+
+Two of the gates lie inside SRAM outlines, which sign-off checks as black
+boxes. Whether their nets are the SRAMs' own or reach them through the
+block's wiring was not traced. The same guide lets a ratio of up to 220
+stand, which leaves the 246.2 net over. The
+deck's unmodified copy and the diesel's layout were not part of this probe.
