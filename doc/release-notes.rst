@@ -67,6 +67,11 @@ Open items
   its detailed routing and later stages had not ended.
 * The kit's extra DRC rules and its density rules were not run by sign-off,
   and the SRAMs are checked as black boxes.
+* A stricter copy of the kit's antenna deck, which counts no protection from
+  a driver that only a higher metal joins, marks three nets in the base's
+  layout: cumulative ratios of 246.2, 214.4 and 200.06 against 200, two of
+  them at gates inside SRAM outlines (``runs/014-views-netlist.rst``).
+  Sign-off's ``antenna`` check passes. Their cause was not traced.
 
 Release 1.0
 ===========

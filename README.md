@@ -99,8 +99,11 @@ within sign-off's checks but above the 0.4 ns aimed at), `make signoff`
 from a clean checkout for either revision (a rebuild takes longer than a
 working session; on the cached build the base's passed every step, and a
 base rebuild from an empty build folder matched the cached stages through
-global routing, run 014), and the kit's extra DRC and density rules, which
-sign-off leaves out at this size; `doc/release-notes.rst` lists them as
+global routing, run 014), the kit's extra DRC and density rules, which
+sign-off leaves out at this size, and three nets that a stricter copy of
+the kit's antenna deck marks in the base's layout (ratios 246.2, 214.4 and
+200.06 against 200; two at gates inside SRAM outlines; run 014), which
+sign-off's `antenna` check passes; `doc/release-notes.rst` lists them as
 release 1.1's open items.
 
 ## Testing
