@@ -188,7 +188,10 @@ make signoff
   synthesized netlist is identical once its source-line attributes are
   removed, and every area, count, slack, wire length and overflow figure
   in the stage metrics of floorplan, placement, tree and global route is
-  equal. Detailed routing was still running when this record was written.
+  equal. Detailed routing was still running when this record was written:
+  it had made six of the cached run's seven routing rounds (the first and
+  the antenna rounds), with the same violation count after every
+  iteration (47,714, 10,113, 8,856, 126, 2, 0 in the first).
 
 A stricter antenna deck
 -----------------------
