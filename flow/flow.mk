@@ -97,7 +97,7 @@ $(CTE_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	grep -q 'max_capacitance : 0.064' $@.tmp
 	mv $@.tmp $@
 
-.PHONY: synth core-size floorplan place detail-place cts global-route route route-eco finish power-sources views \
+.PHONY: synth core-size floorplan place detail-place cts global-route route route-eco finish fill fill-fault power-sources views \
   check-floorplan cell-count \
   flow-times stage-usage clean-flow
 
@@ -196,6 +196,31 @@ finish: route-eco
 	$(call cte_stage,worst-paths-final,$(CTE_STAMPS)/finish,$(CTE_ROOT)/scripts/worst_paths.tcl,,$(CTE_REPORTS)/6_worst_paths.txt, \
 	  $(CTE_RUN)$(CTE_ROOT)/scripts/worst_paths.tcl PATHS_ODB=$(CTE_RESULTS)/6_final.odb \
 	    PATHS_SPEF=$(CTE_RESULTS)/6_final_CORNER.spef PATHS_REPORT=6_worst_paths.txt RUN_LOG_NAME_STEM=6_3_worst_paths)
+
+# Metal fill of the finished layout, in its GDS alone: the database and the
+# parasitics hold none. metal_fill.drc writes the fill cells from the kit's
+# filler rules, and merge_fill.py places them in the top cell. Sign-off does
+# not read the filled GDS yet (runs/016-diesel-final-fill.rst).
+CTE_FILL_INPUTS = $(addprefix $(CTE_ROOT)/flow/scripts/,metal_fill.drc merge_fill.py)
+CTE_FILL_CELLS = $(CTE_RESULTS)/6_fill_cells.gds
+CTE_FILLED_GDS = $(CTE_RESULTS)/6_final_fill.gds
+cte_merge_fill = klayout -b -r $(CTE_ROOT)/flow/scripts/merge_fill.py -rd layout=$(1) -rd fill=$(2) -rd output=$(3) -rd top=cte_top
+
+fill: finish
+	$(call cte_stage,fill,$(CTE_STAMPS)/finish,$(CTE_FILL_INPUTS),,$(CTE_FILLED_GDS), \
+	  mkdir -p $(CTE_LOGS) && \
+	  klayout -b -r $(CTE_ROOT)/flow/scripts/metal_fill.drc -rd input=$(CTE_RESULTS)/6_final.gds \
+	    -rd output=$(CTE_FILL_CELLS) -rd top=cte_top > $(CTE_LOGS)/6_10_metal_fill.log 2>&1 && \
+	  $(call cte_merge_fill,$(CTE_RESULTS)/6_final.gds,$(CTE_FILL_CELLS),$(CTE_FILLED_GDS)))
+
+# The merge must stop on a fill file that brings more than fill cells: here
+# the layout itself
+fill-fault: finish
+	@mkdir -p $(CTE_LOGS)
+	! $(call cte_merge_fill,$(CTE_RESULTS)/6_final.gds,$(CTE_RESULTS)/6_final.gds,$(CTE_RESULTS)/6_fill_fault.gds) \
+	  > $(CTE_LOGS)/6_11_fill_fault.log 2>&1
+	grep -q '^merge_fill: .* adds shapes to cte_top itself' $(CTE_LOGS)/6_11_fill_fault.log
+	@echo "fill-fault: the merge stops on a fill file that is the layout itself"
 
 # Write the feed points of the IR-drop check from the final database
 power-sources: finish
