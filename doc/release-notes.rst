@@ -30,6 +30,14 @@ These changes are on the main line and are in no release yet.
 * The stricter antenna deck marks nothing in the SRAMs' own GDS. The two
   marks at gates inside SRAM outlines are therefore made by the routed
   nets into them.
+* ``make fill`` (run 016) writes ``6_final_fill.gds``: the final GDS with
+  metal fill in its top cell, from the project's
+  ``flow/scripts/metal_fill.drc``. On the base, the kit's density rules
+  then fail only TM2.c, which falls to the chip. Sign-off does not read the
+  filled GDS yet, and the hand-off GDS has no fill.
+* The diesel's route stage from the run 015 settings ran to its end in run
+  016: no routing violation, setup -0.526 ns on one endpoint, hold met,
+  west part 64.3 %.
 
 Release 1.1
 ===========

@@ -155,13 +155,23 @@ corner in the functional mode unless a record says otherwise.
      - 0
      - not routed
      - west part 61.4 % after placement, 64.06 % after the tree; bands 62.5 %, 62.6 %
+   * - 016
+     - 1d57d94 (diesel), 9e42b31 (fill)
+     - diesel: route stage ended (no routing violation) and route ECO round 1; base: metal fill of its final layout (``make fill``), density rules pass but TM2.c
+     - -0.456 after route ECO round 1 (448 endpoints; flow's figure)
+     - -82.506 (flow's figure)
+     - -0.005 slow (flow's figure, 2 endpoints); fast met
+     - 0
+     - 0 routing violations (flow); base with fill: main rules 0, density TM2.c only
+     - diesel west part 64.3 % after the route stage; bands 63.0 %, 63.1 %
 
 Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``003-operand-selection.rst``, ``004-placement-density.rst``, ``005-placed-timing-met.rst``, ``006-clock-tree.rst``, ``007-first-routing.rst``,
 ``008-clock-gates-by-region.rst``, ``009-repair-on-global-routes.rst``,
 ``010-routed-repair-from-copies.rst``, ``011-route-eco.rst``,
 ``012-eco-both-modes-and-pins.rst``, ``013-clock-sinks.rst``,
-``014-views-netlist.rst``, ``015-diesel-density.rst``.
+``014-views-netlist.rst``, ``015-diesel-density.rst``,
+``016-diesel-final-fill.rst``.
 WNS is the flow's figure after detailed placement up to run 005 and the
 sign-off figure from run 007 on, except where the row says otherwise; TNS is
 at the slow corner in ``func``.

@@ -55,11 +55,28 @@ build folder, with two settings of its own in `flow/revision_diesel.mk`:
   `sg13g2_buf_16`.
 
 The west part reads 64.1 % at global routing, against 69.85 % in run 013.
-Its route stage was stopped for memory before it ended, and it must run
-again. The route ECO, views and sign-off are also still to run.
+In run 016 (`runs/016-diesel-final-fill.rst`) the same build ran its route
+stage to the end: no routing violation, setup -0.526 ns on one endpoint
+after two repair rounds, hold met, and the west part at 64.3 % (lane bands
+63.0 % and 63.1 %). Its route ECO then moved its pins to the base's and
+buffered 225 clock sinks whose slew passed 0.19 ns. After its first round
+the flow's figure is setup -0.456 ns (TNS -82.5 ns, 448 endpoints), worse
+than before it; in the functional mode as sign-off constrains it, three
+paths fail, all from `u_regfile/table_req[9]` to clock-gate enables in lane
+1 (worst -0.268 ns). The ECO, finish, views and sign-off are still to run.
 Until they pass, the diesel's figures, views and release remain run 013's,
 and `make signoff REVISION=diesel` on this commit builds the new layout.
 The base has no file of its own, so its stages keep their hashes.
+
+Run 016 also adds metal fill to the flow: `make fill` writes
+`6_final_fill.gds`, the final GDS with the fill cells of
+`flow/scripts/metal_fill.drc` in its top cell (the database and the
+parasitics hold none). On the base, sign-off's density deck, run with
+`[decks] density = true` on a copy of its configuration, then fails only
+TM2.c, the TopMetal2 minimum that only the chip can meet (Metal2 35.25 %,
+the closest to its 35 % minimum). Sign-off itself still reads the unfilled
+GDS. It keeps `density = false`, since TM2.c would fail it on a rule that
+only the chip can meet.
 The base RTL is frozen at commit 0b5d428. Figures below name their run;
 the flow of run 013 is commit aad798e, and this page describes the tree of
 the commit that adds it.
@@ -85,12 +102,12 @@ the commit that adds it.
 | Ten SRAMs in three rows, pins facing the bands | placed and checked; sign-off `macros` passes (run 013) | met |
 | Pins: inputs north, results south, register port and scan west; one pin placement for both revisions | sides placed and checked in both; the diesel's 237 pins equal the base's (sign-off `frozen` and `doc/outline_pins.rst`, run 013) | met |
 | Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | run 013, both revisions: these layers, sign-off `routing` passes | met |
-| Band density at most about 65 % | at placement, run 009: base lane bands 51.6 % and 50.9 %, west part 57.5 %; diesel west part 63.5 %; final layouts of run 013: base 63.9 % west, diesel 70.0 % west; run 015's diesel: 61.4 % after placement, 64.1 % at global routing, final layout not yet made | missed (diesel, final layout of run 013) |
+| Band density at most about 65 % | at placement, run 009: base lane bands 51.6 % and 50.9 %, west part 57.5 %; diesel west part 63.5 %; final layouts of run 013: base 63.9 % west, diesel 70.0 % west; run 015's diesel: 61.4 % after placement, 64.1 % at global routing; run 016: 64.3 % after the route stage, final layout not yet made | missed (diesel, final layout of run 013) |
 | Scan chains shift | 8 chains, every flop, shift on the final netlists of run 013 (`scripts/scan_shift.sh`, SCAN PASS); the check fails on a cut chain (`make scan-shift-fault`) | met |
 | Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | run 013: base 0.13 %, diesel 0.10 % | met |
 | Antennas | sign-off `antenna` passes (run 013, both) | met |
 | Slew and capacitance limits | run 013, signed off: none over in either revision (`electrical`) | met |
-| DRC and LVS | run 013, both: 0 DRC errors on the kit's main rules (extra rules and density not run), LVS passes | met |
+| DRC and LVS | run 013, both: 0 DRC errors on the kit's main rules, LVS passes; the kit's density rules fail without fill (run 015) and, with `make fill`, fail only TM2.c on the base (run 016, a copy of sign-off's configuration; not yet signed off); extra rules not judged | met (main rules); density and extra rules open |
 | Sign-off (`signoff run signoff/cte.toml`) | run 013's layouts on the tree of ead4498: base SIGNOFF PASS and diesel SIGNOFF PASS, both with `--release` | met |
 | Hand-off views | both revisions from run 013 under `views/`; every check of `make views` passes in both with the scripts of ead4498 (run 014; nearest the margin: diesel fast top +0.018 of 0.032 ns) | met |
 
@@ -121,22 +138,24 @@ signoff` from a clean checkout for the base (run 015).
 Open (`doc/release-notes.rst` lists release 1.1's open items):
 - The diesel's west part density in its final layout: 70.0 % in run 013,
   against 65 %. Run 015's rebuild, with a lower target density and smaller
-  gated subtrees, reads 64.1 % at global routing and 64.3 % after its first
-  routed repair. Its route stage was stopped for memory and must run again.
+  gated subtrees, reads 64.1 % at global routing, and 64.3 % after its full
+  route stage (run 016). Its final layout is not made yet.
 - `make signoff` from a clean checkout for the diesel. The base's passed
   (run 015).
 - The base's routed clock spread: 1.26 ns. It is within sign-off's checks,
   but above the 0.4 ns aimed at.
-- The kit's density rules fail on the base: run 015 ran them through
-  sign-off, with `[decks] density = true` in a copy of its configuration.
-  - The layout has no metal fill, so the global density of Metal1 to Metal5,
-    TopMetal1 and TopMetal2 is under the kit's minimum, as is the filler
-    coverage of 2 to 33 windows of 800 um on each of Metal1 to Metal5.
-  - TopMetal2 is kept free for the chip, so its rule falls to the chip.
-  - Metal fill is not part of the flow.
+- The kit's density rules. Without fill they fail on the base (run 015).
+  With `make fill` (run 016) they fail only TM2.c on the base, which falls
+  to the chip, since TopMetal2 is kept free for it. Still to do:
+  - sign-off's main rules and LVS on the filled GDS, for both revisions;
+    the diesel's fill is not measured. Sign-off keeps `density = false`:
+    TM2.c would fail it, and only the chip can meet that rule;
+  - the fill's effect on timing, which the parasitics leave out;
+  - TopMetal1 obstructions in the LEF, since the fill reaches TopMetal1.
 - The kit's extra DRC rules: sign-off leaves them out at this size. Run
   015 ran them on the base, and five of their six decks found nothing. The
-  sixth (179 rules from NW.a on) had not ended after 82 minutes.
+  sixth (179 rules from NW.a on) had not ended after 82 minutes; run 016's
+  attempt was stopped for memory beside the diesel's route.
 - Three nets that a stricter copy of the kit's antenna deck marks in the
   base's layout: ratios 246.2, 214.4 and 200.06 against 200, two of them at
   gates inside SRAM outlines (run 014).
@@ -181,7 +200,11 @@ standalone SDC per mode, in `build/views/NAME/`, with their checks; on run
 outline-pins` (the outline and pin comparison of the two revisions, written
 to `doc/outline_pins.rst`), `make pin-map` (the base's pins from its
 final database, written to `flow/constraints/pin_map.tcl`, which the
-diesel's route ECO moves its pins to), and
+diesel's route ECO moves its pins to), `make fill REVISION=NAME` (metal
+fill of the final layout, written to `6_final_fill.gds`; about 33 minutes on
+one core and 10.7 GB, run 016; sign-off does not read it yet) and `make
+fill-fault` (the merge of the fill stops on a fill file that is the layout
+itself), and
 `make signoff`, which rebuilds the revision to GDS, builds its views, runs
 `signoff` in full and the project's own checks (outside CI). In run 009,
 `make finish REVISION=base NUM_CORES=8` rebuilt the base revision from an
@@ -204,7 +227,8 @@ time. Build results go to
 
 The project needs the installed `signoff` command, which is its sign-off,
 and Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`),
-Verilator, Icarus Verilog, KLayout's Python module (`PYTHON_EXE`), Python 3
+Verilator, Icarus Verilog, KLayout (the `klayout` command for `make fill`,
+and its Python module, `PYTHON_EXE`), Python 3
 with NumPy, and the IHP SG13G2 kit (`PDK_ROOT`).
 
 ## Layout of the repository
