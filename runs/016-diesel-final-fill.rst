@@ -85,9 +85,18 @@ the enables of three clock gates in lane 1: the integrator's
 (-0.128 ns). The next path reads +0.077 ns. Hold: -0.005 and -0.002 ns at
 slow, +0.004 ns at fast. The ECO's 448 endpoints are counted under the
 flow's constraints (``5_1_grt.sdc``), with which it judges; this probe did
-not break them down. Round 2 was running when this record was written,
-and the session's end stops it; the stage starts again from the route
-stage's database in the next session. The diesel's final layout, views
+not break them down.
+
+The worst of the three, in full (slow corner): the launching register's
+clock arrives at 3.858 ns, through five delay buffers at the root of the
+register tree, and the gate's at 2.193 ns. The data path takes 6.44 ns,
+0.98 ns of it in its last stage, ``fanout112150`` (``sg13g2_buf_1``
+driving 9 pins at 1.127 ns of slew). That stage is over the ECO's 1.0 ns
+threshold, and round 2 makes it a ``sg13g2_buf_8``.
+
+Round 2 was running when this record was written, and the session's end
+stops it; the stage starts again from the route stage's database in the
+next session. The diesel's final layout, views
 and sign-off from these settings are still to be made.
 
 Metal fill
