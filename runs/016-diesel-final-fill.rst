@@ -94,6 +94,17 @@ register tree, and the gate's at 2.193 ns. The data path takes 6.44 ns,
 driving 9 pins at 1.127 ns of slew). That stage is over the ECO's 1.0 ns
 threshold, and round 2 makes it a ``sg13g2_buf_8``.
 
+One more finding, new in this build: every timing session from the route
+stage on warns that the extracted SPEF names 24 nets and pins that the
+database does not have (STA-1650, STA-1648; run 013's diesel had none).
+They belong to four clock gates that the resizer cloned while repairing
+setup before routing (``clone_1_...u_param_gate.u_cell``,
+``clone_1_lanes[1].u_lane/u_pipeline_gate.u_cell``) and to their gated
+clock nets (``clonenet_1_...``). Their wires are therefore missing from
+the flow's timing, and from the probes above. Whether sign-off's own
+extraction meets the same names has not been checked; the cause of the
+mismatch has not been traced.
+
 Round 2 was running when this record was written, and the session's end
 stops it; the stage starts again from the route stage's database in the
 next session. The diesel's final layout, views
