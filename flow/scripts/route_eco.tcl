@@ -81,6 +81,38 @@ proc cte_eco_electrical {} {
     [expr {[llength [cte_eco_clock_pins]] / 2}] [expr {[llength $sinks] / 2}] $worst]
 }
 
+# The resizer names a clone of a cell that lies in the hierarchy with its
+# prefix before the full path (clone_1_lanes\[1\].u_lane/u_pipeline_gate.u_cell,
+# net clonenet_1_...) and places it in the top module. A SPEF reader then
+# looks for a hierarchy instance clone_1_lanes[1].u_lane, finds none and
+# drops those wires: run 016's diesel, four cloned clock gates and their
+# gated clock nets, 24 names (STA-1650, STA-1648). Such cells and nets get the
+# same names with the divider turned into an underscore. Returns how many.
+proc cte_eco_flat_clone_names {} {
+  set block [ord::get_db_block]
+  set top [$block getTopModule]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "clone_*/*" $name] && [$inst getModule] eq $top} {
+      if {![$inst rename [string map {/ _} $name]]} {
+        error "cannot rename the cloned cell $name"
+      }
+      incr renamed
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match "clonenet_*/*" $name]} {
+      if {![$net rename [string map {/ _} $name]]} {
+        error "cannot rename the cloned net $name"
+      }
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
 # Extract a written database in a process of its own (extract_corners.tcl,
 # as in the routed repair: extraction in this session would drop the router's
 # patches), then read its parasitics at each corner
@@ -513,7 +545,16 @@ if {[cte_env CTE_ECO_PIN_MAP ""] ne ""} {
 }
 
 set previous [expr {$round - 1}]
-cte_eco_parasitics 5_4_eco_$previous [file join $::env(RESULTS_DIR) $last.odb]
+set extracted $last
+if {$round == 1} {
+  set renamed [cte_eco_flat_clone_names]
+  if {$renamed} {
+    set extracted 5_4_eco_0
+    write_db [file join $::env(RESULTS_DIR) $extracted.odb]
+    cte_eco_note "round 1: $renamed names of cloned cells and nets written without the hierarchy divider"
+  }
+}
+cte_eco_parasitics 5_4_eco_$previous [file join $::env(RESULTS_DIR) $extracted.odb]
 cte_timing_summary [expr {$round == 1 ? "the routed repair, extracted" : \
   "route ECO round $previous and its routing, extracted"}] $::cte_eco_summary
 cte_eco_electrical
