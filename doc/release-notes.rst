@@ -38,6 +38,9 @@ These changes are on the main line and are in no release yet.
 * The diesel's route stage from the run 015 settings ran to its end in run
   016: no routing violation, setup -0.526 ns on one endpoint, hold met,
   west part 64.3 %.
+* The route ECO renames cells and nets that the resizer cloned into the top
+  module under a hierarchical name, so that the extracted parasitics keep
+  their wires (commit 3ea5079). It reruns the route ECO of both revisions.
 
 Release 1.1
 ===========

@@ -101,9 +101,24 @@ They belong to four clock gates that the resizer cloned while repairing
 setup before routing (``clone_1_...u_param_gate.u_cell``,
 ``clone_1_lanes[1].u_lane/u_pipeline_gate.u_cell``) and to their gated
 clock nets (``clonenet_1_...``). Their wires are therefore missing from
-the flow's timing, and from the probes above. Whether sign-off's own
-extraction meets the same names has not been checked; the cause of the
-mismatch has not been traced.
+the flow's timing, and from the probes above. The database is hierarchical, and the
+resizer put each clone in the top module under its original's full path
+with a prefix, ``clone_1_lanes\[1\].u_lane/u_pipeline_gate.u_cell``. A SPEF
+reader therefore looks for a hierarchy instance
+``clone_1_lanes[1].u_lane``, finds none, and drops the wires.
+
+A probe renamed those 4 cells and 4 nets on a copy of the round-1
+database, turning the divider into an underscore, extracted it with
+``extract_corners.tcl`` and read the SPEF back: no STA-1650 or STA-1648
+warning was left. The route ECO now does the same before its first
+extraction (commit 3ea5079), and a test of its procedure on the
+round-1 database renamed 8 names at the first call and none at the second.
+The route stage's own repair rounds (``route_repair.tcl``) still judge
+without those wires. The change alters ``route_eco.tcl``, so the route ECO
+stage of both revisions runs again. The base's route and ECO logs show no
+such warning, so its ECO is expected to make the same database again; that
+has not been run. Whether sign-off's own
+extraction would have met the same names was not checked.
 
 Round 2 was running when this record was written, and the session's end
 stops it; the stage starts again from the route stage's database in the

@@ -142,10 +142,12 @@ Open (`doc/release-notes.rst` lists release 1.1's open items):
   route stage (run 016). Its final layout is not made yet.
 - `make signoff` from a clean checkout for the diesel. The base's passed
   (run 015).
-- In the diesel's new build, the extracted SPEF names 24 nets and pins of
-  four clock gates that the resizer cloned before routing, which the
-  database does not have, so the flow's timing leaves their wires out (run
-  016). The cause is not traced.
+- In the diesel's new build, the resizer cloned four clock gates before
+  routing and named them with a hierarchy divider in the top module, so
+  the flow's timing dropped their wires (24 names, run 016). The route ECO
+  now renames them before its first extraction (commit 3ea5079); that
+  reruns the route ECO of both revisions, which has not run yet, and the
+  route stage's own repair still judges without those wires.
 - In the diesel's route ECO, the flow's setup figure got worse after its
   first round (run 016); the paths that sign-off's functional mode fails
   there run from `u_regfile/table_req[9]` to three clock-gate enables.
