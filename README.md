@@ -66,7 +66,9 @@ paths fail, all from `u_regfile/table_req[9]` to clock-gate enables in lane
 1 (worst -0.268 ns). The ECO, finish, views and sign-off are still to run.
 Until they pass, the diesel's figures, views and release remain run 013's,
 and `make signoff REVISION=diesel` on this commit builds the new layout.
-The base has no file of its own, so its stages keep their hashes.
+The base has no file of its own, so its stages up to the route stage keep
+their hashes; its route ECO and later stages run again since commit 3ea5079
+changed the ECO's script (the open items below say why).
 
 Run 016 also adds metal fill to the flow: `make fill` writes
 `6_final_fill.gds`, the final GDS with the fill cells of
