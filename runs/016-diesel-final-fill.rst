@@ -120,9 +120,9 @@ such warning, so its ECO is expected to make the same database again; that
 has not been run. Whether sign-off's own
 extraction would have met the same names was not checked.
 
-Round 2 was running when this record was written, and the session's end
-stops it; the stage starts again from the route stage's database in the
-next session. The diesel's final layout, views
+Round 2 was stopped during its routing, because the route ECO's script
+has changed since (commit 3ea5079, below) and the stage starts again from
+the route stage's database. The diesel's final layout, views
 and sign-off from these settings are still to be made.
 
 Metal fill
