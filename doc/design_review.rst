@@ -220,7 +220,7 @@ angle advanced, and from events applied at the previous step start, so the
      - The loop moves both zone masses every sub-step by an increment from
        the per-step path, and the burned zone's heat per unit mass is taken
        at the mass of the middle of the step, which sums to within 3.8 % of
-       the exact logarithmic release at this ratio and 0.3 % at a tenth of
+       the exact logarithmic release at this ratio and 0.08 % at a tenth of
        it. Results weigh the zones by the mass at the end of the step.
      - ``model/float_check.py``, growing zone (5 % bound) and a whole cycle
        with a 0.1 % kernel against floating point with per-sub-step masses.

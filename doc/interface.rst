@@ -293,11 +293,11 @@ While it is low the output register holds its result, and the sixteen-entry
 result FIFO behind it fills. The sequencer holds one credit per FIFO entry
 and takes a credit for each result when it issues the slot of a cylinder's
 eighth sub-step. When credits are short it holds slot issue for whole slots
-and restarts on the unburned phase. If the FIFO holds the sixteen results of
-one step and the next step has issued its slots up to its eighth sub-step,
-the first result of that next step is transferred at the 26th or 27th rising
-edge of ``clk`` after ``result_ready`` rises, depending on the phase of the
-slot schedule. No result is lost or repeated, and the order stays the same.
+and restarts on the unburned phase. If the output register holds a result of
+the step before, the FIFO holds the sixteen results of one step and the next
+step has issued its slots up to its eighth sub-step, the first result of that
+next step is transferred at the 26th or 27th rising edge of ``clk`` after
+``result_ready`` rises, depending on the phase of the slot schedule. No result is lost or repeated, and the order stays the same.
 A held step takes longer, and the next crank word waits in the input
 register until it can start.
 
@@ -413,7 +413,7 @@ Control and status
      - RO
      - 0
      - [31:0] crank steps started since the run started, cleared at run
-       start, wraps at 2^32
+       start, wraps at 2^32. The priming step is not counted.
    * - 0x00A
      - ``EVENT_COUNT``
      - RO
@@ -434,7 +434,8 @@ Control and status
      - RO
      - 0
      - [12:0] engine angle of the step now running, or of the last step.
-       Set to ``START_ANGLE`` when a run starts.
+       Set to ``START_ANGLE`` when a run starts. It reads ``START_ANGLE``
+       during the priming step.
 
 ``EVENT_COUNT``, ``PILOT_COUNT`` and ``RESULT_COUNT`` are cleared by the
 core reset only. Writes to read-only registers are ignored.

@@ -475,7 +475,7 @@ sub-step by *dmR*, to the middle of the sub-step. *f* is the mass that enters
 the burned zone in one sub-step over the burned mass, taken at the middle of
 the step (*mh*, and the term 3 << 17 divides by eight). Over the eight
 sub-steps it adds up to 2r/(2 + r) for a step that grows the zone by a
-ratio *r*, against the exact ln(1 + r): 0.3 % low at r = 0.1 and 3.8 % low
+ratio *r*, against the exact ln(1 + r): 0.08 % low at r = 0.1 and 3.8 % low
 at r = 1, which only the first steps of a burn from a small kernel reach.
 *wbs* and *wbe* weigh the zones by mass at the start and at the end of the
 step.
@@ -551,9 +551,9 @@ For an active cylinder the integrator then computes, with top(T) = T >> 8::
     tq      = tq + (b3 >> 21)
 
 The mixing term uses the unburned temperature read in the same sub-step. For
-an inactive cylinder the start-of-cycle words are written to the live words
-unchanged, *p'* is ``START_PRESSURE``, *dp_prev* is zero and *tq* does not
-change. In both cases the write goes to the live word.
+an inactive cylinder the temperatures of the start-of-cycle words are written
+to the live words unchanged, *p'* is ``START_PRESSURE``, *dp_prev* is zero
+and *tq* does not change. In both cases the write goes to the live word.
 
 After sub-step 7 the integrator forms the cylinder's result from the values
 just written and clears *tq* for the next step::
@@ -830,7 +830,7 @@ word. Words 2 to 7 are unused.
    * - Bits
      - Field
    * - 63:32
-     - zero (the integrator writes zero)
+     - Ignored on read. The integrator writes zero here in every live word.
    * - 31:0
      - zone temperature *T*, Q13.19 K
 
