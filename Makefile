@@ -11,7 +11,7 @@ PLACED_DB = build/flow/results/ihp-sg13g2/cte/$(REVISION)/3_3_place_gp.odb
 
 include flow/flow.mk
 
-.PHONY: cte-run placed-timing ci cases model-check bench xcheck function early check-floorplan-fault signoff-function \
+.PHONY: cte-run placed-timing ci cases model-check bench xcheck function function-revisions early check-floorplan-fault signoff-function \
   scan-shift scan-shift-fault reset-skew signoff
 
 # Bench cases from the reference model
@@ -61,7 +61,7 @@ signoff: power-sources views
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# Function checks of the sign-off command: lock, design rules, bench and mutants
+# Function checks of the sign-off command: lock, design rules, bench, mutants and coverage
 function:
 	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function-$(REVISION)
 
@@ -81,5 +81,14 @@ placed-timing: detail-place
 cte-run:
 	$(CTE_RUN)$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(STEM)
 
+# Function checks of both revisions, each in its own sign-off configuration
+function-revisions:
+	@failed=""; \
+	for revision in base diesel; do \
+	  $(MAKE) --no-print-directory function REVISION=$$revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make function-revisions: failed:$$failed"; exit 1; fi; \
+	echo "make function-revisions: both revisions passed"
+
 # Everything that CI runs, in order
-ci: model-check xcheck reset-skew function place early check-floorplan-fault
+ci: model-check xcheck reset-skew function-revisions place early check-floorplan-fault

@@ -182,17 +182,30 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's floating-point check, the four-state check
-(`scripts/xcheck.sh`), the reset skew check (`scripts/reset_skew.sh`),
-`signoff run --only lock,design,bench,mutants,coverage`, the
-flow through placement (`make place`), `signoff run --early` on the placed
-database, and the floorplan check's own test on a database with one SRAM
-turned away from its band. On a clean checkout of commit 46758f2 with an
-empty `HOME` it passed in 26 minutes at 8 threads with the machine
-otherwise idle (31 minutes on e474f76 beside a diesel sign-off, 36 minutes
+It runs, in this order:
+
+| Step | Base | Diesel |
+|---|---|---|
+| Model's floating-point check (`model/float_check.py`) | both revisions' cases, in one run | |
+| Four-state check (`scripts/xcheck.sh`) | yes | no |
+| Reset skew check (`scripts/reset_skew.sh`) | yes | no |
+| `signoff run --only lock,design,bench,mutants,coverage` (`make function-revisions`) | `signoff/cte.toml` | `signoff/cte-diesel.toml` |
+| Flow through placement (`make place`) | yes | no |
+| `signoff run --early` on the placed database | yes | no |
+| Floorplan check's own test, on a database with one SRAM turned away from its band | yes | no |
+
+A failure of either revision's function checks fails the run, after both
+have run. The diesel's four-state and reset skew checks and its layout
+are checked only by `make signoff REVISION=diesel`, outside CI.
+
+Before the diesel's function checks were added, `make ci` passed on a clean
+checkout of commit 46758f2 with an empty `HOME` in 26 minutes at 8 threads
+with the machine otherwise idle (31 minutes on e474f76 beside a diesel sign-off, 36 minutes
 on 4c1a8e1 beside a detailed route at 8 threads, 52 minutes on 224aa32 at a
 lower priority beside two detailed routes of 8 and 6 threads), about
-half of it in timing-driven global placement. The flow itself fails on an unconstrained
+half of it in timing-driven global placement. The diesel's function checks
+add about 8 minutes at 8 threads (7 min 42 s on commit 19a42ae, beside
+other work). The flow itself fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, and checks the placed design against the floorplan and
 scan targets (`scripts/check_floorplan.tcl`).
