@@ -239,7 +239,11 @@ first crank word of a run is applied at the start of the priming step, so it
 can start a burn in the first step.
 An armed event whose ``soc`` is not reached stays armed into the next engine
 cycle. A ``soc`` of 7200 or more never matches. Event state is cleared by the
-core reset only, not by a run start.
+core reset only, not by a run start. An event is used up only when the step
+in which its burn starts begins. If ``RUN`` is cleared before that step
+begins, the event is still armed in the next run and starts its burn there by
+the rule above. This includes an event applied at the priming step whose burn
+is due in the first step.
 
 In ``diesel`` a pilot event does for the cylinder's second Wiebe function
 what a main event does for the main function. Applying it arms the second

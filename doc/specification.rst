@@ -405,14 +405,16 @@ of step *k*, however the words are spaced. The burn state
 (*burning*, *u*, *xb_cur*, *qL_burn*) is kept per cylinder and cleared when a
 run starts. The event state (*armed*, *soc*, *heat*) is set by combustion
 events (see Templemore-CTE interface, Combustion events) and cleared by the
-core reset only. The steps below are carried out in this order::
+core reset only. The flag *ignited* is set when a burn is started for step
+*k* + 1 and cleared when step *k* + 1 starts, and a run start reads it (see
+State loop). The steps below are carried out in this order::
 
     Tm0 = tmean(Tu0, Tb0, wbs of P(k))
 
     if phi_n = IVC:
         burning = 0;  u = 0;  xb_cur = 0
     if armed and not burning and phi_n = soc and active(phi_n):
-        burning = 1;  armed = 0;  u = 0;  qL_burn = heat
+        burning = 1;  armed = 0;  ignited = 1;  u = 0;  qL_burn = heat
     if burning:
         u = min(u + WIEBE_RATE, 2^24 - 1)
         xb_next = wiebe(u)
@@ -569,7 +571,11 @@ just written and clears *tq* for the next step::
 When a run starts, each cylinder keeps *p* as written to its ``PRESSURE``
 register and gets *dp_prev* = 0, *tq* = 0 and P = 0, and its burn state is
 cleared. The priming step then computes P(0). Event state is not cleared by a
-run start.
+run start. A cylinder whose *ignited* is set had its burn started for a step
+that never ran, because ``RUN`` was cleared before that step could start. The
+run start sets *armed* again for such a cylinder and clears *ignited*, and
+the event then starts its burn in the new run by the usual rule. This holds
+for a burn that a priming step started for the first step as well.
 
 The live words and the pressure of a cylinder inside its window must agree
 with the gas law, *p V* = mRu *Tu* + mRb *Tb* with the masses at xb = 0, when
@@ -1446,9 +1452,14 @@ functions.
      - Cleared
    * - *armed2*, *soc2*, *heat2*
      - 1, 13, 12
-     - by a pilot event applied at a step start
+     - by a pilot event applied at a step start, *armed2* also by a run
+       start while *ignited2* is set
      - *armed2* when the second function starts, all three by the core
        reset only
+   * - *ignited2*
+     - 1
+     - when the second function starts
+     - when the step that it was started for starts, and when a run starts
    * - *burning2*, *u2*
      - 1, 24
      - *burning2* when the second function starts, *u2* every step while
@@ -1475,9 +1486,9 @@ replaces the lines of the ``base`` per-step path from the ``IVC`` test to
     if phi_n = IVC:
         burning = 0;  u = 0;  burning2 = 0;  u2 = 0;  xb_cur = 0
     if armed and not burning and phi_n = soc and active(phi_n):
-        burning = 1;  armed = 0;  u = 0;  qL_burn = heat
+        burning = 1;  armed = 0;  ignited = 1;  u = 0;  qL_burn = heat
     if armed2 and not burning2 and phi_n = soc2 and active(phi_n):
-        burning2 = 1;  armed2 = 0;  u2 = 0
+        burning2 = 1;  armed2 = 0;  ignited2 = 1;  u2 = 0
         if not burning: qL_burn = heat2
 
     x1 = 0;  x2 = 0

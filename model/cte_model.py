@@ -195,10 +195,12 @@ class CteModel:
         self.next_angle = 0
         self.event_queue = []
         self.armed = [0] * CYLINDERS
+        self.ignited = [0] * CYLINDERS
         self.soc = [0] * CYLINDERS
         self.heat = [0] * CYLINDERS
         self.second_params = [[0] * len(SECOND_PARAM_WIDTH) for _ in range(CYLINDERS)]
         self.armed2 = [0] * CYLINDERS
+        self.ignited2 = [0] * CYLINDERS
         self.soc2 = [0] * CYLINDERS
         self.heat2 = [0] * CYLINDERS
         self.pressure = [0] * CYLINDERS
@@ -312,7 +314,15 @@ class CteModel:
             return (word >> 32) & MASK32 if address & 1 else word & MASK32
         return 0
 
+    # A burn started for a step that never ran is cleared with the burn state, so its event is armed again
     def _start_run(self):
+        for cylinder in range(CYLINDERS):
+            if self.ignited[cylinder]:
+                self.armed[cylinder] = 1
+            if self.ignited2[cylinder]:
+                self.armed2[cylinder] = 1
+        self.ignited = [0] * CYLINDERS
+        self.ignited2 = [0] * CYLINDERS
         self.running = True
         self.step_count = 0
         self.next_angle = self.constants[ADDR_START_ANGLE] % STEPS_PER_CYCLE
@@ -356,6 +366,9 @@ class CteModel:
                     state = self._start_state(cylinder, before)
                     self._per_step(cylinder, -1, before, angle, rpm, *state)
 
+        # Start the step, which takes the burns started for it
+        self.ignited = [0] * CYLINDERS
+        self.ignited2 = [0] * CYLINDERS
         self.next_angle = (angle + 1) % STEPS_PER_CYCLE
         self.engine_angle = angle
         step = self.step_count
@@ -586,6 +599,7 @@ class CteModel:
         if self.armed[cylinder] and not self.burning[cylinder] and phi_next == self.soc[cylinder] and active_next:
             self.burning[cylinder] = 1
             self.armed[cylinder] = 0
+            self.ignited[cylinder] = 1
             self.u[cylinder] = 0
             self.heat_burn[cylinder] = self.heat[cylinder]
         if self.burning[cylinder]:
@@ -610,12 +624,14 @@ class CteModel:
         if self.armed[cylinder] and not self.burning[cylinder] and phi_next == self.soc[cylinder] and active_next:
             self.burning[cylinder] = 1
             self.armed[cylinder] = 0
+            self.ignited[cylinder] = 1
             self.u[cylinder] = 0
             self.heat_burn[cylinder] = self.heat[cylinder]
         pilot_due = phi_next == self.soc2[cylinder] and active_next
         if self.armed2[cylinder] and not self.burning2[cylinder] and pilot_due:
             self.burning2[cylinder] = 1
             self.armed2[cylinder] = 0
+            self.ignited2[cylinder] = 1
             self.u2[cylinder] = 0
             if not self.burning[cylinder]:
                 self.heat_burn[cylinder] = self.heat2[cylinder]

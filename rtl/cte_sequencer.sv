@@ -257,17 +257,33 @@ module cte_sequencer
 
   for (genvar n = 0; n < CYLINDERS; n++) begin : cylinders
     logic        event_clk;
+    logic        ignited;
     logic [12:0] soc;
     logic [11:0] heat;
 
-    // Set wins over the lane's clear, because a new event overwrites the armed one
+    // Set wins over the lane's clear, because a new event overwrites the armed one. A run start arms
+    // the event again if its burn was started for a step that never ran, since the run start clears
+    // the burn.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         event_armed[n] <= 1'b0;
       end else if (apply && (event_cyl == 4'(n))) begin
         event_armed[n] <= 1'b1;
+      end else if (run_start && ignited) begin
+        event_armed[n] <= 1'b1;
       end else if (event_start[n]) begin
         event_armed[n] <= 1'b0;
+      end
+    end
+
+    // Hold the burn start until its step starts
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ignited <= 1'b0;
+      end else if (start || run_start) begin
+        ignited <= 1'b0;
+      end else if (event_start[n]) begin
+        ignited <= 1'b1;
       end
     end
 
@@ -299,6 +315,7 @@ module cte_sequencer
 
   for (genvar n = 0; n < CYLINDERS; n++) begin : pilot_cylinders
     logic        pilot_clk;
+    logic        ignited2;
     logic [12:0] soc2;
     logic [11:0] heat2;
 
@@ -307,8 +324,20 @@ module cte_sequencer
         pilot_armed[n] <= 1'b0;
       end else if (pilot_apply && (event_cyl == 4'(n))) begin
         pilot_armed[n] <= 1'b1;
+      end else if (run_start && ignited2) begin
+        pilot_armed[n] <= 1'b1;
       end else if (pilot_start[n]) begin
         pilot_armed[n] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ignited2 <= 1'b0;
+      end else if (start || run_start) begin
+        ignited2 <= 1'b0;
+      end else if (pilot_start[n]) begin
+        ignited2 <= 1'b1;
       end
     end
 
