@@ -41,6 +41,14 @@ These changes are on the main line and are in no release yet.
 * The route ECO renames cells and nets that the resizer cloned into the top
   module under a hierarchical name, so that the extracted parasitics keep
   their wires (commit 3ea5079). It reruns the route ECO of both revisions.
+* The geometry unit interpolates the volume derivative *dV* inside its table
+  row, as it does the reciprocal volume. It reads the geometry table twice
+  for each slot, the row and then the next row, and row 0's ``dV_word``
+  must be zero, because it also ends row 511. The model, the table
+  generator, the cases and the RTL of both revisions change with it, so
+  release 1.1's netlists and layouts no longer match the RTL. The
+  floating-point check holds the pressure within 1 % at every step of the
+  cycle, motored and fired.
 
 Release 1.1
 ===========

@@ -503,13 +503,25 @@ units and folded about bottom dead centre::
     pos  = (q * 4660) >> 8
     if pos >> 9 > 511: row = 511;  fr9 = 511
     else:              row = pos >> 9;  fr9 = pos mod 512
+    next = (row + 1) mod 512
 
     invV   = invV_base[row] + ((invV_slope[row] * fr9) >> 5)
                                                           (LSB 2^-29)
     invV18 = usat(invV >> 6, 18)
-    dV     = dV_word[row] >> 6
+    dV     = dV_word[row] + (((dV_word[next] - dV_word[row]) * fr9) >> 9)
+                                                          (LSB 2^-27)
+    dV     = dV >> 6
     if neg: dV = -dV
     dV18   = ssat(dV, 18)
+
+The geometry word has no free bits, so the geometry unit reads the table
+twice for each slot, the slot's row in the unburned cycle and row *next* in
+the burned cycle. The row after 511 is row 0. The volume derivative is zero at
+0 and at 180 degrees, so the ``dV_word`` of row 0 also serves as the end
+point of row 511 and must be zero. *invV* is interpolated from the first
+word, and *dV* one cycle later from both words, with a 25 by 9 product in
+carry-save form followed by the add. *dV18* reaches the integrator in the
+cycle of its *b3* product.
 
 An active cylinder reads its live words (*w* = 0) from both state memories,
 and an inactive one reads its start-of-cycle words (*w* = 1). The property
@@ -792,7 +804,7 @@ Each lane contains five single-port SRAMs from the kit
      - 512x64
      - 191.34
      - 512 points over half a revolution
-     - one read every two cycles
+     - one read every cycle, a row and the next row for each slot
    * - Log/exp table
      - 256x64
      - 118.78
@@ -800,15 +812,15 @@ Each lane contains five single-port SRAMs from the kit
      - about eleven reads per cylinder per crank step, fourteen in
        ``diesel``
 
-The state memories and the property map are fully used while a step runs, so
-the register port reaches the tables only while the sequencer is halted. You
-load the tables through the table window, and the model generates their
-contents (``model/tables.py``). The wrappers tie the BIST pins off, hold
-the bit-mask pins high and tie ``A_DLY`` high. Every SRAM input is driven by
-a flop without reset, fed by logic that is idle in reset, so that a reset
-asserted at any moment leaves the memory only complete accesses at clock
-edges. Each read is captured in flops at the macro's output pins with no
-logic in between.
+The state memories, the property map and the geometry table are fully used
+while a step runs, so the register port reaches the tables only while the
+sequencer is halted. You load the tables through the table window, and the
+model generates their contents (``model/tables.py``). The wrappers tie the
+BIST pins off, hold the bit-mask pins high and tie ``A_DLY`` high. Every
+SRAM input is driven by a flop without reset, fed by logic that is idle in
+reset, so that a reset asserted at any moment leaves the memory only
+complete accesses at clock edges. Each read is captured in flops at the
+macro's output pins with no logic in between.
 
 At the slow corner the 512x64 read takes 6.4 to 6.6 ns of the 8.51 ns period,
 and the 64x64 and 256x64 reads about 5.2 ns. The inputs need up to 1.06 ns
@@ -868,7 +880,8 @@ Geometry table (512x64). The word index is the row, and the 512 rows cover
        signed 16 bits, LSB 2^-25 /cm3
    * - 23:0
      - ``dV_word``, volume change per sub-step at the row, signed 24 bits,
-       LSB 2^-27 cm3 (not interpolated)
+       LSB 2^-27 cm3, interpolated toward the next row. Row 0 must hold
+       zero, because it is also the end point of row 511.
 
 Log/exp table (256x64). Rows 0 to 127 hold log2 segments and rows 128 to 255
 exp2 segments. Bits 21:0 are zero in all rows.
@@ -1084,12 +1097,12 @@ Area by unit
      - 17,000
      - lane band
    * - Geometry unit
-     - 0.33
-     - 8,000
-     - 80
-     - 5,000
-     - 4,000
-     - 17,000
+     - 0.85
+     - 20,500
+     - 215
+     - 14,000
+     - 6,000
+     - 40,500
      - lane band
    * - Log/exp engine
      - 1.08
@@ -1132,12 +1145,12 @@ Area by unit
      - 159,000
      - open centre
    * - **Lane total**
-     - **11.75**
-     - **282,000**
-     - **6,386**
-     - **409,000**
-     - **76,000**
-     - **767,000**
+     - **12.27**
+     - **294,500**
+     - **6,521**
+     - **418,000**
+     - **78,000**
+     - **790,500**
      -
    * - Step sequencer (block)
      - 0
@@ -1172,12 +1185,12 @@ Area by unit
      - 5,000
      - south free span
    * - **Block total (two lanes)**
-     - **23.5**
-     - **564,000**
-     - **14,829**
-     - **949,000**
-     - **192,000**
-     - **1,705,000**
+     - **24.54**
+     - **589,000**
+     - **15,099**
+     - **967,000**
+     - **196,000**
+     - **1,752,000**
      -
 
 The rows are built as follows:
@@ -1189,9 +1202,12 @@ The rows are built as follows:
   24 bits, 640 flops), the temperature word carried to its write (13 stages
   of 32 bits), slot control along the pipeline (136) and the per-step and
   geometry operands carried to their stages (248).
-* Property and geometry units. A 16 by 12 and a 16 by 9 interpolation
-  product. The geometry unit's other logic includes the constant product
-  by 4660 and the angle folding.
+* Property unit. A 16 by 12 interpolation product.
+* Geometry unit. A 16 by 9 product for *invV* and a 25 by 9 product for
+  *dV*. The *dV* path holds 153 flops: the row's ``dV_word``, its base,
+  the difference to the next row, the fraction and sign, and the 34-bit
+  carry-save pair. The other logic includes the constant product by 4660,
+  the angle folding and the adders of the *dV* path.
 * Log/exp engine. An 18 by 16 and an 18 by 10 interpolation product, the
   leading-one detector and the two shifters.
 * Burn-rate unit. One 24 by 18 product, shared over the cylinder's window by
@@ -1218,7 +1234,7 @@ The rows are built as follows:
   low-half holding register and the read-data holding register.
 * Result FIFO. Sixteen entries of 64 bits with the read multiplexer.
 
-At this estimate the block needs about 1.7 mm2 of standard cells and about
+At this estimate the block needs about 1.75 mm2 of standard cells and about
 51,000 to 70,000 cells. The ceiling was 64,000 cells at the time, twice the
 first estimate. It is now 300,000 cells, twice the size corrected at RTL
 freeze.
@@ -1233,8 +1249,8 @@ which holds 0.6 mm2 of cells at 50% utilization. Utilization is the
 standard-cell area of the base netlist at floorplan, after scan flops are
 swapped in, over the core area less the 0.989 mm2 of the ten macros. The
 table compares each region's estimated logic with its area in that outline,
-and in an outline of the same aspect sized to 50% from this estimate (3,924
-by 1,121 um).
+and in an outline of the same aspect near 50% utilization (3,924 by
+1,121 um).
 
 .. list-table::
    :header-rows: 1
@@ -1254,16 +1270,16 @@ by 1,121 um).
      - 19%
    * - Lane 0 band (1,569 x 139 um)
      - lane 0 integrator, property and geometry units
-     - 369,000
+     - 392,500
      - 218,600
-     - 169%
-     - 77%
+     - 180%
+     - 82%
    * - Lane 1 band (1,569 x 139 um)
      - lane 1 integrator, property and geometry units
-     - 369,000
+     - 392,500
      - 218,600
-     - 169%
-     - 77%
+     - 180%
+     - 82%
    * - Open centre (1,201 x 407 um, with the strips beside the log/exp
        tables)
      - per-step units, parameters and per-step values of both lanes,
@@ -1280,13 +1296,13 @@ by 1,121 um).
      - 2%
    * - Whole core
      -
-     - 1,705,000
+     - 1,752,000
      - 1,199,600
-     - 142%
-     - 50%
+     - 146%
+     - 51%
 
 At this estimate the example outline does not hold, and even in an outline
-sized to 50% the lane bands stay above the 65% local density that the
+near 50% the lane bands stay above the 65% local density that the
 floorplan allows. The first synthesis corrects the estimate before the
 outline is set. If the lanes then still land far from the planned 32,000
 cells, the operand widths are reviewed against the accuracy of the model,

@@ -421,7 +421,10 @@ class CteModel:
             fr9 = position & 511
             if row > 511:
                 row, fr9 = 511, 511
+            # Row 0 follows row 511, since dV is zero at 0 and at 180 degrees
+            row_next = (row + 1) & 511
             geometry_used.add(row)
+            geometry_used.add(row_next)
 
             property_rows = []
             for zone_offset, temperature in ((0, tu), (256, tb)):
@@ -443,7 +446,9 @@ class CteModel:
             inv_v = inv_base + ((inv_slope * fr9) >> 5)
             inv_v18 = inv_v >> 6
             inv_v18 = U18_MAX if inv_v18 > U18_MAX else 0 if inv_v18 < 0 else inv_v18
-            dv18 = dv_word >> 6
+            dv_next = geometry[row_next][2]
+            dv = dv_word + (((dv_next - dv_word) * fr9) >> 9)
+            dv18 = dv >> 6
             if negative:
                 dv18 = -dv18
             dv18 = S18_MAX if dv18 > S18_MAX else S18_MIN if dv18 < S18_MIN else dv18

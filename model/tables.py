@@ -87,6 +87,10 @@ def geometry_words():
         words.append((_unsigned_field(base, 24) << 40)
                      | (_signed_field(slope, 16) << 24)
                      | _signed_field(delta_volume, 24))
+
+    # Row 0 also serves as the end point of row 511, at 180 degrees, so its dV must be zero
+    if words[0] & 0xFFFFFF:
+        raise ValueError("dV of geometry row 0 is not zero")
     return words
 
 

@@ -48,11 +48,18 @@ module cte_geometry (
   logic [8:0]          held_fraction;
   logic                held_negative;
 
-  logic signed [23:0]  step_word;
-  logic signed [17:0]  step_scaled;
-  logic signed [18:0]  step_signed;
+  logic signed [23:0]  volume_word;
+  logic signed [24:0]  volume_base;
+  logic [8:0]          volume_fraction;
+  logic                volume_negative;
+  logic signed [24:0]  volume_difference;
+  logic [1:0][33:0]    volume_rows;
+  logic [1:0][33:0]    volume_product;
+  logic                product_negative;
+  logic signed [33:0]  volume_sum;
+  logic signed [18:0]  volume_scaled;
+  logic signed [18:0]  volume_signed;
   logic signed [17:0]  volume_step_early;
-  logic signed [17:0]  volume_step_held;
   logic [1:0][30:0]    interpolation;
   logic [1:0][30:0]    interpolation_rows;
   logic signed [30:0]  inverse_sum;
@@ -120,9 +127,10 @@ module cte_geometry (
     end
   end
 
-  // Read the table row
-  assign table_enable = unburned_stage[4];
-  assign table_addr = row;
+  // Read the table row, then the next row in the free cycle. Row 0 follows row 511, because dV is
+  // zero at 0 and at 180 degrees.
+  assign table_enable = unburned_stage[4] | unburned_stage[5];
+  assign table_addr = unburned_stage[5] ? row + 9'd1 : row;
 
   always_ff @(posedge gated_clk) begin
     if (unburned_stage[5]) begin
@@ -134,12 +142,6 @@ module cte_geometry (
   always_ff @(posedge gated_clk) begin
     table_word <= table_rdata;
   end
-
-  // Apply the sign of the half revolution to the volume step
-  assign step_word = $signed(table_word[23:0]);
-  assign step_scaled = 18'(step_word >>> 6);
-  assign step_signed = held_negative ? -19'(step_scaled) : 19'(step_scaled);
-  assign volume_step_early = (step_signed > 19'sd131071) ? 18'sd131071 : 18'(step_signed);
 
   // Start the inverse volume interpolation in carry-save form
   cte_carry_save #(
@@ -154,10 +156,22 @@ module cte_geometry (
     .carry(interpolation_rows[1])
   );
 
+  // Keep the row's volume step with its fraction and sign. On the falling half the base is lowered by 64,
+  // which takes 2^15 off the product sum, so that inverting the shifted sum negates the volume step.
   always_ff @(posedge gated_clk) begin
     if (unburned_stage[7]) begin
-      volume_step_held <= volume_step_early;
       interpolation <= interpolation_rows;
+      volume_word <= $signed(table_word[23:0]);
+      volume_base <= held_negative ? 25'($signed(table_word[23:0])) - 25'sd64 : 25'($signed(table_word[23:0]));
+      volume_fraction <= held_fraction;
+      volume_negative <= held_negative;
+    end
+  end
+
+  // Take the change of the volume step over the row from the next row's word
+  always_ff @(posedge gated_clk) begin
+    if (unburned_stage[8]) begin
+      volume_difference <= 25'($signed(table_word[23:0])) - 25'(volume_word);
     end
   end
 
@@ -174,11 +188,40 @@ module cte_geometry (
     end
   end
 
+  // Start the volume step interpolation in carry-save form
+  cte_carry_save #(
+    .MULTIPLICAND_BITS(25),
+    .MULTIPLIER_BITS(10),
+    .PRODUCT_BITS(34)
+  ) u_volume_interpolation (
+    .wide_factor(volume_difference),
+    .narrow_factor($signed({1'b0, volume_fraction})),
+    .addend({volume_base, 9'd0}),
+    .sum(volume_rows[0]),
+    .carry(volume_rows[1])
+  );
+
+  always_ff @(posedge gated_clk) begin
+    if (unburned_stage[9]) begin
+      volume_product <= volume_rows;
+      product_negative <= volume_negative;
+    end
+  end
+
+  // Finish the volume step and apply the sign of the half revolution
+  assign volume_sum = $signed(volume_product[0] + volume_product[1]);
+  assign volume_scaled = 19'(volume_sum >>> 15);
+  assign volume_signed = product_negative ? ~volume_scaled : volume_scaled;
+  assign volume_step_early = (volume_signed > 19'sd131071) ? 18'sd131071 : 18'(volume_signed);
+
   // Hold the results until the integrator stages that use them
   always_ff @(posedge gated_clk) begin
     if (unburned_stage[9]) begin
-      volume_step <= volume_step_held;
       inverse_first <= inverse_early;
+    end
+    // The integrator takes the volume step only in stage 11, so loading it at stage 10 is in time
+    if (unburned_stage[10]) begin
+      volume_step <= volume_step_early;
     end
     if (unburned_stage[11]) begin
       inverse_held <= inverse_first;
