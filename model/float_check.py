@@ -44,6 +44,7 @@ EXPONENT_PRESSURE = 205 / 256
 EXPONENT_TEMPERATURE = 136 / 256
 EXPONENT_SPEED = 51 / 256
 
+# Pressure at its peak and at every step of the cycle, relative to the floating-point pressure there
 PRESSURE_BOUND = 0.01
 TEMPERATURE_BOUND = 0.02
 
@@ -61,7 +62,7 @@ FIRST_STEP_BOUND = 0.001
 
 
 class FloatCylinder:
-    def __init__(self, kernel, pilot=False):
+    def __init__(self, kernel, pilot=False, fired=True):
         self.kernel = kernel
         self.pilot = pilot
         self.log2_a = math.log2(WIEBE_A / math.log(2.0))
@@ -73,10 +74,10 @@ class FloatCylinder:
         self.burned = BURNED_START
         self.values = dict(mb=0.0, dxb=0.0, xb=0.0, wb=0.0, hAm=0.0, rRp=0.0)
         self.burning = False
-        self.armed = True
+        self.armed = fired
         self.u = 0.0
         self.burning2 = False
-        self.armed2 = pilot
+        self.armed2 = pilot and fired
         self.u2 = 0.0
         self.x1 = 0.0
         self.xp = 0.0
@@ -181,7 +182,7 @@ class FloatCylinder:
         self.xb = xb_next
 
 
-def build_fixed_model(kernel, prime=True, pilot=False):
+def build_fixed_model(kernel, prime=True, pilot=False, fired=True):
     model = cm.CteModel("diesel" if pilot else "base")
     model.prime_first_step = prime
     for lane in range(cm.LANES):
@@ -205,8 +206,10 @@ def build_fixed_model(kernel, prime=True, pilot=False):
         second = cm.second_registers(PILOT_WIEBE_A, PILOT_WIEBE_M, PILOT_BURN_STEPS, PILOT_SHARE)
         for index, value in enumerate(second):
             model.write(cm.ADDR_PARAMS + cm.SECOND_PARAM_FIRST + index, value)
-        model.event(cm.event_word(0, PILOT_SOC, PILOT_HEAT, pilot=True))
-    model.event(cm.event_word(0, SOC, HEAT))
+        if fired:
+            model.event(cm.event_word(0, PILOT_SOC, PILOT_HEAT, pilot=True))
+    if fired:
+        model.event(cm.event_word(0, SOC, HEAT))
     model.write(cm.ADDR_CONTROL, 1)
     return model
 
@@ -236,13 +239,14 @@ def summary(name, fixed, floating, angles, unit, scale=1.0):
 
 
 # Compare a whole engine cycle of cylinder 0 with the floating-point reference
-def compare_cycle(kernel, pilot=False):
+def compare_cycle(kernel, pilot=False, fired=True):
     started = time.time()
-    model = build_fixed_model(kernel, pilot=pilot)
-    floating = FloatCylinder(kernel, pilot)
+    model = build_fixed_model(kernel, pilot=pilot, fired=fired)
+    floating = FloatCylinder(kernel, pilot, fired)
     series = {key: ([], []) for key in ("pressure", "unburned", "burned", "f", "main", "pilot", "combined")}
     angles = []
-    label = f"kernel {kernel * 100:g} %" + (", pilot and main" if pilot else "")
+    cycle = []
+    label = f"kernel {kernel * 100:g} %" + (", pilot and main" if pilot else "") + ("" if fired else ", motored")
     print(f"running {STEPS} steps of cylinder 0 from engine angle {START_ANGLE}, {label}"
           + (f" ({model.revision} revision)" if pilot else ""))
     floating.per_step(*floating.start_words(START_ANGLE - 1), START_ANGLE, RPM)
@@ -256,6 +260,7 @@ def compare_cycle(kernel, pilot=False):
         fixed_f = model.step_values[0][0] / 2 ** 18 if step == 0 else next_f
         next_f = model.step_values[0][0] / 2 ** 18
         floating.step(angle, phi_next, RPM)
+        cycle.append((angle, model.pressure[0] / 2 ** 22, floating.pressure))
         if not active:
             continue
         angles.append(angle)
@@ -304,6 +309,8 @@ def compare_cycle(kernel, pilot=False):
     for key, unit, bound in (("pressure", "bar", PRESSURE_BOUND), ("unburned", "K", TEMPERATURE_BOUND),
                              ("burned", "K", TEMPERATURE_BOUND), ("f", "", None)):
         fixed_peak, float_peak = max(series[key][0]), max(series[key][1])
+        if float_peak == 0.0:
+            continue
         relative = (fixed_peak - float_peak) / float_peak
         print(f"  {key:<9} {fixed_peak:12.6g} {float_peak:12.6g} {unit:<4} {relative * 100:+.3f} %")
         if bound is not None and abs(relative) > bound:
@@ -316,10 +323,20 @@ def compare_cycle(kernel, pilot=False):
             failures.append(f"{label}: {key} temperature differs by up to {largest:.2f} K, "
                             f"bound {TEMPERATURE_BOUND * 100:.0f} % of its peak {peak:.1f} K")
 
-    fuel = MASS * HEAT
-    print(f"floating point energy: fuel {fuel:.1f} J, released {floating.fuel_heat:.1f} J, "
-          f"wall {floating.wall_heat:.1f} J ({floating.wall_heat / fuel * 100:.2f} % of fuel), "
-          f"work {floating.work:.1f} J")
+    # Hold the pressure at every step of the cycle, not only at its peak
+    worst_angle, worst_fixed, worst_float = max(cycle, key=lambda entry: abs(entry[1] / entry[2] - 1.0))
+    worst = worst_fixed / worst_float - 1.0
+    print(f"pressure along the cycle: largest deviation {worst * 100:+.3f} % at phi {worst_angle}, "
+          f"{worst_fixed:.3f} against {worst_float:.3f} bar")
+    if abs(worst) > PRESSURE_BOUND:
+        failures.append(f"{label}: pressure at phi {worst_angle} differs by {worst * 100:+.3f} %, "
+                        f"bound {PRESSURE_BOUND * 100:.0f} %")
+
+    if fired:
+        fuel = MASS * HEAT
+        print(f"floating point energy: fuel {fuel:.1f} J, released {floating.fuel_heat:.1f} J, "
+              f"wall {floating.wall_heat:.1f} J ({floating.wall_heat / fuel * 100:.2f} % of fuel), "
+              f"work {floating.work:.1f} J")
     return failures
 
 
@@ -385,6 +402,7 @@ def check_first_step(prime=True):
 def main():
     failures = check_growing_zone()
     failures += check_first_step()
+    failures += compare_cycle(KERNELS[0], fired=False)
     for kernel in KERNELS:
         failures += compare_cycle(kernel)
     for kernel in KERNELS:
@@ -394,7 +412,7 @@ def main():
         for failure in failures:
             print("FAIL:", failure)
         return 1
-    print(f"PASS: peak pressure within {PRESSURE_BOUND * 100:.0f} %, zone temperatures within "
+    print(f"PASS: pressure within {PRESSURE_BOUND * 100:.0f} % at its peak and at every step, zone temperatures within "
           f"{TEMPERATURE_BOUND * 100:.0f} % of their peaks, burned fraction of each Wiebe function within "
           f"{BURNED_BOUND * 100:.0f} % of its complete burn, growing zone within {GROWTH_BOUND * 100:.0f} %, "
           f"first steps of a run within {FIRST_STEP_BOUND * 100:.1f} %")

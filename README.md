@@ -87,7 +87,7 @@ the commit that adds it.
 |---|---|---|
 | 128 cycles per crank step, sustained | 128 in both revisions (bench run `workload`; sign-off `bench`, run 013) | met |
 | Bit-exact against the reference model | base 10 of 10 bench runs pass, diesel 12 of 12, 0 mismatches; on the synthesis and final netlists of run 013 (sign-off `gatesim`: base 20 of 20, diesel 24 of 24) | met |
-| Fixed point against floating point over an engine cycle | base: peak pressure -0.022 %, temperatures within 0.17 %; diesel pilot-and-main cycle: peak pressure -0.106 %, temperatures within 0.08 %, each burned fraction within 0.1 % (`model/float_check.py`) | met |
+| Fixed point against floating point over an engine cycle | pressure at every step of the cycle within 1 % (`model/float_check.py`): base worst -0.656 % motored and -0.644 % fired, both at phi 1299, peak pressure -0.133 %, peak temperatures within 0.06 %; diesel pilot-and-main cycle worst -0.712 % at phi 1299, peak pressure -0.160 %, peak temperatures within 0.07 %, each burned fraction within 0.1 % | met |
 | Zone masses moved every sub-step | growing zone within 3.8 % of the exact release at a doubling step (44 % before) | met |
 | First step of a run | within 0.03 % of a run passing the same angle (3.7 % before the priming step) | met |
 | A reset at any moment leaves only complete accesses | reset skew check, 460 trials, 0 failures, on the base RTL and (run 014) on the diesel's (`scripts/reset_skew.sh`) | met |
