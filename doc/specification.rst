@@ -1233,7 +1233,7 @@ The rows are built as follows:
   double-banked, and two register stages of 130 bits that carry the current
   cylinder's values east to the integrator.
 * Step sequencer. The crank and event input registers (66), the event state
-  of sixteen cylinders (26 bits each), four 32-bit counters, the step angle
+  of sixteen cylinders (27 bits each, *ignited* included), four 32-bit counters, the step angle
   and speed, and the slot, credit and run control.
 * Register port. The host holding register and read data, the crossing
   levels, the core-side registers and constants (156 bits), the window's
@@ -1650,9 +1650,9 @@ Size
      - 784
      - 50,000
      - open centre
-   * - Pilot event state of sixteen cylinders (26 bits each)
-     - 416
-     - 27,000
+   * - Pilot event state of sixteen cylinders (27 bits each)
+     - 432
+     - 28,000
      - north free span
    * - Second bookkeeping stages, operand selection and round control of
        both burn-rate units
@@ -1660,8 +1660,8 @@ Size
      - 70,000
      - open centre
    * - **Total (estimate)**
-     - **2,468**
-     - **206,000**
+     - **2,484**
+     - **207,000**
      - about 8 % of ``base``
 
 At RTL freeze (commit 0b5d428) the ``base`` netlist holds 2,663,779 um2
