@@ -31,7 +31,7 @@ CTE_DESIGN = designs/$(REVISION).json
 xcheck:
 	DESIGN=$(CTE_DESIGN) scripts/xcheck.sh
 
-# Reset skew check of memory contents and registers (about 2.5 minutes on 4 cores)
+# Reset skew check of memory contents and registers (about 4 minutes on 4 cores)
 reset-skew:
 	DESIGN=$(CTE_DESIGN) scripts/reset_skew.sh
 

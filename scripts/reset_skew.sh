@@ -47,7 +47,8 @@ for file in "${models[@]}" "${design_files[@]}" tb/reset_skew_cells.sv tb/cte_re
   fi
 done
 
-# Elaborate with Yosys and give every flop with an asynchronous reset or load the skew model
+# Elaborate with Yosys and give the skew models to every flop with an asynchronous reset or load and to
+# the flops without reset at the SRAM inputs
 # Icarus cannot read the RTL, so the design is simulated as Yosys elaborates it. dffunmap turns the
 # enables into multiplexers, which leaves $adff and $aldff as the only asynchronous flop types.
 echo "reset_skew: elaborating ${#design_files[@]} design files from $rtl_dir"
@@ -66,10 +67,15 @@ yosys -q -l "$work/yosys.log" -p "
   opt_clean
   dffunmap
   select -assert-none t:\$dffsr t:\$dffsre t:\$adffe t:\$aldffe t:\$adlatch t:\$dlatchsr t:\$sr t:\$_DFF_???_ t:\$_DFFE_????_ t:\$_DFFSR*_ t:\$_ALDFF*_ t:\$_DLATCH*_ t:\$_SR_*_
+  select -set macro_cone t:RM_IHPSG13_1P_* %ci*:-\$dff,\$adff,\$aldff
+  select -assert-none @macro_cone %ci1 t:\$adff t:\$aldff %u %i
+  select -set macro_inputs @macro_cone %ci1:+\$dff[Q] t:\$dff %i
+  chtype -set reset_skew_dff @macro_inputs
   rename -wire t:\$adff t:\$aldff
   chtype -map \$adff reset_skew_adff
   chtype -map \$aldff reset_skew_aldff
   tee -q -o $work/skew_cells.txt select -count t:reset_skew_adff t:reset_skew_aldff
+  tee -q -o $work/input_cells.txt select -count t:reset_skew_dff
   write_verilog -noattr $work/cte_top_skew.v" > /dev/null 2>&1 || {
   tail -20 "$work/yosys.log"
   echo "reset_skew: FAIL (Yosys cannot elaborate the design)"
@@ -84,6 +90,15 @@ if [ "${flops:-0}" -eq 0 ]; then
   exit 1
 fi
 echo "reset_skew: $flops flops ($bits bits) with an asynchronous reset get the skew model"
+
+# Check that the SRAM input flops were found
+input_flops=$(grep -o '[0-9]\+' "$work/input_cells.txt" | head -1)
+if [ "${input_flops:-0}" -eq 0 ]; then
+  echo "reset_skew: FAIL (no flop without reset found at the SRAM inputs)"
+  echo "RESET FAIL"
+  exit 1
+fi
+echo "reset_skew: $input_flops flops without reset at the SRAM inputs mix old and new inputs at a reset edge"
 
 # Compile
 echo '`timescale 1ns / 1ps' > "$work/timescale.v"

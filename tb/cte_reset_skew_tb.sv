@@ -84,6 +84,7 @@ module cte_reset_skew_tb;
   int total_errors = 0;
   int failed_trials = 0;
   int mixed_trials = 0;
+  int changed_trials = 0;
   int bench_errors = 0;
   realtime offset_ns = 0.0;
   string timing = "";
@@ -91,6 +92,7 @@ module cte_reset_skew_tb;
   bit reset_done = 1'b0;
   realtime reset_time = 0.0;
   int unsigned mixed_at_reset = 0;
+  int unsigned changed_at_start = 0;
 
   // Count clock edges that find a reset partly arrived
   int unsigned mixed_edges = 0;
@@ -139,6 +141,7 @@ module cte_reset_skew_tb;
     reset_fired = 1'b0;
     reset_done = 1'b0;
     timing = "";
+    changed_at_start = skew_changed_inputs;
   endfunction
 
   // Failure reporting
@@ -161,9 +164,12 @@ module cte_reset_skew_tb;
       failed_trials++;
     if (mixed)
       mixed_trials++;
+    if (skew_changed_inputs != changed_at_start)
+      changed_trials++;
     if (verbose)
-      $display("%s trial %0d: reset at %0.3f ns, offset %0.3f ns %s, %0d mixed edges, %0d errors", scenario, trial,
-               reset_time, offset_ns, timing, mixed_edges - mixed_at_reset, trial_errors);
+      $display("%s trial %0d: reset at %0.3f ns, offset %0.3f ns %s, %0d mixed edges, %0d SRAM input flops mixed, %0d errors",
+               scenario, trial, reset_time, offset_ns, timing, mixed_edges - mixed_at_reset,
+               skew_changed_inputs - changed_at_start, trial_errors);
   endfunction
 
   // Memory names and sizes, numbered as TABLE_SELECT minus one
@@ -342,9 +348,16 @@ module cte_reset_skew_tb;
   // The rise of the request in the core's synchronizer marks edge E0, one clock edge before the regfile
   // captures the command (E1). The access finishes at E2, where a window access also reaches the SRAM
   // wrapper's input flops, and the macro writes at E3. Random timing counts clock edges from the host's
-  // request (edge_index -1) or from the call (edge_index -2) instead.
+  // request (edge_index -1) or from the call (edge_index -2) instead. With edge_index -3 it then waits up
+  // to 64 more edges for an edge at which a state memory wrapper samples a write.
   function automatic bit request_rising();
     return dut.\u_regfile.u_request_sync.first_stage  === 1'b1 && dut.\u_regfile.u_request_sync.q  === 1'b0;
+  endfunction
+
+  // A state memory wrapper samples a write at the next clock edge
+  function automatic bit state_write_next();
+    return dut.\lanes[0].u_lane.u_state_unburned.write  === 1'b1 || dut.\lanes[0].u_lane.u_state_burned.write  === 1'b1
+        || dut.\lanes[1].u_lane.u_state_unburned.write  === 1'b1 || dut.\lanes[1].u_lane.u_state_burned.write  === 1'b1;
   endfunction
 
   task automatic wait_reset_edge(input int edge_index, input int random_edges, input int my_trial);
@@ -357,6 +370,8 @@ module cte_reset_skew_tb;
       if (edge_index == -1)
         @(request_raised);
       repeat (random_edges + 1) @(negedge clk);
+      for (int k = 0; edge_index == -3 && k < 64 && !state_write_next(); k++)
+        @(negedge clk);
     end
     #(CLK_PERIOD_NS / 2.0 - offset_ns);
   endtask
@@ -366,6 +381,8 @@ module cte_reset_skew_tb;
       return $sformatf("before E%0d", edge_index);
     if (edge_index == -1)
       return $sformatf("before edge %0d after the request", random_edges + 1);
+    if (edge_index == -3)
+      return $sformatf("before the first state write from edge %0d of the run", random_edges + 1);
     return $sformatf("before edge %0d of the run", random_edges + 1);
   endfunction
 
@@ -611,7 +628,8 @@ module cte_reset_skew_tb;
       present_stream();
     join_none
 
-    // Reset at a random edge, or while a refused window write is in flight
+    // Reset at the first state write from a random edge, after a parameter read has left its index on the
+    // table bus, or while a refused window write is in flight
     if (window_write) begin
       timing = $sformatf("before E2, refused write of %s word %0d while running", memory_name(select - 1), index);
       repeat (wait_edges) @(negedge clk);
@@ -621,9 +639,11 @@ module cte_reset_skew_tb;
       join_none
       write_register(window_address(index, 1'b1), draw32());
     end else begin
-      timing = describe_timing(-2, wait_edges);
+      logic [31:0] ignored;
+      timing = describe_timing(-3, wait_edges);
+      read_register(12'h100 + 12'(draw(CYLINDERS * 16)), ignored);
       fork
-        core_reset_process(-2, wait_edges, 2 + draw(4));
+        core_reset_process(-3, wait_edges, 2 + draw(4));
       join_none
     end
     wait (reset_fired);
@@ -822,6 +842,7 @@ module cte_reset_skew_tb;
     void'($value$plusargs("offset_max_ps=%d", offset_max_ps));
     void'($value$plusargs("spread_ps=%d", skew_spread_ps));
     void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("mix_inputs=%d", skew_mix_inputs));
     verbose = $test$plusargs("verbose");
 
     // Compare the scenario name with == because Icarus mishandles case statements on strings
@@ -833,8 +854,8 @@ module cte_reset_skew_tb;
         3: trials = 36;
         default: trials = 200;
       endcase
-    $display("%s: %0d trials, seed %0d, reset offsets 0 to %0d ps, reset arrival spread %0d ps", scenario, trials,
-             seed, offset_max_ps, skew_spread_ps);
+    $display("%s: %0d trials, seed %0d, reset offsets 0 to %0d ps, reset arrival spread %0d ps, SRAM inputs %s",
+             scenario, trials, seed, offset_max_ps, skew_spread_ps, skew_mix_inputs ? "old or new" : "new");
     random_state = mix(seed, 32'hB0B) | 32'h1;
 
     power_on_reset();
@@ -889,8 +910,8 @@ module cte_reset_skew_tb;
       default: bench_fail($sformatf("unknown scenario '%s'", scenario));
     endcase
 
-    $display("SUMMARY %s: %0d trials, %0d with a mixed reset edge, %0d failed, %0d bench errors", scenario,
-             trials, mixed_trials, failed_trials, bench_errors);
+    $display("SUMMARY %s: %0d trials, %0d with a mixed reset edge, %0d with a changed SRAM input, %0d failed, %0d bench errors",
+             scenario, trials, mixed_trials, changed_trials, failed_trials, bench_errors);
     if (total_errors == 0 && bench_errors == 0 && trials > 0) begin
       $display("RESET PASS");
       $finish;
