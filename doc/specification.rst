@@ -973,8 +973,14 @@ edge. Three rules keep such an edge from doing harm:
   sub-step fields, the temperature pipeline). A memory enable or write
   enable is the AND of a valid bit that a reset clears with such fields, and
   the register port's memory requests are registered, one per memory, in
-  flops that a reset clears. A partly cleared reset can therefore only
-  cancel an access, never move it to another memory or address.
+  flops that a reset clears. The multiplexers that choose a memory's
+  address and write data, between the lane and the register port and
+  between a read and a write of the lane, are steered by copies of the
+  lane's enables and write selects. The units take these copies one cycle
+  ahead in flops without reset, so their outputs do not change when a reset
+  falls. A valid bit that a reset clears thus reaches the memory enable and
+  write enable alone. A partly cleared reset can therefore only cancel an
+  access, never move it to another memory or address.
 * The register file steps an access with one flop per state, and idle has
   all of them clear, so a partly cleared state cannot start or finish an
   access. It holds the read data a cycle before it raises the acknowledge,

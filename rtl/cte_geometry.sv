@@ -18,6 +18,7 @@ module cte_geometry (
   output logic                active,
 
   output logic                table_enable,
+  output logic                table_claim,
   output logic [8:0]          table_addr,
   input  logic [63:0]         table_rdata,
   output logic [63:0]         table_word,
@@ -120,9 +121,13 @@ module cte_geometry (
     end
   end
 
-  // Read the table row
+  // Read the table row, and copy the enable without reset to steer the address
   assign table_enable = unburned_stage[4];
   assign table_addr = row;
+
+  always_ff @(posedge clk) begin
+    table_claim <= unburned_stage[3];
+  end
 
   always_ff @(posedge gated_clk) begin
     if (unburned_stage[5]) begin

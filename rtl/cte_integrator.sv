@@ -37,12 +37,14 @@ module cte_integrator #(
   input  logic [7:0][17:0]    next_gas_ratio,
 
   output logic                unburned_enable,
+  output logic                unburned_claim,
   output logic                unburned_write,
   output logic [5:0]          unburned_addr,
   output logic [63:0]         unburned_wdata,
   input  logic [63:0]         unburned_rdata,
   output logic [63:0]         unburned_word,
   output logic                burned_enable,
+  output logic                burned_claim,
   output logic                burned_write,
   output logic [5:0]          burned_addr,
   output logic [63:0]         burned_wdata,
@@ -184,6 +186,8 @@ module cte_integrator #(
   logic [21:0]               gas_span;
   logic signed [19:0]        gas_sum;
   logic [16:12]              write_at;
+  logic                      unburned_write_claim;
+  logic                      burned_write_claim;
   logic signed [23:0]        change_next;
 
   function automatic logic signed [23:0] saturate_24(input logic signed [44:0] value);
@@ -209,15 +213,25 @@ module cte_integrator #(
     .gated_clk(gated_clk)
   );
 
+  // Copy the port enables and write selects into flops without reset, one stage ahead
+  // The copies steer the address and data multiplexers, so a core reset reaches the memory enables alone and
+  // can only cancel an access. They differ from the enables only in the cycle after a reset, when no access runs.
+  always_ff @(posedge clk) begin
+    unburned_claim <= (stage_valid[0] & ~stage_zone[0]) | (stage_valid[11] & ~stage_prime[11] & ~stage_zone[11]);
+    unburned_write_claim <= stage_valid[11] & ~stage_prime[11] & ~stage_zone[11];
+    burned_claim <= (stage_valid[0] & stage_zone[0]) | (stage_valid[11] & ~stage_prime[11] & stage_zone[11]);
+    burned_write_claim <= stage_valid[11] & ~stage_prime[11] & stage_zone[11];
+  end
+
   // Read both zone words, and write the new temperatures eleven stages later
   always_comb begin
     unburned_write = write_at[12] & ~stage_zone[12];
     unburned_enable = unburned_at[1] | unburned_write;
-    unburned_addr = unburned_write ? {stage_cylinder[12], 3'd0} : {stage_cylinder[1], 2'd0, ~read_active};
+    unburned_addr = unburned_write_claim ? {stage_cylinder[12], 3'd0} : {stage_cylinder[1], 2'd0, ~read_active};
     unburned_wdata = {32'd0, new_temperature};
     burned_write = write_at[12] & stage_zone[12];
     burned_enable = burned_at[1] | burned_write;
-    burned_addr = burned_write ? {stage_cylinder[12], 3'd0} : {stage_cylinder[1], 2'd0, ~read_active};
+    burned_addr = burned_write_claim ? {stage_cylinder[12], 3'd0} : {stage_cylinder[1], 2'd0, ~read_active};
     burned_wdata = {32'd0, new_temperature};
   end
 

@@ -98,26 +98,31 @@ module cte_lane #(
 
   // Memory ports
   logic              unburned_enable;
+  logic              unburned_claim;
   logic              unburned_write;
   logic [5:0]        unburned_addr;
   logic [63:0]       unburned_wdata;
   logic [63:0]       unburned_rdata;
   logic [63:0]       unburned_word;
   logic              burned_enable;
+  logic              burned_claim;
   logic              burned_write;
   logic [5:0]        burned_addr;
   logic [63:0]       burned_wdata;
   logic [63:0]       burned_rdata;
   logic [63:0]       burned_word;
   logic              map_enable;
+  logic              map_claim;
   logic [8:0]        map_addr;
   logic [63:0]       map_rdata;
   logic [63:0]       map_word;
   logic              geometry_enable;
+  logic              geometry_claim;
   logic [8:0]        geometry_addr;
   logic [63:0]       geometry_rdata;
   logic [63:0]       geometry_word;
   logic              log_exp_enable;
+  logic              log_exp_claim;
   logic [7:0]        log_exp_addr;
   logic [63:0]       log_exp_rdata;
   logic [63:0]       log_exp_word;
@@ -427,8 +432,10 @@ module cte_lane #(
     end
   end
 
-  // Give table accesses the memory ports, which are idle whenever the lane is halted. Address and write
-  // data follow the lane's own enables, not the table request, which comes late from the register port.
+  // Give table accesses the memory ports, which are idle whenever the lane is halted
+  // Address and write data follow the units' copies of their enables, which no reset clears, and not the
+  // table request, which comes late from the register port. The reset-cleared requests and enables reach
+  // the memory enable and write enable alone.
   always_comb begin
     for (int index = 0; index < 5; index++) begin
       table_select[index] = table_req[index];
@@ -438,18 +445,18 @@ module cte_lane #(
   cte_sram_64x64 u_state_unburned (
     .clk(clk),
     .enable(table_select[TABLE_UNBURNED] | unburned_enable),
-    .write(table_select[TABLE_UNBURNED] ? table_write : unburned_write),
-    .addr(unburned_enable ? unburned_addr : table_index[5:0]),
-    .wdata(unburned_write ? unburned_wdata : table_wdata),
+    .write((table_select[TABLE_UNBURNED] & table_write) | unburned_write),
+    .addr(unburned_claim ? unburned_addr : table_index[5:0]),
+    .wdata(unburned_claim ? unburned_wdata : table_wdata),
     .rdata(unburned_rdata)
   );
 
   cte_sram_64x64 u_state_burned (
     .clk(clk),
     .enable(table_select[TABLE_BURNED] | burned_enable),
-    .write(table_select[TABLE_BURNED] ? table_write : burned_write),
-    .addr(burned_enable ? burned_addr : table_index[5:0]),
-    .wdata(burned_write ? burned_wdata : table_wdata),
+    .write((table_select[TABLE_BURNED] & table_write) | burned_write),
+    .addr(burned_claim ? burned_addr : table_index[5:0]),
+    .wdata(burned_claim ? burned_wdata : table_wdata),
     .rdata(burned_rdata)
   );
 
@@ -457,7 +464,7 @@ module cte_lane #(
     .clk(clk),
     .enable(table_select[TABLE_PROPERTY] | map_enable),
     .write(table_select[TABLE_PROPERTY] & table_write),
-    .addr(map_enable ? map_addr : table_index),
+    .addr(map_claim ? map_addr : table_index),
     .wdata(table_wdata),
     .rdata(map_rdata)
   );
@@ -466,7 +473,7 @@ module cte_lane #(
     .clk(clk),
     .enable(table_select[TABLE_GEOMETRY] | geometry_enable),
     .write(table_select[TABLE_GEOMETRY] & table_write),
-    .addr(geometry_enable ? geometry_addr : table_index),
+    .addr(geometry_claim ? geometry_addr : table_index),
     .wdata(table_wdata),
     .rdata(geometry_rdata)
   );
@@ -475,7 +482,7 @@ module cte_lane #(
     .clk(clk),
     .enable(table_select[TABLE_LOG_EXP] | log_exp_enable),
     .write(table_select[TABLE_LOG_EXP] & table_write),
-    .addr(log_exp_enable ? log_exp_addr : table_index[7:0]),
+    .addr(log_exp_claim ? log_exp_addr : table_index[7:0]),
     .wdata(table_wdata),
     .rdata(log_exp_rdata)
   );
@@ -495,6 +502,7 @@ module cte_lane #(
     .active_early(active_early),
     .active(active),
     .table_enable(geometry_enable),
+    .table_claim(geometry_claim),
     .table_addr(geometry_addr),
     .table_rdata(geometry_rdata),
     .table_word(geometry_word),
@@ -506,10 +514,12 @@ module cte_lane #(
     .clk(clk),
     .scan_en(scan_en),
     .pipeline_enable(pipeline_enable),
+    .lookup_next(stage_valid[3]),
     .lookup_valid(stage_valid[4]),
     .lookup_zone(stage_zone[4]),
     .lookup_temperature(zone_temperature),
     .map_enable(map_enable),
+    .map_claim(map_claim),
     .map_addr(map_addr),
     .map_rdata(map_rdata),
     .map_word(map_word),
@@ -547,12 +557,14 @@ module cte_lane #(
     .next_wall_coefficient(wall_coefficient),
     .next_gas_ratio(gas_ratio),
     .unburned_enable(unburned_enable),
+    .unburned_claim(unburned_claim),
     .unburned_write(unburned_write),
     .unburned_addr(unburned_addr),
     .unburned_wdata(unburned_wdata),
     .unburned_rdata(unburned_rdata),
     .unburned_word(unburned_word),
     .burned_enable(burned_enable),
+    .burned_claim(burned_claim),
     .burned_write(burned_write),
     .burned_addr(burned_addr),
     .burned_wdata(burned_wdata),
@@ -674,6 +686,7 @@ module cte_lane #(
     .wall_narrow(wall_request_narrow),
     .wall_tag(wall_request_tag),
     .table_enable(log_exp_enable),
+    .table_claim(log_exp_claim),
     .table_addr(log_exp_addr),
     .table_rdata(log_exp_rdata),
     .table_word(log_exp_word),

@@ -23,6 +23,7 @@ module cte_log_exp (
   input  logic [5:0]         wall_tag,
 
   output logic               table_enable,
+  output logic               table_claim,
   output logic [7:0]         table_addr,
   input  logic [63:0]        table_rdata,
   output logic [63:0]        table_word,
@@ -127,6 +128,11 @@ module cte_log_exp (
   // Read the segment row, exp rows in the upper half
   assign table_enable = burn_stage[1] | wall_stage[1];
   assign table_addr = {accepted_exp, request_index};
+
+  // Copy the enable without reset to steer the address
+  always_ff @(posedge clk) begin
+    table_claim <= burn_valid | wall_valid;
+  end
 
   // Announce each result one cycle ahead, so that its unit can select the operands that go with it
   assign wall_result_next = wall_stage[6];

@@ -7,11 +7,13 @@ module cte_property (
   input  logic         scan_en,
   input  logic         pipeline_enable,
 
+  input  logic         lookup_next,
   input  logic         lookup_valid,
   input  logic         lookup_zone,
   input  logic [31:0]  lookup_temperature,
 
   output logic         map_enable,
+  output logic         map_claim,
   output logic [8:0]   map_addr,
   input  logic [63:0]  map_rdata,
   output logic [63:0]  map_word,
@@ -40,6 +42,11 @@ module cte_property (
   assign map_enable = lookup_valid;
   assign map_addr = {lookup_zone, hot ? 8'hFF : lookup_temperature[30:23]};
   assign row_fraction = hot ? 12'hFFF : lookup_temperature[22:11];
+
+  // Copy the enable without reset to steer the address
+  always_ff @(posedge clk) begin
+    map_claim <= lookup_next;
+  end
 
   // Carry the row fraction across the map read
   always_ff @(posedge gated_clk) begin

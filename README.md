@@ -90,7 +90,7 @@ the commit that adds it.
 | Fixed point against floating point over an engine cycle | base: peak pressure -0.022 %, temperatures within 0.17 %; diesel pilot-and-main cycle: peak pressure -0.106 %, temperatures within 0.08 %, each burned fraction within 0.1 % (`model/float_check.py`) | met |
 | Zone masses moved every sub-step | growing zone within 3.8 % of the exact release at a doubling step (44 % before) | met |
 | First step of a run | within 0.03 % of a run passing the same angle (3.7 % before the priming step) | met |
-| A reset at any moment leaves only complete accesses | reset skew check, 460 trials, 0 failures, on the base RTL and (run 014) on the diesel's (`scripts/reset_skew.sh`) | met |
+| A reset at any moment leaves only complete accesses | reset skew check with the SRAM input flops taking their old or new input at a reset edge, on this RTL: 460 trials and 0 failures in each revision (`scripts/reset_skew.sh`) | met |
 | Mutants: 26 of 30, 14 of 20 in control | sign-off `mutants` passes for both revisions (run 013); 4 survivors of the diesel's draw change no port and are listed in `tb/README.rst` | met |
 | Coverage: 90 % of lines and branches | base 98.26 % lines, 96.62 % branches; diesel 98.2 % and 96.43 % | met |
 | Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | run 013, signed off: base setup +0.135 ns in `func` and +0.517 ns in `shift` at slow; diesel +0.223 ns and +0.883 ns | met |
