@@ -18,6 +18,7 @@ module cte_geometry (
   output logic                active,
 
   output logic                table_enable,
+  output logic                table_claim,
   output logic [8:0]          table_addr,
   input  logic [63:0]         table_rdata,
   output logic [63:0]         table_word,
@@ -46,6 +47,7 @@ module cte_geometry (
   logic [8:0]          row_fraction;
   logic                row_negative;
   logic [8:0]          held_fraction;
+  logic                next_claim;
   logic                held_negative;
 
   logic signed [23:0]  volume_word;
@@ -130,7 +132,13 @@ module cte_geometry (
   // Read the table row, then the next row in the free cycle. Row 0 follows row 511, because dV is
   // zero at 0 and at 180 degrees.
   assign table_enable = unburned_stage[4] | unburned_stage[5];
-  assign table_addr = unburned_stage[5] ? row + 9'd1 : row;
+  assign table_addr = next_claim ? row + 9'd1 : row;
+
+  // Copy the enable and the next-row select without reset, to steer the address
+  always_ff @(posedge clk) begin
+    table_claim <= unburned_stage[3] | unburned_stage[4];
+    next_claim <= unburned_stage[4];
+  end
 
   always_ff @(posedge gated_clk) begin
     if (unburned_stage[5]) begin
