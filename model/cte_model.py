@@ -73,6 +73,13 @@ TABLE_LOG_EXP = 4
 TABLE_NAMES = ("unburned", "burned", "property", "geometry", "log_exp")
 TABLE_DEPTH = (64, 64, 512, 512, 256)
 
+# Stream word kinds. A halt word ends the run after the step of the crank word before it, or during
+# that word's priming step with HALT_IN_PRIMING set, and starts the next run at its angle.
+STREAM_CRANK = 1
+STREAM_EVENT = 2
+STREAM_HALT = 3
+HALT_IN_PRIMING = 1 << 16
+
 RESULT_ORDER = [cylinder for slot in range(CYLINDERS_PER_LANE)
                 for cylinder in (slot, CYLINDERS_PER_LANE + slot)]
 
@@ -319,6 +326,12 @@ class CteModel:
         self.engine_angle = self.next_angle
         self._clear_run_state()
 
+    # Halt after the last step and start a run at another angle
+    def restart(self, start_angle):
+        self.write(ADDR_CONTROL, 0)
+        self.write(ADDR_START_ANGLE, start_angle)
+        self.write(ADDR_CONTROL, 1)
+
     # Stream inputs
     def event(self, word):
         if (word >> 27) & 1:
@@ -339,7 +352,8 @@ class CteModel:
         self.soc[cylinder] = (word >> 12) & 0x1FFF
         self.heat[cylinder] = word & 0xFFF
 
-    def crank(self, word):
+    # With priming_only, the run is halted during its priming step and the word waits for the next run
+    def crank(self, word, priming_only=False):
         if not self.running:
             raise RuntimeError("crank word given while the sequencer is halted")
         if self.event_queue:
@@ -355,6 +369,8 @@ class CteModel:
                 for cylinder in range(CYLINDERS):
                     state = self._start_state(cylinder, before)
                     self._per_step(cylinder, -1, before, angle, rpm, *state)
+        if priming_only:
+            return []
 
         self.next_angle = (angle + 1) % STEPS_PER_CYCLE
         self.engine_angle = angle
@@ -711,14 +727,32 @@ def apply_setup(model, setup_words):
             raise ValueError(f"unknown setup op {op}")
 
 
+def halt_word(start_angle, in_priming=False):
+    return (STREAM_HALT << 60) | (HALT_IN_PRIMING if in_priming else 0) | start_angle
+
+
+def halted_in_priming(stream_words, index):
+    following = stream_words[index + 1] if index + 1 < len(stream_words) else 0
+    return following >> 60 == STREAM_HALT and bool(following & HALT_IN_PRIMING)
+
+
 def run_stream(model, stream_words):
     results = []
-    for word in stream_words:
+    waiting = None
+    for index, word in enumerate(stream_words):
         kind = word >> 60
-        if kind == 1:
+        if kind == STREAM_CRANK and halted_in_priming(stream_words, index):
+            model.crank(word & MASK32, priming_only=True)
+            waiting = word & MASK32
+        elif kind == STREAM_CRANK:
             results.extend(model.crank(word & MASK32))
-        elif kind == 2:
+        elif kind == STREAM_EVENT:
             model.event(word & MASK32)
+        elif kind == STREAM_HALT:
+            model.restart(word & 0x1FFF)
+            if waiting is not None:
+                results.extend(model.crank(waiting))
+                waiting = None
         else:
             raise ValueError(f"unknown stream kind {kind}")
     return results

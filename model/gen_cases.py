@@ -34,6 +34,8 @@ def cylinder_at(position):
 
 # Spread the parameters a little so that a cylinder reading another's registers shows
 def cylinder_figures(cylinder, case=None):
+    if case is not None:
+        cylinder = case.twins.get(cylinder, cylinder)
     figures = dict(offset=offset_of(cylinder), ivc=5800 - 10 * (cylinder % 3), evo=1300 - 10 * (cylinder % 3),
                    wiebe_a=6.5 + 0.1 * (cylinder % 6), wiebe_m=1.8 + 0.1 * (cylinder % 5), burn_steps=400,
                    kernel=0.008 + 0.001 * (cylinder % 5), mass=0.53 + 0.01 * (cylinder % 5),
@@ -45,6 +47,7 @@ def cylinder_figures(cylinder, case=None):
 
 # Second Wiebe function of the diesel revision, also spread from cylinder to cylinder
 def second_figures(cylinder, case):
+    cylinder = case.twins.get(cylinder, cylinder)
     figures = dict(wiebe_a=5.0 + 0.2 * (cylinder % 4), wiebe_m=1.0 + 0.1 * (cylinder % 3),
                    burn_steps=30 + 2 * cylinder, share=0.1 + 0.01 * cylinder)
     figures.update(case.second.get(cylinder, {}))
@@ -68,7 +71,7 @@ def start_temperatures(cylinder):
 
 def live_temperatures(case, cylinder, phi):
     figures = cylinder_figures(cylinder, case)
-    unburned, burned = start_temperatures(cylinder)
+    unburned, burned = start_temperatures(case.twins.get(cylinder, cylinder))
     if not in_window(figures, phi):
         return unburned + 17.0, burned + 40.0
 
@@ -82,6 +85,8 @@ def live_temperatures(case, cylinder, phi):
 # stable; the inconsistent cases start every cylinder at START_PRESSURE instead
 def start_pressure_of(case, cylinder, phi):
     figures = cylinder_figures(cylinder, case)
+    if case.pressure is not None:
+        return case.pressure
     if not case.consistent or not in_window(figures, phi):
         return START_PRESSURE
     unburned, burned = live_temperatures(case, cylinder, phi)
@@ -99,8 +104,13 @@ def temperature_word(kelvin):
 
 class Case:
     def __init__(self, name, purpose, start_angle, rpms, events, consistent=True, figures=None,
-                 property_dips=(), revision="base", second=None):
+                 property_dips=(), revision="base", second=None, twins=None, halts=None, pressure=None,
+                 geometry=None):
         self.name = name
+        self.twins = twins or {}
+        self.halts = halts or {}
+        self.pressure = pressure
+        self.geometry = geometry
         self.revision = revision
         self.second = second
         self.consistent = consistent
@@ -114,6 +124,8 @@ class Case:
     # Replace the dip rows of the property map with rows whose interpolation falls below zero
     def tables(self, contents):
         tables = dict(contents)
+        if self.geometry is not None:
+            tables[cm.TABLE_GEOMETRY] = list(self.geometry)
         if self.property_dips:
             words = list(tables[cm.TABLE_PROPERTY])
             for index in self.property_dips:
@@ -127,11 +139,18 @@ class Case:
             for word in self.events.get(step, []):
                 words.append((2 << 60) | word)
             words.append((1 << 60) | rpm)
+            if step in self.halts:
+                words.append(cm.halt_word(*self.halts[step]))
         return words
 
 
 def phase(cylinder, angle):
     return (angle - offset_of(cylinder)) % cm.STEPS_PER_CYCLE
+
+
+# Local angle from the case's own OFFSET, which a twin takes from its source cylinder
+def local_angle(case, cylinder, angle):
+    return (angle - cylinder_figures(cylinder, case)["offset"]) % cm.STEPS_PER_CYCLE
 
 
 # Place an SOC lead steps after the earliest one that an event before this step can start
@@ -267,6 +286,30 @@ def define_cases():
     cases.append(Case(
         "short", "Six steps across the wrap of the engine angle, for reset and table access runs.",
         start, [1500] * 6, {0: [cm.event_word(c0, soc_after(c0, start, 0, 1), 2700)]}))
+
+    # Compose the halt case. Run 1 is halted in its priming step, after the event for cylinder 0 has
+    # been applied there, and run 2 after the step at which the event for cylinder 12 is applied. Each
+    # event's SOC is the local angle of the first step of the next run. Cylinders 8 and 4 are their
+    # twins and get no event. Cylinders 0 and 12 burn over 20 steps, because the first step of a
+    # 400-step burn stays below the result fields.
+    start = 7100
+    events = {0: [cm.event_word(0, phase(0, start), 2500)],
+              3: [cm.event_word(12, phase(12, start + 4), 2500)]}
+    cases.append(Case(
+        "halt_resume", "Two runs halted with an event armed whose SOC the next step would reach: one in "
+        "its priming step and one after four steps. Each event's cylinder has a twin in the other lane "
+        "without events, so the results show whether the burn starts in the first step of the next run.",
+        start, [3000] * 10, events, figures={0: dict(burn_steps=20), 12: dict(burn_steps=20)},
+        twins={8: 0, 4: 12}, halts={0: (start, True), 3: (start + 4, False)}))
+
+    # Compose the volume slope case: no reciprocal volume, so the pressure holds, and a derivative
+    # that rises by 2^14 per row, so its interpolation shows in the torque
+    cases.append(Case(
+        "volume_slope", "Geometry tables with zero reciprocal volume and dV_word = 2^14 per row, every "
+        "cylinder active from IVC 0 to EVO 7199 at 40 bar, no events. The pressure holds its loaded value "
+        "and the torque is the sum of p dV alone.",
+        561, [3000] * 8, {}, figures={cylinder: dict(ivc=0, evo=7199) for cylinder in range(cm.CYLINDERS)},
+        pressure=40.0, geometry=[row << 14 for row in range(cm.TABLE_DEPTH[cm.TABLE_GEOMETRY])]))
     cases += define_diesel_cases()
     return cases
 
@@ -378,6 +421,18 @@ def define_diesel_cases():
         "is repeated.",
         start, [1500] * 8, events, revision="diesel",
         second={c0: dict(burn_steps=10, share=0.2), c10: dict(burn_steps=12, share=0.25)}))
+
+    # Compose the diesel halt case: the halt case with pilot events, and a pilot for cylinder 10 that
+    # starts inside the last run
+    start = 7100
+    events = {0: [cm.event_word(0, phase(0, start), 1800, True)],
+              3: [cm.event_word(12, phase(12, start + 4), 1800, True)],
+              5: arm(start, 10, 5, 1, 1700, True)}
+    cases.append(Case(
+        "diesel_halt_resume", "The halt case with pilot events for cylinders 0 and 12, whose twins 8 and 4 "
+        "get none, and a pilot for cylinder 10 that starts in the last run.", start, [3000] * 10, events,
+        revision="diesel", second={cylinder: dict(burn_steps=20, share=0.3) for cylinder in (0, 12, 10)},
+        twins={8: 0, 4: 12}, halts={0: (start, True), 3: (start + 4, False)}))
     return cases
 
 
@@ -390,8 +445,8 @@ def state_words(case):
     words = {}
     for cylinder in range(cm.CYLINDERS):
         lane, slot = divmod(cylinder, cm.CYLINDERS_PER_LANE)
-        live = live_temperatures(case, cylinder, phase(cylinder, case.start_angle))
-        start = start_temperatures(cylinder)
+        live = live_temperatures(case, cylinder, local_angle(case, cylinder, case.start_angle))
+        start = start_temperatures(case.twins.get(cylinder, cylinder))
         for zone, table in enumerate((cm.TABLE_UNBURNED, cm.TABLE_BURNED)):
             words[(lane, table, 8 * slot)] = temperature_word(live[zone])
             words[(lane, table, 8 * slot + 1)] = temperature_word(start[zone])
@@ -409,7 +464,7 @@ def configure(model, case):
     for cylinder in range(cm.CYLINDERS):
         for index, value in enumerate(cm.cylinder_registers(**cylinder_figures(cylinder, case))):
             model.write(cm.ADDR_PARAMS + 16 * cylinder + index, value)
-        pressure = start_pressure_of(case, cylinder, phase(cylinder, case.start_angle))
+        pressure = start_pressure_of(case, cylinder, local_angle(case, cylinder, case.start_angle))
         model.write(cm.ADDR_PARAMS + 16 * cylinder + cm.PARAM_PRESSURE, pressure_word(pressure))
         if case.second is not None:
             for index, value in enumerate(second_values(cylinder, case)):
@@ -436,7 +491,7 @@ def setup_ops(case, reads, contents, states):
     for cylinder in range(cm.CYLINDERS):
         for index, value in enumerate(cm.cylinder_registers(**cylinder_figures(cylinder, case))):
             write(cm.ADDR_PARAMS + 16 * cylinder + index, value)
-        pressure = start_pressure_of(case, cylinder, phase(cylinder, case.start_angle))
+        pressure = start_pressure_of(case, cylinder, local_angle(case, cylinder, case.start_angle))
         write(cm.ADDR_PARAMS + 16 * cylinder + cm.PARAM_PRESSURE, pressure_word(pressure))
         if case.second is not None:
             for index, value in enumerate(second_values(cylinder, case)):
@@ -453,7 +508,8 @@ def setup_ops(case, reads, contents, states):
     for lane in range(cm.LANES):
         for table in (cm.TABLE_LOG_EXP, cm.TABLE_GEOMETRY, cm.TABLE_PROPERTY):
             write(cm.ADDR_TABLE_SELECT, 1 + 5 * lane + table)
-            rows = range(cm.TABLE_DEPTH[table]) if table == cm.TABLE_LOG_EXP else sorted(reads[lane][table])
+            whole = table == cm.TABLE_LOG_EXP or (table == cm.TABLE_GEOMETRY and case.geometry is not None)
+            rows = range(cm.TABLE_DEPTH[table]) if whole else sorted(reads[lane][table])
             for index in rows:
                 window(lane, table, index, contents[table][index])
             if rows:
@@ -477,18 +533,29 @@ def describe(case, model_log, results, reads, ops):
                  f"speed {min(case.rpms)} to {max(case.rpms)} rpm.")
     lines.append(f"Setup words {len(ops)}, stream words {len(case.stream())}, results {len(results)}.")
     for lane in range(cm.LANES):
-        lines.append(f"Lane {lane} rows loaded: geometry {len(reads[lane][cm.TABLE_GEOMETRY])}, "
+        geometry_rows = cm.TABLE_DEPTH[cm.TABLE_GEOMETRY] if case.geometry is not None else \
+            len(reads[lane][cm.TABLE_GEOMETRY])
+        lines.append(f"Lane {lane} rows loaded: geometry {geometry_rows}, "
                      f"property {len(reads[lane][cm.TABLE_PROPERTY])}, log/exp 256, state 16 per zone.")
+    for step in sorted(case.halts):
+        angle, in_priming = case.halts[step]
+        where = "during the priming step before step" if in_priming else "after step"
+        lines.append(f"RUN cleared {where} {step}, next run from engine angle {angle}.")
     lines.append("")
-    if case.consistent:
+    if case.pressure is not None:
+        lines.append(f"Every cylinder starts at PRESSURE {case.pressure:g} bar.")
+    elif case.consistent:
         lines.append("Each cylinder inside its window starts at the pressure that the gas law gives for its "
                      "live words (PRESSURE register); the others start at START_PRESSURE.")
     lines.append("Temperatures are the live words (K) as loaded. Start words are 330 + 1.5 n K and "
                  "1800 + 10 n K for cylinder n.")
+    for twin, source in sorted(case.twins.items()):
+        lines.append(f"Cylinder {twin} is a twin of cylinder {source}: the same registers and state words, "
+                     f"no event.")
     lines.append("cyl offset  IVC   EVO   phi first..last   Tu live  Tb live  window (steps)")
     for cylinder in range(cm.CYLINDERS):
         figures = cylinder_figures(cylinder, case)
-        first = phase(cylinder, case.start_angle)
+        first = local_angle(case, cylinder, case.start_angle)
         last = (first + steps - 1) % cm.STEPS_PER_CYCLE
         unburned, burned = live_temperatures(case, cylinder, first)
         lines.append(f"{cylinder:3d} {figures['offset']:6d} {figures['ivc']:5d} {figures['evo']:5d} "
@@ -553,29 +620,51 @@ def run_case(case, contents):
     results = []
     activity = [[] for _ in range(cm.CYLINDERS)]
     burns = []
-    for word in case.stream():
-        if word >> 60 == 2:
-            model.event(word & cm.MASK32)
-            continue
-        step = model.step_count
+    steps_before_run = 0
+
+    def crank(word, priming_only=False):
+        run_step = model.step_count
+        step = steps_before_run + run_step
+        angle = model.next_angle
         armed = list(model.armed)
         armed2 = list(model.armed2)
         queued = list(model.event_queue[:1])
-        results.extend(model.crank(word & cm.MASK32))
+        results.extend(model.crank(word & cm.MASK32, priming_only))
+        if priming_only:
+            return
         for cylinder in range(cm.CYLINDERS):
             figures = cylinder_figures(cylinder, case)
-            phi = phase(cylinder, (case.start_angle + step) % cm.STEPS_PER_CYCLE)
-            activity[cylinder].append(in_window(figures, phi))
+            activity[cylinder].append(in_window(figures, local_angle(case, cylinder, angle)))
             was_armed = armed[cylinder] or any(
                 (event >> 28) == cylinder and not (event >> 27) & 1 for event in queued)
             if was_armed and not model.armed[cylinder]:
                 rate = model.params[cylinder][cm.PARAM_WIEBE_RATE]
-                burns.append((burn_start(step, model.u[cylinder], rate), cylinder, "main"))
+                burns.append((step - run_step + burn_start(run_step, model.u[cylinder], rate), cylinder, "main"))
             was_armed2 = armed2[cylinder] or any(
                 (event >> 28) == cylinder and (event >> 27) & 1 for event in queued)
             if case.revision == "diesel" and was_armed2 and not model.armed2[cylinder]:
                 rate2 = model.second_params[cylinder][cm.PARAM_WIEBE_RATE2 - cm.SECOND_PARAM_FIRST]
-                burns.append((burn_start(step, model.u2[cylinder], rate2), cylinder, "pilot"))
+                burns.append((step - run_step + burn_start(run_step, model.u2[cylinder], rate2), cylinder,
+                              "pilot"))
+
+    stream = case.stream()
+    waiting = None
+    for index, word in enumerate(stream):
+        kind = word >> 60
+        if kind == cm.STREAM_EVENT:
+            model.event(word & cm.MASK32)
+        elif kind == cm.STREAM_CRANK and cm.halted_in_priming(stream, index):
+            crank(word, priming_only=True)
+            waiting = word
+        elif kind == cm.STREAM_CRANK:
+            crank(word)
+        else:
+            steps_before_run += model.step_count
+            burns[:] = [burn for burn in burns if burn[0] < steps_before_run]
+            model.restart(word & 0x1FFF)
+            if waiting is not None:
+                crank(waiting)
+                waiting = None
     log = dict(window=[window_description(flags) for flags in activity], burns=burns,
                event_count=model.event_count, pilot_count=model.pilot_count)
     return model, results, states, log
