@@ -46,7 +46,9 @@
       "+test=tables",
       "+test=events",
       "+test=holds",
-      "+test=pilot_dropped"
+      "+test=pilot_dropped",
+      "+test=halt_resume",
+      "+test=volume_slope"
     ]
   },
   "spec": "doc/specification.rst",

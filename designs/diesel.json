@@ -41,14 +41,14 @@
       "+test=gaps +seed=3",
       "+test=burn",
       "+test=backpressure +seed=5",
-      "+test=core_reset",
-      "+test=host_reset",
+      "+test=core_reset,host_reset",
       "+test=tables",
       "+test=events",
       "+test=holds",
+      "+test=halt_resume,diesel_halt_resume",
+      "+test=volume_slope",
       "+test=diesel_events",
-      "+test=diesel_registers",
-      "+test=diesel_resets"
+      "+test=diesel_registers,diesel_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,6 +18,8 @@ module cte_tb;
   localparam int HOLD_CYCLES = 400;
   localparam int CREDIT_EDGES = 26;
   localparam real HOST_PERIOD_NS = 20.0;
+  localparam logic [3:0] STREAM_HALT = 4'd3;
+  localparam int HALT_IN_PRIMING = 16;
 
   typedef enum int {READY_ALWAYS, READY_SPELLS, READY_RANDOM, READY_HOLDS} ready_policy_t;
   typedef enum int {GAP_NONE, GAP_RANDOM, GAP_EVENT_DELAY} gap_policy_t;
@@ -180,6 +182,9 @@ module cte_tb;
   int pilot_event_total = 0;
   int case_revision = 1;
   logic [12:0] start_angle = '0;
+  int halt_total = 0;
+  int last_run_steps = 0;
+  logic [12:0] last_run_angle = '0;
   logic [63:0] table_image [int];
   int table_keys [$];
 
@@ -324,17 +329,31 @@ module cte_tb;
     end
 
     // Count the stream items
+    // A halt item ends a run. After a halt in the priming step, the waiting crank word starts the next run.
     crank_total = 0;
     main_event_total = 0;
     pilot_event_total = 0;
+    halt_total = 0;
+    last_run_steps = 0;
+    last_run_angle = start_angle;
     for (int i = 1; i <= stream_count; i++) begin
       case (stream_words[i][63:60])
-        4'd1: crank_total++;
+        4'd1: begin
+          crank_total++;
+          last_run_steps++;
+        end
         4'd2: begin
           if (stream_words[i][27])
             pilot_event_total++;
           else
             main_event_total++;
+        end
+        STREAM_HALT: begin
+          if (i == 1 || stream_words[i - 1][63:60] != 4'd1)
+            fail_now($sformatf("stream entry %0d halts a run without a crank word before it", i));
+          halt_total++;
+          last_run_steps = stream_words[i][HALT_IN_PRIMING] ? 1 : 0;
+          last_run_angle = stream_words[i][12:0];
         end
         default: fail_now($sformatf("stream entry %0d has unknown kind %0h", i, stream_words[i][63:60]));
       endcase
@@ -350,6 +369,9 @@ module cte_tb;
 
     $display("case %s: %0d setup accesses, %0d table words, %0d crank steps, %0d main and %0d pilot events, %0d results",
              name, setup_count, table_keys.size(), crank_total, main_event_total, pilot_event_total, expect_count);
+    if (halt_total > 0)
+      $display("case %s: %0d halts, the last run has %0d steps from engine angle %0d", name, halt_total,
+               last_run_steps, last_run_angle);
   endtask
 
   // Register port monitor
@@ -469,6 +491,8 @@ module cte_tb;
     endcase
   endfunction
 
+  // Present the stream items in order
+  // The driver stops at a halt item. The halt task clears RUN, starts the next run and steps past it.
   always @(negedge clk) begin
     if (stream_committed) begin
       if (event_valid && event_ready !== 1'b0)
@@ -484,7 +508,8 @@ module cte_tb;
       crank_valid = 1'b0;
       event_valid = 1'b0;
       stream_presenting = 1'b0;
-    end else if (!stream_presenting && stream_position < stream_count) begin
+    end else if (!stream_presenting && stream_position < stream_count
+                 && stream_words[stream_position + 1][63:60] != STREAM_HALT) begin
       if (stream_gap > 0)
         stream_gap--;
       else begin
@@ -512,6 +537,7 @@ module cte_tb;
   int result_index = 0;
   int progress_interval = 64;
   int result_cycle [EXPECT_DEPTH];
+  logic [63:0] result_log [EXPECT_DEPTH];
   ready_policy_t ready_policy = READY_ALWAYS;
   logic ready_last = 1'b1;
   int hold_points [$];
@@ -595,6 +621,7 @@ module cte_tb;
                        describe_result(expected), describe_result(word)));
     end
     result_cycle[result_index] = cycle;
+    result_log[result_index] = word;
     result_index++;
     if (result_index % (CYLINDERS * progress_interval) == 0 || result_index == expect_count)
       $display("[%0.1f ns] %0d of %0d crank steps received", $realtime, result_index / CYLINDERS, crank_total);
@@ -807,11 +834,11 @@ module cte_tb;
     repeat (QUIET_CYCLES) @(negedge clk);
 
     // Check the counters
-    expect_register(ADDR_STEP_COUNT, 32'(crank_total), "STEP_COUNT");
+    expect_register(ADDR_STEP_COUNT, 32'(last_run_steps), "STEP_COUNT");
     expect_register(ADDR_RESULT_COUNT, 32'(expect_count), "RESULT_COUNT");
     expect_register(ADDR_EVENT_COUNT, 32'(main_event_total), "EVENT_COUNT");
     expect_register(ADDR_PILOT_COUNT, 32'(pilot_event_total), "PILOT_COUNT");
-    expect_register(ADDR_ENGINE_ANGLE, 32'((int'(start_angle) + crank_total - 1) % STEPS_PER_CYCLE),
+    expect_register(ADDR_ENGINE_ANGLE, 32'((int'(last_run_angle) + last_run_steps - 1) % STEPS_PER_CYCLE),
                     "ENGINE_ANGLE");
 
     // Halt the sequencer
@@ -1501,6 +1528,285 @@ module cte_tb;
     finish_run();
   endtask
 
+  // Crank words before a stream item, less the word that waits through a halt in the priming step
+  function automatic int steps_before(input int item);
+    int steps;
+    steps = 0;
+    for (int i = 1; i < item; i++)
+      if (stream_words[i][63:60] == 4'd1)
+        steps++;
+    if (stream_words[item][63:60] == STREAM_HALT && stream_words[item][HALT_IN_PRIMING])
+      steps--;
+    return steps;
+  endfunction
+
+  // Clear RUN at each halt item of the stream and start the next run
+  task automatic run_halts();
+    logic [31:0] status;
+    int polls;
+    int halted_steps;
+    int run_first;
+    bit in_priming;
+
+    run_first = 0;
+    for (int item = 1; item <= stream_count; item++) begin
+      if (stream_words[item][63:60] != STREAM_HALT)
+        continue;
+      in_priming = stream_words[item][HALT_IN_PRIMING];
+      halted_steps = steps_before(item);
+
+      // Wait for the crank word before the halt
+      while (stream_position < item - 1)
+        @(negedge clk);
+
+      // Wait for its step to start, which empties the input register
+      // In the priming step the word stays in the register, so RUN is cleared at once. The write lands a
+      // few host cycles later, well inside the 128 cycles of the priming step.
+      if (!in_priming) begin
+        while (crank_ready !== 1'b0)
+          @(negedge clk);
+        while (crank_ready !== 1'b1)
+          @(negedge clk);
+      end
+      write_register(ADDR_CONTROL, 32'h0);
+      if (in_priming)
+        $display("[%0.1f ns] RUN cleared in the priming step before step %0d", $realtime, halted_steps);
+      else
+        $display("[%0.1f ns] RUN cleared in step %0d", $realtime, halted_steps - 1);
+
+      // Wait for the results and for BUSY to fall
+      wait_results(CYLINDERS * halted_steps);
+      polls = 0;
+      do begin
+        read_register(ADDR_STATUS, status);
+        polls++;
+      end while (status[0] && polls < STATUS_POLLS);
+      if (status[0])
+        fail_now("STATUS.BUSY still set after RUN was cleared at a halt");
+      expect_register(ADDR_STEP_COUNT, 32'(halted_steps - run_first), "STEP_COUNT at a halt");
+      expect_register(ADDR_RESULT_COUNT, 32'(CYLINDERS * halted_steps), "RESULT_COUNT at a halt");
+
+      // Start the next run from the halt's angle
+      write_register(ADDR_START_ANGLE, 32'(stream_words[item][12:0]));
+      write_register(ADDR_CONTROL, 32'h1);
+      @(negedge clk);
+      stream_position++;
+      run_first = halted_steps;
+      $display("[%0.1f ns] run started again at engine angle %0d after %0d steps", $realtime,
+               stream_words[item][12:0], halted_steps);
+    end
+  endtask
+
+  // Find a cylinder with the same registers and state words as the given one and no event
+  function automatic int find_twin(input int cylinder);
+    for (int twin = 0; twin < CYLINDERS; twin++) begin
+      bit same;
+      same = twin != cylinder;
+      for (int r = 0; r < 16 && same; r++) begin
+        int entry;
+        int twin_entry;
+        entry = setup_entry_of(cylinder_address(cylinder, r));
+        twin_entry = setup_entry_of(cylinder_address(twin, r));
+        if (entry == 0 || twin_entry == 0)
+          same = entry == twin_entry;
+        else
+          same = setup_words[entry][31:0] == setup_words[twin_entry][31:0];
+      end
+      for (int zone = 1; zone <= 2 && same; zone++)
+        for (int word = 0; word < 2; word++) begin
+          int key;
+          int twin_key;
+          key = (zone + 5 * (cylinder / CYLINDERS_PER_LANE)) * 1024 + 8 * (cylinder % CYLINDERS_PER_LANE) + word;
+          twin_key = (zone + 5 * (twin / CYLINDERS_PER_LANE)) * 1024 + 8 * (twin % CYLINDERS_PER_LANE) + word;
+          if (!table_image.exists(key) || !table_image.exists(twin_key))
+            same = 1'b0;
+          else if (table_image[key] !== table_image[twin_key])
+            same = 1'b0;
+        end
+      for (int i = 1; i <= stream_count && same; i++)
+        if (stream_words[i][63:60] == 4'd2 && int'(stream_words[i][31:28]) == twin)
+          same = 1'b0;
+      if (same)
+        return twin;
+    end
+    return -1;
+  endfunction
+
+  // Received result of a cylinder in a step
+  function automatic logic [63:0] logged_result(input int step, input int cylinder);
+    return result_log[CYLINDERS * step + 2 * (cylinder % CYLINDERS_PER_LANE) + cylinder / CYLINDERS_PER_LANE];
+  endfunction
+
+  // Compare the cylinder of each event applied just before a halt with its twin
+  // The results must be equal up to the halt and differ in every step of the next run, whose first step
+  // reaches the event's SOC. This does not depend on the model's case.
+  task automatic check_twins();
+    int cylinder;
+    int twin;
+    int first;
+    int last;
+    int equal_steps;
+    string kind;
+
+    for (int item = 1; item <= stream_count; item++) begin
+      if (stream_words[item][63:60] != STREAM_HALT)
+        continue;
+      if (item < 3 || stream_words[item - 2][63:60] != 4'd2)
+        fail_now($sformatf("halt at stream entry %0d does not follow an event and a crank word", item));
+      cylinder = int'(stream_words[item - 2][31:28]);
+      kind = stream_words[item - 2][27] ? "pilot" : "main";
+      twin = find_twin(cylinder);
+      if (twin < 0)
+        fail_now($sformatf("case gives cylinder %0d no twin", cylinder));
+
+      // Find the run after the halt
+      first = steps_before(item);
+      last = crank_total;
+      for (int next = item + 1; next <= stream_count && last == crank_total; next++)
+        if (stream_words[next][63:60] == STREAM_HALT)
+          last = steps_before(next);
+
+      for (int step = 0; step < first; step++)
+        if (logged_result(step, cylinder)[59:0] !== logged_result(step, twin)[59:0])
+          fail($sformatf("%s event of cylinder %0d: step %0d before the halt differs from twin %0d\n    %s\n    %s",
+                         kind, cylinder, step, twin, describe_result(logged_result(step, cylinder)),
+                         describe_result(logged_result(step, twin))));
+      equal_steps = 0;
+      for (int step = first; step < last; step++)
+        if (logged_result(step, cylinder)[59:0] === logged_result(step, twin)[59:0]) begin
+          if (equal_steps == 0)
+            fail($sformatf("%s event of cylinder %0d (SOC %0d): step %0d, %0d after the halt, equals twin %0d\n    %s",
+                           kind, cylinder, stream_words[item - 2][24:12], step, step - first, twin,
+                           describe_result(logged_result(step, cylinder))));
+          equal_steps++;
+        end
+      $display("[%0.1f ns] cylinder %0d and twin %0d: %0d steps before the halt, %0d of %0d steps after it equal",
+               $realtime, cylinder, twin, first, equal_steps, last - first);
+    end
+  endtask
+
+  // Runs halted with an event armed for the step that never ran
+  task automatic test_halt_resume(input string name);
+    load_case(name);
+    if (halt_total == 0)
+      fail_now($sformatf("%s case has no halt", name));
+    apply_setup(1'b0);
+    start_run(GAP_NONE, READY_ALWAYS);
+    run_halts();
+    finish_run();
+    check_twins();
+  endtask
+
+  // Torque of one step with the volume derivative interpolated inside its row
+  function automatic longint slope_torque(input int lane, input int phi, input longint pressure);
+    longint torque;
+    torque = 0;
+    for (int j = 0; j < SUB_STEPS; j++) begin
+      int q;
+      int position;
+      int row;
+      int fraction;
+      bit negative;
+      longint dv;
+      longint dv_next;
+      q = (8 * phi + j) % 28800;
+      negative = q >= 14400;
+      if (negative)
+        q = 28800 - q;
+      position = (q * 4660) >> 8;
+      row = position >> 9;
+      fraction = position % 512;
+      dv = longint'(signed'(table_image[(4 + 5 * lane) * 1024 + row][23:0]));
+      dv_next = longint'(signed'(table_image[(4 + 5 * lane) * 1024 + (row + 1) % 512][23:0]));
+      dv = dv + (((dv_next - dv) * fraction) >>> 9);
+      dv = dv >>> 6;
+      if (negative)
+        dv = -dv;
+      if (dv > 131071)
+        dv = 131071;
+      else if (dv < -131072)
+        dv = -131072;
+      torque += ((pressure >>> 8) * dv) >>> 21;
+    end
+    return torque;
+  endfunction
+
+  // Torque and pressure with a geometry table that holds only a volume derivative
+  task automatic test_volume_slope();
+    longint pressure [CYLINDERS];
+    longint expected;
+    logic [23:0] field;
+    int offset [CYLINDERS];
+    int mismatches;
+    int phi;
+    int cylinder;
+    int entry;
+    logic [31:0] data;
+
+    // Check that the case is the one this run is written for
+    load_case("volume_slope");
+    for (int lane = 0; lane < LANES; lane++)
+      for (int row = 0; row < 512; row++) begin
+        int key;
+        key = (4 + 5 * lane) * 1024 + row;
+        if (!table_image.exists(key) || table_image[key][63:24] != 40'h0)
+          fail_now($sformatf("volume_slope case: lane %0d geometry row %0d is not loaded with zero 1/V", lane, row));
+      end
+    for (int n = 0; n < CYLINDERS; n++) begin
+      entry = setup_entry_of(cylinder_address(n, 1));
+      if (entry == 0 || setup_words[entry][31:0] != 32'h0)
+        fail_now($sformatf("volume_slope case: IVC of cylinder %0d is not 0", n));
+      entry = setup_entry_of(cylinder_address(n, 2));
+      if (entry == 0 || setup_words[entry][31:0] != 32'd7199)
+        fail_now($sformatf("volume_slope case: EVO of cylinder %0d is not 7199", n));
+      entry = setup_entry_of(cylinder_address(n, 0));
+      offset[n] = entry != 0 ? int'(setup_words[entry][12:0]) : 0;
+      entry = setup_entry_of(cylinder_address(n, 9));
+      pressure[n] = entry != 0 ? longint'(setup_words[entry][31:0]) : 0;
+    end
+
+    apply_setup(1'b0);
+    start_run(GAP_NONE, READY_ALWAYS);
+    finish_run();
+
+    // Compare every torque with the interpolated p dV, and every pressure with its loaded value
+    mismatches = 0;
+    for (int i = 0; i < expect_count; i++) begin
+      cylinder = port_cylinder(i);
+      phi = (int'(start_angle) + i / CYLINDERS - offset[cylinder] + STEPS_PER_CYCLE) % STEPS_PER_CYCLE;
+      if (phi == STEPS_PER_CYCLE - 1)
+        fail_now($sformatf("volume_slope case takes cylinder %0d out of its window in step %0d", cylinder,
+                           i / CYLINDERS));
+      expected = slope_torque(cylinder / CYLINDERS_PER_LANE, phi, pressure[cylinder]);
+      if (expected > 64'sd8388607)
+        expected = 64'sd8388607;
+      else if (expected < -64'sd8388608)
+        expected = -64'sd8388608;
+      field = result_log[i][23:0];
+      if (i == 0)
+        $display("[%0.1f ns] cylinder %0d at local angle %0d: torque field %0d, interpolated p dV %0d", $realtime,
+                 cylinder, phi, signed'(field), expected);
+      if (field !== expected[23:0]) begin
+        if (mismatches == 0)
+          fail($sformatf("result %0d (step %0d, cylinder %0d, local angle %0d): torque field %0d, interpolated p dV %0d",
+                         i, i / CYLINDERS, cylinder, phi, signed'(field), expected));
+        mismatches++;
+      end
+      if (result_log[i][59:40] !== 20'(pressure[cylinder] >> 12))
+        fail($sformatf("result %0d (cylinder %0d): pressure field 0x%05h, loaded 0x%05h", i, cylinder,
+                       result_log[i][59:40], 20'(pressure[cylinder] >> 12)));
+    end
+    $display("[%0.1f ns] %0d of %0d torque fields differ from the interpolated p dV", $realtime, mismatches,
+             expect_count);
+    for (int n = 0; n < CYLINDERS; n++) begin
+      read_register(cylinder_address(n, 9), data);
+      if (longint'(data) != pressure[n])
+        fail($sformatf("PRESSURE of cylinder %0d reads 0x%08h after the run, loaded 0x%08h", n, data,
+                       32'(pressure[n])));
+    end
+    $display("[%0.1f ns] pressures checked against their loaded values", $realtime);
+  endtask
+
   // Stop a run that needs the other revision
   function automatic void require_revision(input int count);
     if (WIEBE_COUNT != count)
@@ -1612,58 +1918,90 @@ module cte_tb;
     test_host_reset("diesel_short");
   endtask
 
-  // Test selection
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    seed_random(seed);
-    $display("test %s, seed %0d", test_name, seed);
-
-    power_on_reset();
-    if (test_name == "workload") begin
-      watchdog_cycles = 300000;
+  // Run one test, with a watchdog from now
+  task automatic run_test(input string name);
+    if (name == "workload") begin
+      watchdog_cycles = cycle + 300000;
       test_workload();
-    end else if (test_name == "gaps") begin
-      watchdog_cycles = 400000;
+    end else if (name == "gaps") begin
+      watchdog_cycles = cycle + 400000;
       run_case("gaps", GAP_RANDOM, READY_SPELLS);
-    end else if (test_name == "burn") begin
-      watchdog_cycles = 600000;
+    end else if (name == "burn") begin
+      watchdog_cycles = cycle + 600000;
       run_case("burn", GAP_NONE, READY_ALWAYS);
-    end else if (test_name == "backpressure") begin
-      watchdog_cycles = 400000;
+    end else if (name == "backpressure") begin
+      watchdog_cycles = cycle + 400000;
       run_case("workload", GAP_NONE, READY_RANDOM);
-    end else if (test_name == "core_reset") begin
-      watchdog_cycles = 400000;
+    end else if (name == "core_reset") begin
+      watchdog_cycles = cycle + 400000;
       test_core_reset("short");
-    end else if (test_name == "host_reset") begin
-      watchdog_cycles = 400000;
+    end else if (name == "host_reset") begin
+      watchdog_cycles = cycle + 400000;
       test_host_reset("short");
-    end else if (test_name == "tables") begin
-      watchdog_cycles = 400000;
+    end else if (name == "tables") begin
+      watchdog_cycles = cycle + 400000;
       test_tables();
-    end else if (test_name == "holds") begin
-      watchdog_cycles = 400000;
+    end else if (name == "holds") begin
+      watchdog_cycles = cycle + 400000;
       test_holds();
-    end else if (test_name == "events") begin
-      watchdog_cycles = 300000;
+    end else if (name == "events") begin
+      watchdog_cycles = cycle + 300000;
       test_events();
-    end else if (test_name == "pilot_dropped") begin
-      watchdog_cycles = 300000;
+    end else if (name == "pilot_dropped") begin
+      watchdog_cycles = cycle + 300000;
       test_pilot_dropped();
-    end else if (test_name == "diesel_events") begin
-      watchdog_cycles = 300000;
+    end else if (name == "diesel_events") begin
+      watchdog_cycles = cycle + 300000;
       test_diesel_events();
-    end else if (test_name == "diesel_registers") begin
-      watchdog_cycles = 400000;
+    end else if (name == "diesel_registers") begin
+      watchdog_cycles = cycle + 400000;
       test_diesel_registers();
-    end else if (test_name == "diesel_resets") begin
-      watchdog_cycles = 600000;
+    end else if (name == "diesel_resets") begin
+      watchdog_cycles = cycle + 600000;
       test_diesel_resets();
-    end else if (test_name == "short") begin
-      watchdog_cycles = 200000;
+    end else if (name == "halt_resume") begin
+      watchdog_cycles = cycle + 300000;
+      test_halt_resume("halt_resume");
+    end else if (name == "diesel_halt_resume") begin
+      watchdog_cycles = cycle + 300000;
+      require_revision(2);
+      test_halt_resume("diesel_halt_resume");
+    end else if (name == "volume_slope") begin
+      watchdog_cycles = cycle + 300000;
+      test_volume_slope();
+    end else if (name == "short") begin
+      watchdog_cycles = cycle + 200000;
       run_case("short", GAP_NONE, READY_ALWAYS);
     end else
-      fail_now($sformatf("unknown test '%s'", test_name));
+      fail_now($sformatf("unknown test '%s'", name));
+  endtask
+
+  // Test selection
+  // A run can name several tests separated by commas. Each starts after a core reset with the random
+  // sources seeded afresh, so that it sees the stimulus of its own run.
+  initial begin
+    string names [$];
+    string list;
+    int from;
+
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("seed=%d", seed));
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    power_on_reset();
+    foreach (names[k]) begin
+      if (k > 0)
+        pulse_core_reset(6);
+      test_name = names[k];
+      seed_random(seed);
+      $display("test %s, seed %0d", test_name, seed);
+      run_test(test_name);
+    end
     finish_bench();
   end
 
