@@ -125,11 +125,16 @@ floorplan: core-size
 	$(call cte_stage,floorplan,,$(CTE_FLOORPLAN_INPUTS),$(CTE_NETLIST) $(CTE_SIZE_FILE),$(CTE_RESULTS)/2_floorplan.odb, \
 	  $(CTE_ORFS) do-floorplan)
 
+# A failed floorplan check stops the flow after placement, unless CTE_CHECK_KEEP_GOING=1
+# is given to lay out a revision that misses a listed target. make signoff checks the final
+# layout again and fails on it either way.
+CTE_CHECK_GATE = $(if $(filter 1,$(CTE_CHECK_KEEP_GOING)),|| echo "floorplan check failed; CTE_CHECK_KEEP_GOING=1 continues the flow")
+
 place: floorplan
 	$(call cte_stage,place,$(CTE_STAMPS)/floorplan,$(CTE_PLACE_INPUTS),,$(CTE_RESULTS)/3_3_place_gp.odb, \
 	  $(CTE_ORFS) do-3_1_place_gp_skip_io && $(CTE_ORFS) do-3_2_place_iop && $(CTE_ORFS) do-3_3_place_gp)
 	$(CTE_RUN)$(CTE_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=$(CTE_RESULTS)/3_3_place_gp.odb \
-	  RUN_LOG_NAME_STEM=3_3_check_floorplan
+	  RUN_LOG_NAME_STEM=3_3_check_floorplan $(CTE_CHECK_GATE)
 
 # Buffer and legalize, then check again with the cells in rows
 detail-place: place
@@ -137,7 +142,7 @@ detail-place: place
 	  $(CTE_ORFS) do-3_4_place_resized && $(CTE_ORFS) do-3_5_place_dp && \
 	  $(CTE_ORFS) do-3_place do-3_place.sdc)
 	$(CTE_RUN)$(CTE_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=$(CTE_RESULTS)/3_place.odb \
-	  RUN_LOG_NAME_STEM=3_5_check_floorplan
+	  RUN_LOG_NAME_STEM=3_5_check_floorplan $(CTE_CHECK_GATE)
 
 # The stock metrics are skipped from the tree on: the hooks and the clock
 # report measure instead, and report_checks -from a port can stall once its
