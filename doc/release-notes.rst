@@ -49,6 +49,23 @@ These changes are on the main line and are in no release yet.
   release 1.1's netlists and layouts no longer match the RTL. The
   floating-point check holds the pressure within 1 % at every step of the
   cycle, motored and fired.
+* A combustion event whose burn the sequencer had started for the step
+  after a halt is armed again by the next run start, so that it burns in
+  the first step of the new run that reaches its ``soc``. The same holds
+  for pilot events and for an event applied at a priming step during which
+  ``RUN`` was cleared. Before, the event was lost with no trace but
+  ``EVENT_COUNT``.
+* Every multiplexer in front of an SRAM input is steered by flops without
+  reset, so that a core reset at any moment can only cancel a memory
+  access. Before, a reset just before a clock edge could move a state
+  write to another word. The reset skew check now lets each flop at an
+  SRAM input take its old or its new input at a reset edge, bit by bit.
+* CI runs the function checks (lock, design, bench, mutants, coverage) of
+  the diesel revision as well, in its own sign-off configuration.
+* With these changes the diesel places at 56.6 % utilization at floorplan
+  in the base outline, over the floorplan check's 56 % for the planned
+  "about 54 %" (run 017). ``CTE_CHECK_KEEP_GOING=1`` lets its layout go on
+  past that check, and ``make signoff REVISION=diesel`` fails on it.
 
 Release 1.1
 ===========
