@@ -301,7 +301,8 @@ and restarts on the unburned phase. If the output register holds a result of
 the step before, the FIFO holds the sixteen results of one step and the next
 step has issued its slots up to its eighth sub-step, the first result of that
 next step is transferred at the 26th or 27th rising edge of ``clk`` after
-``result_ready`` rises, depending on the phase of the slot schedule. No result is lost or repeated, and the order stays the same.
+``result_ready`` rises, depending on the phase of the slot schedule. No
+result is lost or repeated, and the order stays the same.
 A held step takes longer, and the next crank word waits in the input
 register until it can start.
 

@@ -1239,8 +1239,8 @@ The rows are built as follows:
   double-banked, and two register stages of 130 bits that carry the current
   cylinder's values east to the integrator.
 * Step sequencer. The crank and event input registers (66), the event state
-  of sixteen cylinders (27 bits each, *ignited* included), four 32-bit counters, the step angle
-  and speed, and the slot, credit and run control.
+  of sixteen cylinders (27 bits each, *ignited* included), four 32-bit
+  counters, the step angle and speed, and the slot, credit and run control.
 * Register port. The host holding register and read data, the crossing
   levels, the core-side registers and constants (156 bits), the window's
   low-half holding register and the read-data holding register.

@@ -144,6 +144,31 @@ Global routing has no overflow (Metal2 56.0 %, Metal3 61.6 % of their
 resources). The base's tree: clock spread 0.403 ns at the flops (slow,
 placement estimate), SRAM clocks 1.095 ns ahead of the flops.
 
+Diesel: tree and global routing
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Diesel, run 017
+     - Setup WNS / TNS, endpoints
+     - Hold slow, fast
+   * - After the tree's repair
+     - -0.483 / -88.617 ns, 608
+     - met, met
+   * - At global routing, before repair
+     - -1.608 / -95.315 ns, 374
+     - -0.134, -0.142 ns (178 endpoints)
+   * - After repair at global routing
+     - -0.084 / -0.219 ns, 3
+     - -0.134, -0.142 ns (36 endpoints)
+
+Global routing has no overflow (Metal2 63.4 %, Metal3 72.5 %). The tree
+spreads 0.854 ns at the flops (slow, placement estimate), and the SRAM
+clocks lead the flops by 1.04 ns. After legalization the floorplan check
+reads lane bands 61.2 % and 61.4 % and the west part 62.2 %.
+
 What was not run
 ----------------
 
