@@ -140,6 +140,9 @@ constraints, slow corner unless named):
      - met
      - -0.033 ns, 3 endpoints
 
+.. image:: img/base-grt-17.png
+   :alt: Base revision at global routing, run 017: SRAMs orange, integrators dark blue, geometry units light blue, burn-rate units green, wall-heat units yellow-green, result FIFO red
+
 Global routing has no overflow (Metal2 56.0 %, Metal3 61.6 % of their
 resources). The base's tree: clock spread 0.403 ns at the flops (slow,
 placement estimate), SRAM clocks 1.095 ns ahead of the flops.
