@@ -114,6 +114,10 @@ on with ``CTE_CHECK_KEEP_GOING=1`` (commit 1738a24), which lets the flow
 past a failed floorplan check after placement. ``make signoff
 REVISION=diesel`` checks the final layout again and fails on that line.
 
+``signoff run --early`` on the diesel's placed database passes
+(exceptions, constrained, sdc; 110,850 timed endpoints), as does the
+base's in CI.
+
 Base: tree and global routing
 -----------------------------
 

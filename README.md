@@ -205,7 +205,10 @@ on 4c1a8e1 beside a detailed route at 8 threads, 52 minutes on 224aa32 at a
 lower priority beside two detailed routes of 8 and 6 threads), about
 half of it in timing-driven global placement. The diesel's function checks
 add about 8 minutes at 8 threads (7 min 42 s on commit 19a42ae, beside
-other work). The flow itself fails on an unconstrained
+other work). With them, `.ci/run` passed on a clean clone of commit c47e843
+with only `PATH` and an empty `HOME` set in 89 minutes, at lower priority
+beside both revisions' layout runs (8 and 6 threads) and a gate-level
+simulation. The flow itself fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply, and checks the placed design against the floorplan and
 scan targets (`scripts/check_floorplan.tcl`).
