@@ -176,7 +176,55 @@ spreads 0.854 ns at the flops (slow, placement estimate), and the SRAM
 clocks lead the flops by 1.04 ns. After legalization the floorplan check
 reads lane bands 61.2 % and 61.4 % and the west part 62.2 %.
 
+Route stages
+------------
+
+Both route stages ran beside each other and beside CI's rehearsal run.
+Figures are from the stage logs (flow's constraints, extracted, slow corner
+unless named).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run 017
+     - After detailed routing
+     - Repair round 1
+     - Repair round 2
+   * - Base setup WNS / TNS, endpoints
+     - -1.804 / -11.921 ns, 45
+     - -0.424 / -0.995 ns, 4
+     - stopped during its routing
+   * - Base hold slow, fast
+     - -0.019, -0.140 ns
+     - met, met
+     - not reached
+   * - Diesel setup WNS / TNS, endpoints
+     - -1.120 / -47.795 ns, 171
+     - stopped during its routing
+     - not reached
+   * - Diesel hold slow, fast
+     - -0.410, -0.296 ns (396 endpoints)
+     - not reached
+     - not reached
+
+Detailed routing took 4,092 s on the base (8 threads) and 5,513 s on the
+diesel (6 threads), and ended with no violation in both. The base's antenna
+rounds inserted 176, 28 and 1 diodes. The endpoints that the base's first
+setup repair worked on (from -0.521 ns, after its slew repair) were
+clock-gate enables, the register port's read data
+(``u_regfile/acknowledge_rdata``) and an integrator product, none of them
+in the geometry unit.
+
 What was not run
 ----------------
 
-STATUS_PLACEHOLDER
+The session's end stopped both layout runs, the base during its route stage's second repair round and the
+diesel during its route stage's first repair round. Nothing after the route stage ran: the route ECO with
+the renaming of cloned cells (commit 3ea5079), finish, views, the outline
+and pin comparison, sign-off, the floorplan check of the final layouts,
+scan shift and ``make fill``. Gate-level simulation ran on the synthesis
+netlist and on the netlist after the clock tree, through a copy of
+``signoff/cte.toml`` kept outside the repository whose ``files.odb`` names
+``4_cts.odb`` (sign-off ``--only gatesim``: base 24 of 24, diesel 24 of
+24), not on final netlists. No figure of this run is signed off.

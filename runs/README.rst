@@ -164,6 +164,15 @@ corner in the functional mode unless a record says otherwise.
      - 0
      - 0 routing violations (flow); base with fill: main rules 0, density TM2.c only
      - diesel west part 64.3 % after the route stage; bands 63.0 %, 63.1 %
+   * - 017
+     - d51645f (RTL), 1738a24 (flow)
+     - RTL mends; both revisions from empty build folders: base to its route stage's second repair round, diesel to its first (both stopped)
+     - base -0.424 after route repair round 1 (4 endpoints); diesel -1.120 after detailed routing (flow's figures)
+     - base -0.995, diesel -47.795 (flow's figures)
+     - base met after round 1; diesel -0.410 slow, -0.296 fast before repair (flow's figures)
+     - 0
+     - 0 routing violations after detailed routing (flow), both
+     - utilization at floorplan: base 51.9 %, diesel 56.6 % (check 56 %); diesel bands 61.2 %, 61.4 %, west part 62.2 % after legalization
 
 Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``003-operand-selection.rst``, ``004-placement-density.rst``, ``005-placed-timing-met.rst``, ``006-clock-tree.rst``, ``007-first-routing.rst``,
@@ -171,7 +180,7 @@ Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``010-routed-repair-from-copies.rst``, ``011-route-eco.rst``,
 ``012-eco-both-modes-and-pins.rst``, ``013-clock-sinks.rst``,
 ``014-views-netlist.rst``, ``015-diesel-density.rst``,
-``016-diesel-final-fill.rst``.
+``016-diesel-final-fill.rst``, ``017-rtl-mends.rst``.
 WNS is the flow's figure after detailed placement up to run 005 and the
 sign-off figure from run 007 on, except where the row says otherwise; TNS is
 at the slow corner in ``func``.
