@@ -97,7 +97,7 @@ $(CTE_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	grep -q 'max_capacitance : 0.064' $@.tmp
 	mv $@.tmp $@
 
-.PHONY: synth core-size floorplan place detail-place cts global-route route route-eco finish fill fill-fault power-sources views \
+.PHONY: synth core-size floorplan place detail-place cts global-route route route-resume route-eco finish fill fill-fault power-sources views \
   check-floorplan cell-count \
   flow-times stage-usage clean-flow
 
@@ -177,6 +177,27 @@ global-route: cts
 route: global-route
 	$(call cte_stage,route,$(CTE_STAMPS)/global-route,$(CTE_ROUTE_INPUTS),,$(CTE_RESULTS)/5_route.odb, \
 	  $(CTE_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Take up a route stage that was stopped during its repair rounds, from the
+# database that it saved after round CTE_ROUTE_RESUME (0: as routed, before
+# any repair). That database becomes the stage's result (5_2_route.odb), the
+# fill cells and 5_route.odb follow as in the stage, and the route ECO
+# repairs what is left. The stamp is the route stage's, so the later stages
+# go on from it; 5_2_route_resumed.txt and the repair summary record the
+# resume. make alone, from committed files, runs the whole route stage.
+CTE_ROUTE_RESUME_ODB = $(CTE_RESULTS)/$(if $(filter 0,$(CTE_ROUTE_RESUME)),5_2_0_route_unrepaired,5_2_$(CTE_ROUTE_RESUME)_route_repaired).odb
+route-resume: global-route
+	@[ -n "$(CTE_ROUTE_RESUME)" ] || { echo "route-resume: give CTE_ROUTE_RESUME=N, the last repair round saved"; exit 1; }
+	@[ -f $(CTE_ROUTE_RESUME_ODB) ] || { echo "route-resume: no $(CTE_ROUTE_RESUME_ODB)"; exit 1; }
+	@[ $(CTE_ROUTE_RESUME_ODB) -nt $(CTE_RESULTS)/5_1_grt.odb ] || \
+	  { echo "route-resume: $(CTE_ROUTE_RESUME_ODB) is older than the global route"; exit 1; }
+	rm -f $(CTE_STAMPS)/route $(CTE_RESULTS)/5_2_route.odb $(CTE_RESULTS)/5_route.odb
+	cp $(CTE_ROUTE_RESUME_ODB) $(CTE_RESULTS)/5_2_route.odb
+	$(CTE_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
+	@echo "route stage taken up from $(notdir $(CTE_ROUTE_RESUME_ODB)) (round $(CTE_ROUTE_RESUME)) on $$(date -u '+%F %T') UTC" \
+	  | tee $(CTE_REPORTS)/5_2_route_resumed.txt >> $(CTE_REPORTS)/5_2_repair_summary.txt
+	@$(call cte_hash,$(CTE_STAMPS)/global-route,$(CTE_ROUTE_INPUTS),,$(NUM_CORES)) > $(CTE_STAMPS)/route
+	@echo "route-resume: route stage stamped; make goes on with the route ECO"
 
 # Repair what the routed repair left, on the extracted routed database, and
 # fill again: one session a round, until the last one marks 5_4_eco_done. It
