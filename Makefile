@@ -50,9 +50,12 @@ scan-shift-fault:
 
 # Rebuild the revision to GDS, then sign it off and run the project's own checks.
 # It takes hours and runs outside CI. Every step runs, and the target fails if any failed.
+# SIGNOFF_JOBS sets sign-off's parallel checks: at 8 it takes about 35 GB, so
+# beside a flow run give it fewer.
+SIGNOFF_JOBS ?= 8
 signoff: power-sources views
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j 8 --record --out $(SIGNOFF_OUT)/cte-$(REVISION) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -D revision=$(REVISION) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/cte-$(REVISION) || failed="$$failed signoff"; \
 	$(CTE_RUN)$(CTE_ROOT)/scripts/check_floorplan.tcl CHECK_ODB=$(CTE_RESULTS)/6_final.odb \
 	  RUN_LOG_NAME_STEM=6_9_check_floorplan || failed="$$failed floorplan"; \
 	for target in xcheck reset-skew scan-shift scan-shift-fault; do \
