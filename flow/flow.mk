@@ -180,7 +180,9 @@ route: global-route
 
 # Take up a route stage that was stopped during its repair rounds, from the
 # database that it saved after round CTE_ROUTE_RESUME (0: as routed, before
-# any repair). That database becomes the stage's result (5_2_route.odb), the
+# any repair). route_repair.tcl runs the rounds left in a session of its own
+# and writes the stage's result (5_2_route.odb); with
+# CTE_ROUTE_RESUME_REPAIR=0 that database becomes the result as it is. The
 # fill cells and 5_route.odb follow as in the stage, and the route ECO
 # repairs what is left. The stamp is the route stage's, so the later stages
 # go on from it; 5_2_route_resumed.txt and the repair summary record the
@@ -192,9 +194,13 @@ route-resume: global-route
 	@[ $(CTE_ROUTE_RESUME_ODB) -nt $(CTE_RESULTS)/5_1_grt.odb ] || \
 	  { echo "route-resume: $(CTE_ROUTE_RESUME_ODB) is older than the global route"; exit 1; }
 	rm -f $(CTE_STAMPS)/route $(CTE_RESULTS)/5_2_route.odb $(CTE_RESULTS)/5_route.odb
-	cp $(CTE_ROUTE_RESUME_ODB) $(CTE_RESULTS)/5_2_route.odb
+	$(if $(filter 0,$(CTE_ROUTE_RESUME_REPAIR)),cp $(CTE_ROUTE_RESUME_ODB) $(CTE_RESULTS)/5_2_route.odb, \
+	  $(CTE_RUN)$(CTE_ROOT)/flow/scripts/route_repair.tcl CTE_ROUTE_RESUME=$(CTE_ROUTE_RESUME) \
+	    RUN_LOG_NAME_STEM=5_2_route_resume)
+	@[ -f $(CTE_RESULTS)/5_2_route.odb ] || { echo "route-resume: no 5_2_route.odb written"; exit 1; }
 	$(CTE_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
-	@echo "route stage taken up from $(notdir $(CTE_ROUTE_RESUME_ODB)) (round $(CTE_ROUTE_RESUME)) on $$(date -u '+%F %T') UTC" \
+	@echo "route stage taken up from $(notdir $(CTE_ROUTE_RESUME_ODB)) (round $(CTE_ROUTE_RESUME), \
+	  $(if $(filter 0,$(CTE_ROUTE_RESUME_REPAIR)),no further repair,rounds left repaired)) on $$(date -u '+%F %T') UTC" \
 	  | tee $(CTE_REPORTS)/5_2_route_resumed.txt >> $(CTE_REPORTS)/5_2_repair_summary.txt
 	@$(call cte_hash,$(CTE_STAMPS)/global-route,$(CTE_ROUTE_INPUTS),,$(NUM_CORES)) > $(CTE_STAMPS)/route
 	@echo "route-resume: route stage stamped; make goes on with the route ECO"

@@ -11,11 +11,42 @@
 # process of its own (cte_extract_copy): extraction in this session drops the
 # router's patches, which run 009's final layout lost so.
 
+#
+# Taken up in a session of its own (make route-resume, CTE_ROUTE_RESUME=N),
+# it loads the database that a stopped route stage saved after round N (0:
+# as routed, before any repair), runs the rounds left, N + 1 up to
+# CTE_ROUTE_REPAIR_ROUNDS, and writes the stage's 5_2_route.odb. The router
+# then routes the changed nets of a reloaded database, as the route ECO does.
+
 source [file join [file dirname [info script]] cte_util.tcl]
 source [file join [file dirname [info script]] cte_pnr.tcl]
 
 set ::cte_repair_summary 5_2_repair_summary.txt
-file delete [file join $::env(REPORTS_DIR) $::cte_repair_summary]
+set ::cte_route_resume [cte_env CTE_ROUTE_RESUME ""]
+if {$::cte_route_resume eq ""} {
+  file delete [file join $::env(REPORTS_DIR) $::cte_repair_summary]
+} else {
+  if {![string is integer -strict $::cte_route_resume] || $::cte_route_resume < 0} {
+    error "CTE_ROUTE_RESUME must be a round number, not '$::cte_route_resume'"
+  }
+  set ::cte_resume_odb [expr {$::cte_route_resume == 0 ? "5_2_0_route_unrepaired.odb" \
+    : "5_2_${::cte_route_resume}_route_repaired.odb"}]
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design $::cte_resume_odb 5_1_grt.sdc
+  # The router's arguments as the flow's detailed routing step gives them
+  set additional_args ""
+  append_env_var additional_args dbProcessNode -db_process_node 1
+  append_env_var additional_args OR_SEED -or_seed 1
+  append_env_var additional_args OR_K -or_k 1
+  append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  append additional_args " -verbose 1"
+  set ::all_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log] $additional_args -drc_report_iter_step 5]
+}
 
 # Extract a database that this session has written, in a process of its own
 # (extract_corners.tcl), and read its parasitics at each corner
@@ -250,10 +281,19 @@ proc cte_repair_round {round} {
 # Keep the database as routed, before the repair, then repair in rounds until
 # the extracted timing and the limits are met or the rounds run out
 set rounds [cte_env CTE_ROUTE_REPAIR_ROUNDS 2]
-cte_routed_parasitics 5_2_0_routed [file join $::env(RESULTS_DIR) 5_2_0_route_unrepaired.odb]
-cte_timing_summary "detailed routing, extracted" $::cte_repair_summary
+if {$::cte_route_resume eq ""} {
+  set first 1
+  cte_routed_parasitics 5_2_0_routed [file join $::env(RESULTS_DIR) 5_2_0_route_unrepaired.odb]
+  cte_timing_summary "detailed routing, extracted" $::cte_repair_summary
+} else {
+  set first [expr {$::cte_route_resume + 1}]
+  cte_repair_note "taken up in a session of its own from $::cte_resume_odb, rounds $first to $rounds"
+  estimate_parasitics -placement
+  cte_extract_copy 5_2_${::cte_route_resume}_resumed [file join $::env(RESULTS_DIR) $::cte_resume_odb]
+  cte_timing_summary "$::cte_resume_odb read back, extracted" $::cte_repair_summary
+}
 cte_electrical_note
-for {set round 1} {$round <= $rounds} {incr round} {
+for {set round $first} {$round <= $rounds} {incr round} {
   if {![cte_repair_needed]} {
     cte_repair_note "round $round: nothing to repair"
     if {$round == 1} {
@@ -265,4 +305,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   cte_routed_parasitics 5_2_${round}_repaired [file join $::env(RESULTS_DIR) 5_2_${round}_route_repaired.odb]
   cte_timing_summary "route repair round $round and its routing, extracted" $::cte_repair_summary
   cte_electrical_note
+}
+
+# Taken up: close as the flow's detailed routing step does
+if {$::cte_route_resume ne ""} {
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+  if {![design_is_routed]} {
+    error "Design has unrouted nets."
+  }
+  write_db [file join $::env(RESULTS_DIR) 5_2_route.odb]
 }
