@@ -8,7 +8,11 @@
 # and hold margins are those of the routed repair (detail_route.mk).
 CTE_ECO_ROUNDS = 2
 CTE_ECO_SETUP_MARGIN = 0.1
-CTE_ECO_DRIVER_SLEW = 1.0
+# Run 017's base after its first round: the stages left on its failing
+# paths read 0.62 to 0.93 ns of slew behind sg13g2_buf_1, inv_1 and buf_2
+# drivers, under the first threshold of 1.0 ns, so that only two of them
+# were taken in the second round.
+CTE_ECO_DRIVER_SLEW = 0.6
 CTE_ECO_BUFFER = sg13g2_buf_8
 CTE_ECO_SLEW_MARGIN = 20
 CTE_ECO_CAP_MARGIN = 20
@@ -23,5 +27,10 @@ CTE_ECO_CLOCK_SLEW = 0.19
 CTE_ECO_CLOCK_BUFFER = sg13g2_buf_4
 # CTE_ECO_PIN_MAP (flow.mk) names the pin map that a revision takes, empty
 # for the base.
+# Buffers that the resizer's slew and capacitance repair may not add
+# (route_eco.tcl): it sizes them from placement estimates
+CTE_ECO_DESIGN_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 CTE_ECO_SETTINGS = $(foreach name,ROUNDS SETUP_MARGIN DRIVER_SLEW BUFFER SLEW_MARGIN CAP_MARGIN HOLD_MARGIN \
-  ANTENNA_ROUNDS CLOCK_SLEW CLOCK_BUFFER PIN_MAP,CTE_ECO_$(name)=$(CTE_ECO_$(name)))
+  ANTENNA_ROUNDS CLOCK_SLEW CLOCK_BUFFER PIN_MAP,CTE_ECO_$(name)=$(CTE_ECO_$(name))) \
+  CTE_ECO_DESIGN_DONT_USE="$(CTE_ECO_DESIGN_DONT_USE)"
+

@@ -465,8 +465,22 @@ proc cte_eco_round {round} {
   cte_eco_note "round $round: clock sinks whose slew passes [cte_env CTE_ECO_CLOCK_SLEW {}] ns"
   set clock_buffers [cte_eco_clock_buffers $round]
   cte_eco_note "round $round: $clock_buffers clock sinks buffered"
+  # The resizer sizes the buffers that it adds from placement estimates of
+  # their new nets, which are routed later and often round an SRAM. In run
+  # 017's base, round 1 put sg13g2_buf_1 fanout buffers on the bank clock
+  # gates' enable nets; routed, they drove 0.15 to 0.23 pF at 0.9 to 1.5 ns
+  # of slew, and setup went from -0.424 to -1.070 ns. The smallest buffers
+  # are therefore kept from this repair (CTE_ECO_DESIGN_DONT_USE).
+  set small {}
+  if {[llength [cte_env CTE_ECO_DESIGN_DONT_USE {}]]} {
+    set small [get_lib_cells $::env(CTE_ECO_DESIGN_DONT_USE)]
+    set_dont_use $small
+  }
   repair_design -slew_margin [cte_env CTE_ECO_SLEW_MARGIN 0] \
     -cap_margin [cte_env CTE_ECO_CAP_MARGIN 0] -verbose
+  if {[llength $small]} {
+    unset_dont_use $small
+  }
   repair_timing -hold -hold_margin [cte_env CTE_ECO_HOLD_MARGIN 0.0] -verbose
   detailed_placement
   check_placement -verbose
