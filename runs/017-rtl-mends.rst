@@ -216,15 +216,198 @@ clock-gate enables, the register port's read data
 (``u_regfile/acknowledge_rdata``) and an integrator product, none of them
 in the geometry unit.
 
+Route stages taken up
+---------------------
+
+The previous session's end stopped both route stages (previous section).
+Their saved databases were kept in the build folders, and a new flow
+target, ``make route-resume CTE_ROUTE_RESUME=N`` (commit 60aaddb), takes a
+stopped route stage up from the database that it saved after repair round
+N (0: as routed, before any repair), places the fill cells as the stage
+does and stamps the stage, so that ``make`` goes on with the route ECO.
+``5_2_route_resumed.txt`` and the repair summary record the resume. A run
+of ``make`` from committed files alone still runs the whole route stage.
+
+* Base (commit 60aaddb, 8 threads): taken up from round 1's database
+  (setup -0.424 ns on 4 endpoints, hold met, 2 slew and 4 capacitance
+  misses) as the route stage's result, with no second round. The route ECO
+  and everything after it then ran as in ``make signoff``.
+* Diesel (commit a894fba, 6 threads): taken up from the database as routed,
+  before any repair. There ``route-resume`` runs the stage's repair rounds
+  left, 1 and 2, in an OpenROAD session of its own
+  (``flow/scripts/route_repair.tcl`` with ``CTE_ROUTE_RESUME``), which
+  loads the database, routes the changed nets again as the route ECO does,
+  and writes ``5_2_route.odb``. Its first round changed the same 4,189
+  cells as the stopped session had.
+
+Base: route ECO
+---------------
+
+From ``5_4_eco_summary.txt`` (flow's constraints, extracted, slow corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Base, run 017
+     - Setup WNS / TNS, endpoints
+     - Hold, slew, capacitance
+     - Routing of the round
+   * - Route stage, round 1 (taken up)
+     - -0.424 / -0.995 ns, 4
+     - met; 2 slew, 4 capacitance
+     -
+   * - After ECO round 1
+     - -1.070 / -5.993 ns, 9
+     - met; none
+     - 4,814 s, 2 antenna rounds
+   * - After ECO round 2
+     - -0.068 / -0.093 ns, 2
+     - met; none
+     - 3,139 s, 1 antenna round
+
+Round 1 made 12 drivers stronger (7 gates of the register port on setup
+paths, at 1.02 to 2.06 ns of slew; two SRAM data outputs, two inverters and
+an ``sg13g2_o21ai_1`` over a limit), gave 7 clock sinks a buffer of their own (0.23 ns
+of slew at slow, all on one gated geometry-unit net), and the resizer's
+slew, capacitance and hold repair added 52 and 35 buffers. Setup then
+fell to -1.070 ns. The worst path, read on ``5_4_eco_1.odb`` with its
+extracted parasitics, runs from ``lanes[0].u_lane/stage_zone[1]`` to the
+enable of a cloned bank clock gate of cylinder 1 at the die's west end, 2.9
+mm away. Four ``sg13g2_buf_1`` that round 1's repair had put on the bank
+gates' enable nets (``fanout94724`` to ``fanout94727``, absent from the
+route stage's database) drove 0.15 to 0.23 pF at 0.9 to 1.5 ns of slew
+once routed; the resizer sizes a new buffer from the placement estimate of
+its net. Round 2 made the two worst of them ``sg13g2_buf_8`` and put a
+``sg13g2_buf_8`` on a ``sg13g2_nor2_2`` at 1.12 ns, which brought setup to
+-0.068 ns. Its stage threshold of 1.0 ns left the other two buffers (0.93
+and 0.62 ns) and the remaining two paths as they were, and its two rounds
+were spent.
+
+The two endpoints left are clock-gate enables too: ``u_regfile/run_start``
+to ``lanes[1].u_lane/u_integrator/u_clock_gate.u_cell_region_14`` (-0.068
+ns) and ``lanes[1].u_lane/u_burn_rate/issue_index[5]`` to
+``lanes[1].u_lane/u_log_exp/u_clock_gate.u_cell_region_2`` (-0.025 ns, in
+the functional mode as signed off).
+
+From this, commit 4d29534 changes the route ECO for the runs after the
+base's: it makes drivers stronger on failing paths from 0.6 ns of slew
+(``CTE_ECO_DRIVER_SLEW``, was 1.0), and keeps ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` from the resizer's slew and capacitance repair in the ECO
+(``CTE_ECO_DESIGN_DONT_USE``). The base's layout above was made before it.
+
+Base: final layout
+------------------
+
+From the finish stage (``6_final_summary.txt``, ``6_clock_report.txt``):
+206,347 cells (3,214,607 um2) and 235,977 fill cells; no detailed-route
+violation, no net over the antenna rules; setup -0.068 / -0.093 ns on 2
+endpoints at slow in the functional mode as signed off, hold met at both
+corners. The clock of the flops spreads 0.755 ns at slow (2.240 to 2.995
+ns) and 0.413 ns at fast; the SRAM clocks lead the flops by 1.253 ns at
+slow and 0.538 ns at fast; the 561 clock gates' pins spread 0.794 ns at
+slow.
+
+.. image:: img/base-route-17.png
+   :alt: Base revision, final layout of run 017: SRAMs orange, integrators dark blue, geometry units light blue, burn-rate units green, wall-heat units yellow-green, result FIFO red
+
+Base: sign-off
+--------------
+
+``make signoff REVISION=base NUM_CORES=8 SIGNOFF_JOBS=6`` on this layout
+(sign-off ran with 6 cores beside the diesel's route stage, then stopped
+for memory, see below): **SIGNOFF FAIL**, 27 checks passed, 3 failed.
+
+* ``slack``: setup -0.068 ns at slow in ``func``, ``u_regfile/run_start``
+  to the enable of ``lanes[1].u_lane/u_integrator/u_clock_gate.u_cell_region_14``;
+  2 of 45,488 endpoints miss, by 0.093 ns in all. The flow's finish read
+  the same figure. Every other item passes: hold +0.146 / +0.095 / +0.037
+  ns at slow / typical / fast in both modes; ``shift`` setup +0.337 ns at
+  slow (recovery of ``rst_n``); recovery and removal in both modes.
+* ``electrical``: capacitance at slow in both modes,
+  ``lanes[0].u_lane/u_geometry_table.u_macro/A_DOUT[2]`` at 64.79 fF
+  against the SRAM's 64 fF. The flow's timer read this pin under the limit
+  after the ECO's second round, and the ECO buffers an SRAM output only
+  when the timer reads it over the limit, with no margin.
+* ``rebuilt``: the committed views under ``views/base`` are still run 013's
+  and differ from this layout's. They are left as they are until a layout
+  of the mended RTL is signed off.
+
+Passed, among the rest: ``drc`` (the kit's main rules, 0 errors), ``lvs``
+(12 of 12), ``antenna``, ``routing`` (0 opens, shorts or rule violations,
+nothing above Metal5), ``gatesim`` (24 of 24, on the final netlist),
+``equiv``, ``clocks`` (clock slew 105 ps at typical against 150 ps; port
+skew 0.135 ns at slow against 0.5 ns; clock spread at the flops 0.755
+ns), ``ir`` (VSS 0.084 %, VDD 0.072 % against 3 %), ``macros``,
+``placement``, ``power`` (45.4 mW), ``bench``, ``mutants`` and
+``coverage``. ``--record`` wrote the base's figures to
+``runs/signoff.csv`` (setup -0.068 ns, hold +0.037 ns, 3,214,610 um2 of
+cells, 11.03 m of wire).
+
+The project's own checks in the same ``make signoff`` run:
+
+* floorplan check of the final layout: fails one line, the west part at
+  65.0 % density against at most 65 % (58.5 % after placement; the route
+  stage's repair and the ECO's buffers added the rest). The lane bands read
+  57.0 % and 57.4 %; SRAMs, pins, layers and scan (22,154 scan flops, 561
+  clock gates) pass;
+* four-state check: PASS;
+* reset skew check: PASS, 460 trials, 0 failed (12 of scenario b's 24 trials
+  and 12 of scenario a's 200 changed an SRAM input at the reset edge);
+* scan shift on the final netlist: SCAN PASS, 8 chains holding all 22,154
+  scan flops (Verilator build 320 s); its fault test, with chain 3 cut, fails chain 3 alone
+  (``make scan-shift-fault`` passes);
+
+``make signoff`` therefore ends with ``make signoff: failed: signoff
+floorplan``.
+
+Diesel: route stage taken up
+----------------------------
+
+From ``5_2_repair_summary.txt`` (flow's constraints, extracted, slow corner
+unless named):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Diesel, run 017
+     - Setup WNS / TNS, endpoints
+     - Hold, electrical
+   * - As routed, read back
+     - -1.120 / -47.795 ns, 171
+     - -0.410 ns slow, -0.296 ns fast (396 endpoints); 2 slew, 47 capacitance
+   * - After repair round 1
+     - -0.083 / -0.260 ns, 5
+     - met; 0 slew, 2 capacitance
+
+Round 1 took 4,189 cells (resized, added or moved) and dropped the wires of
+6,566 nets; routing them and three antenna rounds took the resumed session
+from 22:49 to 01:29. The diesel's setup misses as routed were the bank
+clock gates' enables again (``stage_valid[1]`` of each lane to the cloned
+gates of cylinders 1 to 3, 1.3 to 2.9 mm west of it), and its worst hold
+misses were scan hops (``SCD`` pins), most of them into the SRAM wrappers'
+input flops (``5_2_0_worst_paths.txt``). Round 2 changed 308 cells
+and was stopped in its routing at 02:57, because the machine's available
+memory had fallen to 4 GB with the base's sign-off beside it (the router
+held 14.4 GB, sign-off's processes about 30 GB). Round 1's database
+(``5_2_1_route_repaired.odb``) is kept; the diesel's route ECO, finish,
+views and sign-off have not run.
+
+Checks of the resume, seen to fail
+----------------------------------
+
+``make route-resume REVISION=base CTE_ROUTE_RESUME=7`` stops with ``no
+.../5_2_7_route_repaired.odb`` before it touches the route stage's stamp,
+and ``route_repair.tcl`` with ``CTE_ROUTE_RESUME=abc`` stops with
+``CTE_ROUTE_RESUME must be a round number, not 'abc'``.
+
 What was not run
 ----------------
 
-The session's end stopped both layout runs, the base during its route stage's second repair round and the
-diesel during its route stage's first repair round. Nothing after the route stage ran: the route ECO with
-the renaming of cloned cells (commit 3ea5079), finish, views, the outline
-and pin comparison, sign-off, the floorplan check of the final layouts,
-scan shift and ``make fill``. Gate-level simulation ran on the synthesis
-netlist and on the netlist after the clock tree, through a copy of
-``signoff/cte.toml`` kept outside the repository whose ``files.odb`` names
-``4_cts.odb`` (sign-off ``--only gatesim``: base 24 of 24, diesel 24 of
-24), not on final netlists. No figure of this run is signed off.
+Not run on the mended RTL: the diesel's route stage's second repair round
+(stopped), its route ECO, finish, views, outline and pin comparison,
+sign-off, final-netlist simulation and scan shift; a route ECO of the base
+with the ECO of commit 4d29534; ``make fill`` of either new layout. The
+committed views under ``views/`` are still run 013's. No figure of this
+run is signed off: the base's sign-off failed (above).

@@ -165,14 +165,14 @@ corner in the functional mode unless a record says otherwise.
      - 0 routing violations (flow); base with fill: main rules 0, density TM2.c only
      - diesel west part 64.3 % after the route stage; bands 63.0 %, 63.1 %
    * - 017
-     - d51645f (RTL), 1738a24 (flow)
-     - RTL mends; both revisions from empty build folders: base to its route stage's second repair round, diesel to its first (both stopped)
-     - base -0.424 after route repair round 1 (4 endpoints); diesel -1.120 after detailed routing (flow's figures)
-     - base -0.995, diesel -47.795 (flow's figures)
-     - base met after round 1; diesel -0.410 slow, -0.296 fast before repair (flow's figures)
+     - d51645f (RTL), 1738a24 and 60aaddb (base flow), a894fba (diesel route stage)
+     - RTL mends; both revisions from empty build folders, route stages taken up after a stop (``make route-resume``). Base laid out to the end (route ECO of two rounds) and signed off: SIGNOFF FAIL (``slack``; ``electrical``, one SRAM output at 64.79 fF against 64 fF; ``rebuilt``, views still run 013's); diesel through its route stage's first repair round
+     - base -0.068 signed off (2 endpoints, clock-gate enables); diesel -0.083 after route repair round 1 (flow's figure)
+     - base -0.093 signed off; diesel -0.260 (flow's figure)
+     - base +0.037 fast, signed off; diesel met after round 1 (flow's figure)
      - 0
-     - 0 routing violations after detailed routing (flow), both
-     - utilization at floorplan: base 51.9 %, diesel 56.6 % (check 56 %); diesel bands 61.2 %, 61.4 %, west part 62.2 % after legalization
+     - base 0 (main rules), LVS passes; diesel 0 routing violations (flow)
+     - base final: bands 57.0 %, 57.4 %, west part 65.0 % (check fails at 65 %); diesel utilization at floorplan 56.6 % (check 56 %)
 
 Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``003-operand-selection.rst``, ``004-placement-density.rst``, ``005-placed-timing-met.rst``, ``006-clock-tree.rst``, ``007-first-routing.rst``,

@@ -9,9 +9,9 @@ hardened block in IHP SG13G2 with ten single-port SRAMs, a 117.5 MHz core
 clock and a 50 MHz register port, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed base revision, run 013: SRAMs orange, integrators dark blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-route-13.png)
+![Routed base revision of the mended RTL, run 017 (not signed off): SRAMs orange, integrators dark blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-route-17.png)
 
-![Routed diesel revision, run 013, same colours](runs/img/diesel-route-13.png)
+![Routed diesel revision, run 013 (RTL before the mends), same colours](runs/img/diesel-route-13.png)
 
 ## Status
 
@@ -34,19 +34,27 @@ Release 1.1 (`doc/release-notes.rst`), its layouts (run 013), the views
 under `views/` and every sign-off figure below that names run 013 come from
 the RTL before the mends. They no longer match the RTL, so neither revision
 is signed off on this commit, and those rows are open until new layouts are
-signed off. Run 017 lays both revisions out anew from this RTL with `make
-signoff REVISION=NAME`, each from an empty build folder. When the session's
-runs were stopped (RTL of commit d51645f, flow of commit 1738a24):
-- base: through placement, the clock tree and global routing (setup met
-  after repair at global routing, no overflow), then the route stage:
-  detailed routing with no violation left, and after its first repair
-  round setup -0.424 ns on 4 endpoints with hold met (flow's figures). It
-  was stopped during the stage's second repair round;
-- diesel: through placement, the clock tree and global routing (setup
-  -0.084 ns on 3 endpoints after repair at global routing, no overflow),
-  then detailed routing with no violation left (setup -1.120 ns and hold
-  -0.410 ns before repair). It was stopped during the route stage's first
-  repair round.
+signed off. Run 017 lays both revisions out anew from this RTL (RTL of
+commit d51645f):
+- base: laid out to the end (route stage taken up after its first repair
+  round, route ECO of two rounds, finish, views; flow of commit 60aaddb).
+  `make signoff` gives SIGNOFF FAIL with 27 checks passed and 3 failed:
+  setup -0.068 ns on 2 clock-gate enables at slow in `func`, one SRAM
+  output at 64.79 fF against 64 fF, and the committed views, which are
+  still run 013's. DRC, LVS, antennas, routing, IR drop, clocks, hold at
+  every corner and the gate-level simulation of the final netlist pass.
+  The floorplan check of the final layout fails one line: the west part at
+  65.0 % against at most 65 %.
+  The four-state, reset skew and scan shift checks pass on it.
+- diesel: its route stage was taken up before any repair and its first
+  repair round routed (setup -0.083 ns on 5 endpoints, hold met, flow's
+  figures); the second round was stopped for memory. Route ECO, finish,
+  views and sign-off have not run.
+
+The route ECO was changed after the base's layout (commit 4d29534): it
+now strengthens drivers on failing paths from 0.6 ns of slew and keeps the
+smallest buffers from the resizer's repair, which had put weak buffers on
+the bank clock gates' enables in the base's first ECO round.
 
 The diesel now misses the planned "about 54 %" utilization in the base
 outline: it places at 56.6 % at floorplan, over the floorplan check's 56 %
@@ -69,39 +77,40 @@ mends; the flow of run 013 is commit aad798e.
 | Target (specification) | Measured | Status |
 |---|---|---|
 | 128 cycles per crank step, sustained | 128 in both revisions (bench run `workload`; sign-off `bench`, run 017) | met |
-| Bit-exact against the reference model | bench: base 12 of 12 runs pass, diesel 12 of 12 (15 tests), 0 mismatches (run 017); sign-off `gatesim` on the synthesis netlist and the netlist after the clock tree: base 24 of 24, diesel 24 of 24 (run 017); final netlists not simulated yet | met (RTL, synthesis); final netlists open |
+| Bit-exact against the reference model | bench: base 12 of 12 runs pass, diesel 12 of 12 (15 tests), 0 mismatches (run 017); sign-off `gatesim` on the synthesis netlist and the netlist after the clock tree: base 24 of 24, diesel 24 of 24, and on the base's final netlist 24 of 24 (run 017) | met (RTL, synthesis, base final netlist); diesel final netlist open |
 | Fixed point against floating point over an engine cycle | pressure at every step of the cycle within 1 % (`model/float_check.py`): base worst -0.656 % motored and -0.644 % fired, both at phi 1299, peak pressure -0.133 %, peak temperatures within 0.06 %; diesel pilot-and-main cycle worst -0.712 % at phi 1299, peak pressure -0.160 %, peak temperatures within 0.07 %, each burned fraction within 0.1 % | met |
 | Zone masses moved every sub-step | growing zone within 3.8 % of the exact release at a doubling step (44 % before) | met |
 | First step of a run | within 0.03 % of a run passing the same angle (3.7 % before the priming step) | met |
 | A reset at any moment leaves only complete accesses | reset skew check with the SRAM input flops taking their old or new input at a reset edge: 460 trials and 0 failures in each revision (run 017, `scripts/reset_skew.sh`); the same check failed on the RTL before the mends | met |
 | Mutants: 26 of 30, 14 of 20 in control | run 017: 28 of 30 and 19 of 20 in each revision; the 3 survivors change no port and are listed in `tb/README.rst` | met |
 | Coverage: 90 % of lines and branches | run 017: base 98.30 % lines, 96.72 % branches; diesel 98.26 % and 96.55 % | met |
-| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | run 013, signed off: base setup +0.135 ns in `func` and +0.517 ns in `shift` at slow; diesel +0.223 ns and +0.883 ns. Run 017 (flow's figure): base met after repair at global routing | open (met in run 013) |
-| Hold at every corner | run 013, signed off: met in both modes at every corner (base +0.023 ns, diesel +0.031 ns at fast) | open (met in run 013) |
-| Recovery and removal of the resets | run 013: met in both modes in both revisions | open (met in run 013) |
-| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | run 013, `clocks` passes in both: base clock slew 143 ps, spread 1.26 ns at the flops (slow, routed), SRAM lead 1.22 ns; diesel clock slew 122 ps, spread 0.67 ns, SRAM lead 1.21 ns. Run 017 base after the tree: spread 0.403 ns at the flops, SRAM lead 1.095 ns (slow, placement estimate) | open (met in run 013) |
-| About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | run 017: base 155,996 cells synthesized, 205,301 at global routing; run 013: 202,360 in the final layout | met |
+| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | run 017, sign-off of the base's final layout: setup -0.068 ns in `func` (2 of 45,488 endpoints, clock-gate enables) and +0.337 ns in `shift` at slow; diesel not laid out to the end. Run 013 (old RTL), signed off: base +0.135 ns, diesel +0.223 ns | missed (base, by 0.068 ns); diesel open |
+| Hold at every corner | run 017, base's sign-off: met in both modes at every corner (+0.146, +0.095 and +0.037 ns at slow, typical and fast). Run 013: base +0.023 ns, diesel +0.031 ns at fast | met (base); diesel open |
+| Recovery and removal of the resets | run 017, base's sign-off: met in both modes (worst: `shift` recovery of `rst_n` +0.337 ns at slow). Run 013: met in both revisions | met (base); diesel open |
+| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | run 017, base's sign-off: `clocks` passes, clock slew 105 ps at typical, spread 0.755 ns at the flops (slow, routed), port skew 0.135 ns; SRAM clocks lead the flops by 1.253 ns at slow (flow's clock report). Run 013: diesel clock slew 122 ps, spread 0.67 ns | met (base); diesel open |
+| About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | run 017: base 155,996 cells synthesized, 206,347 in the final layout; run 013: 202,360 | met |
 | Die at most 6,443,300 um2, both revisions | 4,721.76 x 1,364.58 um, 6,443,219 um2, fixed in the flow | met |
 | Outline about 3.5:1 at 50 % utilization | core 4,701.6 x 1,341.9 um; base 51.9 % at floorplan (run 017) | met |
 | Diesel near 54 % in the base outline | 56.6 % at floorplan (run 017; 55.6 % before the mends), over the floorplan check's 56 % | missed |
-| Ten SRAMs in three rows, pins facing the bands | placed and checked in both (run 017 floorplan check); sign-off `macros` passes (run 013) | met (placement); sign-off open |
+| Ten SRAMs in three rows, pins facing the bands | placed and checked in both (run 017 floorplan check); sign-off `macros` passes on the base's final layout (run 017) | met (base); diesel sign-off open |
 | Pins: inputs north, results south, register port and scan west; one pin placement for both revisions | sides placed and checked in both (run 017 floorplan check); the diesel's 237 pins equal the base's in run 013 (sign-off `frozen` and `doc/outline_pins.rst`) | open (met in run 013) |
-| Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | run 013, both revisions: these layers, sign-off `routing` passes | open (met in run 013) |
-| Band density at most about 65 % | run 017 after placement: base lane bands 52.4 % and 52.7 %, west part 58.5 %; diesel 61.1 %, 61.0 % and 61.9 %. Final layouts of run 013: base 63.9 % west, diesel 70.0 % west | open (run 013's diesel missed it) |
+| Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | run 017, base: these layers, sign-off `routing` passes (0 opens, shorts or rule violations). Run 013: both revisions | met (base); diesel open |
+| Band density at most about 65 % | run 017, base's final layout: lane bands 57.0 % and 57.4 %, west part 65.0 %, which fails the floorplan check's 65 % (58.5 % after placement); diesel after placement 61.1 %, 61.0 % and 61.9 %. Run 013's diesel: 70.0 % west | missed (base west part, at the limit); diesel open |
 | Scan chains shift | 8 chains, every flop, shift on the final netlists of run 013 (`scripts/scan_shift.sh`, SCAN PASS); the check fails on a cut chain (`make scan-shift-fault`) | open (met in run 013) |
-| Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | run 013: base 0.13 %, diesel 0.10 % | open (met in run 013) |
-| Antennas | sign-off `antenna` passes (run 013, both) | open (met in run 013) |
-| Slew and capacitance limits | run 013, signed off: none over in either revision (`electrical`) | open (met in run 013) |
-| DRC and LVS | run 013, both: 0 DRC errors on the kit's main rules, LVS passes; the kit's density rules fail without fill (run 015) and, with `make fill`, fail only TM2.c on the base (run 016, a copy of sign-off's configuration; not signed off); extra rules not judged | open (main rules met in run 013); density and extra rules open |
-| Sign-off (`signoff run signoff/cte.toml`) | run 013's layouts on the tree of ead4498: base SIGNOFF PASS and diesel SIGNOFF PASS, both with `--release`; not run on the current RTL | open |
+| Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | run 017, base: VSS 0.084 %, VDD 0.072 %. Run 013: diesel 0.10 % | met (base); diesel open |
+| Antennas | sign-off `antenna` passes (run 017, base; run 013, both) | met (base); diesel open |
+| Slew and capacitance limits | run 017, base's sign-off: one SRAM output over, `lanes[0].u_lane/u_geometry_table.u_macro/A_DOUT[2]` at 64.79 fF against 64 fF at slow; no slew over. Run 013: none over in either revision | missed (base, one pin); diesel open |
+| DRC and LVS | run 017, base: 0 DRC errors on the kit's main rules, LVS passes (sign-off `drc`, `lvs`). Run 013, both: the same; the kit's density rules fail without fill (run 015) and, with `make fill`, fail only TM2.c on the base (run 016, a copy of sign-off's configuration; not signed off); extra rules not judged | main rules met (base); diesel open; density and extra rules open |
+| Sign-off (`signoff run signoff/cte.toml`) | run 017, base's final layout: SIGNOFF FAIL, 27 passed, failed `slack`, `electrical` and `rebuilt` (committed views still run 013's); diesel not run. Run 013's layouts (old RTL): both SIGNOFF PASS with `--release` | open |
 | Hand-off views | both revisions from run 013 under `views/`, of the RTL before the mends; every check of `make views` passed in both with the scripts of ead4498 (run 014) | open |
 
 Run 013's sign-off figures come from its layouts, signed off again in run
 014 on the tree of commit ead4498 with `--release` (base SIGNOFF PASS, 31
 passed; diesel SIGNOFF PASS, 32 passed), with the flow of aad798e. `make
 signoff REVISION=base` from a clean checkout later made the same base
-layout and passed (run 015). `runs/signoff.csv` holds run 013's recorded
-figures. `signoff/pending` is empty.
+layout and passed (run 015). `runs/signoff.csv` holds the base's figures
+from run 017's sign-off (which failed) and the diesel's from run 013.
+`signoff/pending` is empty.
 
 Closed: specification, interface and review tables for both revisions
 (`doc/`), reference model and bench cases for both, RTL of every unit at
@@ -113,11 +122,22 @@ function checks of both revisions; releases 1.0 and 1.1 (RTL before the
 mends).
 
 Open:
-- New layouts of both revisions from the mended RTL (run 017), through the
-  route ECO, finish, views and sign-off, then `make signoff` for both, the
-  committed views, `doc/outline_pins.rst` and a release. Until then the
-  layouts, views and release are 1.1's, of the old RTL.
-- Gate-level simulation of the final netlists of the new layouts.
+- The base's layout of the mended RTL (run 017) misses sign-off by setup
+  -0.068 ns on 2 clock-gate enables and one SRAM output at 64.79 fF over
+  64 fF. It needs a route ECO with the ECO of commit 4d29534 (which `make`
+  reruns from the route stage's result), then sign-off again and its views
+  committed. The ECO buffers an SRAM output only when the flow's timer
+  reads it over the limit, with no margin, and the flow's timer read this
+  one under it.
+- The diesel's layout of the mended RTL: route ECO (from its first repair
+  round's database, `make route-resume CTE_ROUTE_RESUME=1
+  CTE_ROUTE_RESUME_REPAIR=0`), finish, views, sign-off, gate-level
+  simulation of its final netlist, and `doc/outline_pins.rst`. Then a
+  release of both. Until then the views and release are 1.1's, of the old
+  RTL.
+- The base's west part reads 65.0 % in its final layout against the
+  floorplan check's 65 % (58.5 % after placement; the route stage's repair
+  and the route ECO add the rest), run 017.
 - The diesel's utilization at floorplan, 56.6 % against the planned about
   54 % (floorplan check 56 %), run 017.
 - The diesel's west part density in its final layout: 70.0 % in run 013,
@@ -126,8 +146,9 @@ Open:
   61.9 % after placement in run 017.
 - The route ECO renames cells and nets that the resizer cloned into the top
   module under a hierarchical name (commit 3ea5079), so that the extracted
-  parasitics keep their wires; no route ECO has run with it yet. The route
-  stage's own repair still judges without those wires.
+  parasitics keep their wires. The base's route ECO of run 017 ran it and
+  found no such clone; it has not met one yet (run 016's diesel had four).
+  The route stage's own repair still judges without those wires.
 - In run 016's diesel route ECO, the flow's setup figure got worse after its
   first round; the paths that sign-off's functional mode failed there ran
   from `u_regfile/table_req[9]` to three clock-gate enables.
@@ -205,9 +226,15 @@ diesel's route ECO moves its pins to), `make fill REVISION=NAME` (metal
 fill of the final layout, written to `6_final_fill.gds`; about 33 minutes on
 one core and 10.7 GB, run 016; sign-off does not read it yet) and `make
 fill-fault` (the merge of the fill stops on a fill file that is the layout
-itself), and
+itself), `make route-resume REVISION=NAME CTE_ROUTE_RESUME=N` (takes up
+a route stage that was stopped in its repair rounds from the database that
+it saved after round N, 0 for the one before any repair: the rounds left
+run in a session of their own, or none with `CTE_ROUTE_RESUME_REPAIR=0`;
+the stage is then stamped as done, so that `make` goes on with the route
+ECO; run 017) and
 `make signoff`, which rebuilds the revision to GDS, builds its views, runs
-`signoff` in full and the project's own checks (outside CI). In run 009,
+`signoff` in full and the project's own checks (outside CI;
+`SIGNOFF_JOBS` sets sign-off's cores, 8 by default). In run 009,
 `make finish REVISION=base NUM_CORES=8` rebuilt the base revision from an
 empty `build/flow` in about 4 h 32 min (3 h 32 min of it in detailed
 routing, its antenna rounds and the routed repair), beside a diesel build
