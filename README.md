@@ -124,9 +124,11 @@ mends).
 Open:
 - The base's layout of the mended RTL (run 017) misses sign-off by setup
   -0.068 ns on 2 clock-gate enables and one SRAM output at 64.79 fF over
-  64 fF. It needs a route ECO with the ECO of commit 4d29534 (which `make`
-  reruns from the route stage's result), then sign-off again and its views
-  committed. The ECO buffers an SRAM output only when the flow's timer
+  64 fF. It needs a route ECO with the ECO of commit 4d29534, then sign-off
+  again and its views committed. Since commit a894fba changed the route
+  stage's script, `make` would now route the base again from global
+  routing; `make route-resume CTE_ROUTE_RESUME=1 CTE_ROUTE_RESUME_REPAIR=0`
+  takes the stage up from the same round-1 database instead. The ECO buffers an SRAM output only when the flow's timer
   reads it over the limit, with no margin, and the flow's timer read this
   one under it.
 - The diesel's layout of the mended RTL: route ECO (from its first repair
