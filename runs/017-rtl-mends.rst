@@ -328,7 +328,13 @@ for memory, see below): **SIGNOFF FAIL**, 27 checks passed, 3 failed.
   ``lanes[0].u_lane/u_geometry_table.u_macro/A_DOUT[2]`` at 64.79 fF
   against the SRAM's 64 fF. The flow's timer read this pin under the limit
   after the ECO's second round, and the ECO buffers an SRAM output only
-  when the timer reads it over the limit, with no margin.
+  when the timer reads it over the limit, with no margin. A probe on
+  ``6_final.odb`` with the finish's parasitics and ``6_final.sdc``
+  (``report_check_types -max_capacitance``) reads the pin over its limit by
+  less than 0.005 pF. A second probe that set a tighter limit on the SRAM
+  outputs with ``sta::set_pin_capacitance_limit`` printed nothing after
+  setting 640 limits, not even its next report, so that way of giving the
+  ECO a margin is not used.
 * ``rebuilt``: the committed views under ``views/base`` are still run 013's
   and differ from this layout's. They are left as they are until a layout
   of the mended RTL is signed off.
