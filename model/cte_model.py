@@ -475,9 +475,9 @@ class CteModel:
             inv_v = inv_base + ((inv_slope * fr9) >> 5)
             inv_v18 = inv_v >> 6
             inv_v18 = U18_MAX if inv_v18 > U18_MAX else 0 if inv_v18 < 0 else inv_v18
-            dv_next = geometry[row_next][2]
-            dv = dv_word + (((dv_next - dv_word) * fr9) >> 9)
-            dv18 = dv >> 6
+            dv_row = dv_word >> 6
+            dv_next = geometry[row_next][2] >> 6
+            dv18 = dv_row + (((dv_next - dv_row) * fr9) >> 9)
             if negative:
                 dv18 = -dv18
             dv18 = S18_MAX if dv18 > S18_MAX else S18_MIN if dv18 < S18_MIN else dv18

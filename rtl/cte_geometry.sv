@@ -47,24 +47,25 @@ module cte_geometry (
   logic [8:0]          row_fraction;
   logic                row_negative;
   logic [8:0]          held_fraction;
-  logic                next_claim;
   logic                held_negative;
 
-  logic signed [23:0]  volume_word;
-  logic signed [24:0]  volume_base;
+  logic                row_claim;
+  logic signed [17:0]  next_step;
   logic [8:0]          volume_fraction;
   logic                volume_negative;
-  logic signed [24:0]  volume_difference;
-  logic [1:0][33:0]    volume_rows;
-  logic [1:0][33:0]    volume_product;
+  logic signed [18:0]  volume_difference;
+  logic signed [18:0]  volume_base;
+  logic signed [18:0]  product_factor;
+  logic [30:0]         product_addend;
+  logic [1:0][30:0]    product_rows;
+  logic [1:0][21:0]    product;
+  logic                product_carry;
+  logic [9:0]          low_sum;
   logic                product_negative;
-  logic signed [33:0]  volume_sum;
+  logic signed [30:0]  product_sum;
   logic signed [18:0]  volume_scaled;
   logic signed [18:0]  volume_signed;
   logic signed [17:0]  volume_step_early;
-  logic [1:0][30:0]    interpolation;
-  logic [1:0][30:0]    interpolation_rows;
-  logic signed [30:0]  inverse_sum;
   logic [17:0]         inverse_early;
   logic [17:0]         inverse_first;
   logic [17:0]         inverse_held;
@@ -129,15 +130,15 @@ module cte_geometry (
     end
   end
 
-  // Read the table row, then the next row in the free cycle. Row 0 follows row 511, because dV is
-  // zero at 0 and at 180 degrees.
+  // Read row next in the slot's unburned cycle and the slot's row in its burned cycle. Row 0 follows
+  // row 511, because dV is zero at 0 and at 180 degrees.
   assign table_enable = unburned_stage[4] | unburned_stage[5];
-  assign table_addr = next_claim ? row + 9'd1 : row;
+  assign table_addr = row_claim ? row : row + 9'd1;
 
-  // Copy the enable and the next-row select without reset, to steer the address
+  // Copy the enable and the row select without reset, to steer the address
   always_ff @(posedge clk) begin
     table_claim <= unburned_stage[3] | unburned_stage[4];
-    next_claim <= unburned_stage[4];
+    row_claim <= unburned_stage[4];
   end
 
   always_ff @(posedge gated_clk) begin
@@ -151,74 +152,69 @@ module cte_geometry (
     table_word <= table_rdata;
   end
 
-  // Start the inverse volume interpolation in carry-save form
-  cte_carry_save #(
-    .MULTIPLICAND_BITS(16),
-    .MULTIPLIER_BITS(10),
-    .PRODUCT_BITS(31)
-  ) u_interpolation (
-    .wide_factor($signed(table_word[39:24])),
-    .narrow_factor($signed({1'b0, held_fraction})),
-    .addend({2'b00, table_word[63:40], 5'd0}),
-    .sum(interpolation_rows[0]),
-    .carry(interpolation_rows[1])
-  );
-
-  // Keep the row's volume step with its fraction and sign. On the falling half the base is lowered by 64,
-  // which takes 2^15 off the product sum, so that inverting the shifted sum negates the volume step.
+  // Keep the next row's volume step at the step's resolution (dV_word >> 6), with the slot's fraction
+  // and sign
   always_ff @(posedge gated_clk) begin
     if (unburned_stage[7]) begin
-      interpolation <= interpolation_rows;
-      volume_word <= $signed(table_word[23:0]);
-      volume_base <= held_negative ? 25'($signed(table_word[23:0])) - 25'sd64 : 25'($signed(table_word[23:0]));
+      next_step <= $signed(table_word[23:6]);
       volume_fraction <= held_fraction;
       volume_negative <= held_negative;
     end
   end
 
-  // Take the change of the volume step over the row from the next row's word
+  // Take the change of the volume step over the row when the row's word arrives in stage 8. This
+  // register and the product registers below load in every cycle, since only the stage after their
+  // load reads them.
   always_ff @(posedge gated_clk) begin
-    if (unburned_stage[8]) begin
-      volume_difference <= 25'($signed(table_word[23:0])) - 25'(volume_word);
-    end
+    volume_difference <= 19'(next_step) - 19'($signed(table_word[23:6]));
   end
 
-  // Finish the inverse volume interpolation, whose addend carries the row base
-  assign inverse_sum = $signed(interpolation[0] + interpolation[1]);
+  // One carry-save product serves both interpolations: the inverse volume from the row's word in
+  // stage 8, and the volume step in stage 9, counted back from the next row as
+  // next * 512 + difference * (fr9 - 512), which equals row * 512 + difference * fr9. Its
+  // multiplier is the fraction with the sign bit set. On the falling half the base is lowered by
+  // one, which takes 512 off the product sum, so that inverting the shifted sum negates the step.
+  assign volume_base = 19'(next_step) - 19'(volume_negative);
+  assign product_factor = unburned_stage[9] ? volume_difference : 19'($signed(table_word[39:24]));
+  assign product_addend = unburned_stage[9] ? {{3{volume_base[18]}}, volume_base, 9'd0} : {2'd0, table_word[63:40], 5'd0};
 
-  always_comb begin
-    if (inverse_sum < 31'sd0) begin
-      inverse_early = 18'd0;
-    end else if (inverse_sum[30:11] > 20'd262143) begin
-      inverse_early = 18'h3FFFF;
-    end else begin
-      inverse_early = inverse_sum[28:11];
-    end
-  end
-
-  // Start the volume step interpolation in carry-save form
   cte_carry_save #(
-    .MULTIPLICAND_BITS(25),
+    .MULTIPLICAND_BITS(19),
     .MULTIPLIER_BITS(10),
-    .PRODUCT_BITS(34)
-  ) u_volume_interpolation (
-    .wide_factor(volume_difference),
-    .narrow_factor($signed({1'b0, volume_fraction})),
-    .addend({volume_base, 9'd0}),
-    .sum(volume_rows[0]),
-    .carry(volume_rows[1])
+    .PRODUCT_BITS(31)
+  ) u_interpolation (
+    .wide_factor(product_factor),
+    .narrow_factor($signed({unburned_stage[9], volume_fraction})),
+    .addend(product_addend),
+    .sum(product_rows[0]),
+    .carry(product_rows[1])
   );
 
+  // Add the low nine bits of the pair at once, and keep only their carry with the upper bits
+  assign low_sum = 10'(product_rows[0][8:0]) + 10'(product_rows[1][8:0]);
+
   always_ff @(posedge gated_clk) begin
-    if (unburned_stage[9]) begin
-      volume_product <= volume_rows;
-      product_negative <= volume_negative;
+    product[0] <= product_rows[0][30:9];
+    product[1] <= product_rows[1][30:9];
+    product_carry <= low_sum[9];
+    product_negative <= volume_negative;
+  end
+
+  // Finish the product: the inverse volume in stage 9, whose addend carries the row base, and the
+  // volume step in stage 10 with the sign of the half revolution
+  assign product_sum = $signed({product[0] + product[1] + 22'(product_carry), 9'd0});
+
+  always_comb begin
+    if (product_sum < 31'sd0) begin
+      inverse_early = 18'd0;
+    end else if (product_sum[30:11] > 20'd262143) begin
+      inverse_early = 18'h3FFFF;
+    end else begin
+      inverse_early = product_sum[28:11];
     end
   end
 
-  // Finish the volume step and apply the sign of the half revolution
-  assign volume_sum = $signed(volume_product[0] + volume_product[1]);
-  assign volume_scaled = 19'(volume_sum >>> 15);
+  assign volume_scaled = 19'(product_sum >>> 9);
   assign volume_signed = product_negative ? ~volume_scaled : volume_scaled;
   assign volume_step_early = (volume_signed > 19'sd131071) ? 18'sd131071 : 18'(volume_signed);
 
