@@ -11,7 +11,7 @@ PLACED_DB = build/flow/results/ihp-sg13g2/cte/$(REVISION)/3_3_place_gp.odb
 
 include flow/flow.mk
 
-.PHONY: cte-run placed-timing ci cases model-check bench xcheck function function-revisions early check-floorplan-fault signoff-function \
+.PHONY: cte-run placed-timing ci cases model-check geometry-check geometry-check-fault bench xcheck function function-revisions early check-floorplan-fault signoff-function \
   scan-shift scan-shift-fault reset-skew signoff
 
 # Bench cases from the reference model
@@ -20,6 +20,14 @@ cases:
 
 model-check:
 	python3 model/float_check.py
+
+# The geometry unit alone against the specification's interpolation, and the
+# same check on a faulty copy, which must fail
+geometry-check:
+	scripts/geometry_check.sh
+
+geometry-check-fault:
+	GEOMETRY_FAULT=1 scripts/geometry_check.sh
 
 # Bench on the RTL outside signoff, for quick work
 bench:
@@ -94,4 +102,4 @@ function-revisions:
 	echo "make function-revisions: both revisions passed"
 
 # Everything that CI runs, in order
-ci: model-check xcheck reset-skew function-revisions place early check-floorplan-fault
+ci: model-check geometry-check geometry-check-fault xcheck reset-skew function-revisions place early check-floorplan-fault

@@ -510,19 +510,21 @@ units and folded about bottom dead centre::
     invV   = invV_base[row] + ((invV_slope[row] * fr9) >> 5)
                                                           (LSB 2^-29)
     invV18 = usat(invV >> 6, 18)
-    dV     = dV_word[row] + (((dV_word[next] - dV_word[row]) * fr9) >> 9)
-                                                          (LSB 2^-27)
-    dV     = dV >> 6
+    wr     = dV_word[row] >> 6
+    wn     = dV_word[next] >> 6                           (LSB 2^-21)
+    dV     = wr + (((wn - wr) * fr9) >> 9)
     if neg: dV = -dV
     dV18   = ssat(dV, 18)
 
 The geometry word has no free bits, so the geometry unit reads the table
-twice for each slot, the slot's row in the unburned cycle and row *next* in
+twice for each slot, row *next* in the unburned cycle and the slot's row in
 the burned cycle. The row after 511 is row 0. The volume derivative is zero at
 0 and at 180 degrees, so the ``dV_word`` of row 0 also serves as the end
-point of row 511 and must be zero. *invV* is interpolated from the first
-word, and *dV* one cycle later from both words, with a 25 by 9 product in
-carry-save form followed by the add. *dV18* reaches the integrator in the
+point of row 511 and must be zero. One 19 by 10 product in carry-save form
+serves both interpolations on alternate cycles: *invV* from the row's word,
+and *dV* one cycle later, counted back from the next row as
+wn * 512 + (wn - wr) * (fr9 - 512), which equals wr * 512 + (wn - wr) * fr9.
+The add follows in the next cycle. *dV18* reaches the integrator in the
 cycle of its *b3* product.
 
 An active cylinder reads its live words (*w* = 0) from both state memories,
@@ -1109,12 +1111,12 @@ Area by unit
      - 17,000
      - lane band
    * - Geometry unit
-     - 0.85
-     - 20,500
-     - 215
-     - 14,000
-     - 6,000
-     - 40,500
+     - 0.40
+     - 9,500
+     - 100
+     - 6,500
+     - 5,500
+     - 21,500
      - lane band
    * - Log/exp engine
      - 1.08
@@ -1157,12 +1159,12 @@ Area by unit
      - 159,000
      - open centre
    * - **Lane total**
-     - **12.27**
-     - **294,500**
-     - **6,521**
-     - **418,000**
-     - **78,000**
-     - **790,500**
+     - **11.82**
+     - **283,500**
+     - **6,406**
+     - **410,500**
+     - **77,500**
+     - **771,500**
      -
    * - Step sequencer (block)
      - 0
@@ -1197,12 +1199,12 @@ Area by unit
      - 5,000
      - south free span
    * - **Block total (two lanes)**
-     - **24.54**
-     - **589,000**
-     - **15,099**
-     - **967,000**
-     - **196,000**
-     - **1,752,000**
+     - **23.64**
+     - **567,000**
+     - **14,869**
+     - **952,000**
+     - **195,000**
+     - **1,714,000**
      -
 
 The rows are built as follows:
@@ -1215,11 +1217,11 @@ The rows are built as follows:
   of 32 bits), slot control along the pipeline (136) and the per-step and
   geometry operands carried to their stages (248).
 * Property unit. A 16 by 12 interpolation product.
-* Geometry unit. A 16 by 9 product for *invV* and a 25 by 9 product for
-  *dV*. The *dV* path holds 153 flops: the row's ``dV_word``, its base,
-  the difference to the next row, the fraction and sign, and the 34-bit
-  carry-save pair. The other logic includes the constant product by 4660,
-  the angle folding and the adders of the *dV* path.
+* Geometry unit. One 19 by 9 product, shared by *invV* and *dV* on
+  alternate cycles. The *dV* path adds 38 flops (the next row's step and
+  the difference to it). The other logic includes the constant product by
+  4660, the angle folding, the product's input multiplexers and the
+  adders of the *dV* path.
 * Log/exp engine. An 18 by 16 and an 18 by 10 interpolation product, the
   leading-one detector and the two shifters.
 * Burn-rate unit. One 24 by 18 product, shared over the cylinder's window by
@@ -1246,7 +1248,7 @@ The rows are built as follows:
   low-half holding register and the read-data holding register.
 * Result FIFO. Sixteen entries of 64 bits with the read multiplexer.
 
-At this estimate the block needs about 1.75 mm2 of standard cells and about
+At this estimate the block needs about 1.71 mm2 of standard cells and about
 51,000 to 70,000 cells. The ceiling was 64,000 cells at the time, twice the
 first estimate. It is now 300,000 cells, twice the size corrected at RTL
 freeze.
@@ -1282,16 +1284,16 @@ and in an outline of the same aspect near 50% utilization (3,924 by
      - 19%
    * - Lane 0 band (1,569 x 139 um)
      - lane 0 integrator, property and geometry units
-     - 392,500
+     - 373,500
      - 218,600
-     - 180%
-     - 82%
+     - 171%
+     - 78%
    * - Lane 1 band (1,569 x 139 um)
      - lane 1 integrator, property and geometry units
-     - 392,500
+     - 373,500
      - 218,600
-     - 180%
-     - 82%
+     - 171%
+     - 78%
    * - Open centre (1,201 x 407 um, with the strips beside the log/exp
        tables)
      - per-step units, parameters and per-step values of both lanes,
@@ -1308,10 +1310,10 @@ and in an outline of the same aspect near 50% utilization (3,924 by
      - 2%
    * - Whole core
      -
-     - 1,752,000
+     - 1,714,000
      - 1,199,600
-     - 146%
-     - 51%
+     - 143%
+     - 50%
 
 At this estimate the example outline does not hold, and even in an outline
 near 50% the lane bands stay above the 65% local density that the

@@ -25,12 +25,16 @@ CTE_ECO_ANTENNA_ROUNDS = 4
 # 0.19 ns at slow keeps a pin under 135 ps at typical.
 CTE_ECO_CLOCK_SLEW = 0.19
 CTE_ECO_CLOCK_BUFFER = sg13g2_buf_4
+# An SRAM output whose net passes CTE_ECO_MACRO_CAP (pF) gets a CTE_ECO_BUFFER
+# beside its pin. The limit is 0.064 pF; run 017's base read 0.0648 pF at
+# two of its 640 SRAM outputs after its last ECO round, and 11 over 0.056.
+CTE_ECO_MACRO_CAP = 0.056
 # CTE_ECO_PIN_MAP (flow.mk) names the pin map that a revision takes, empty
 # for the base.
 # Buffers that the resizer's slew and capacitance repair may not add
 # (route_eco.tcl): it sizes them from placement estimates
 CTE_ECO_DESIGN_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 CTE_ECO_SETTINGS = $(foreach name,ROUNDS SETUP_MARGIN DRIVER_SLEW BUFFER SLEW_MARGIN CAP_MARGIN HOLD_MARGIN \
-  ANTENNA_ROUNDS CLOCK_SLEW CLOCK_BUFFER PIN_MAP,CTE_ECO_$(name)=$(CTE_ECO_$(name))) \
+  ANTENNA_ROUNDS CLOCK_SLEW CLOCK_BUFFER MACRO_CAP PIN_MAP,CTE_ECO_$(name)=$(CTE_ECO_$(name))) \
   CTE_ECO_DESIGN_DONT_USE="$(CTE_ECO_DESIGN_DONT_USE)"
 

@@ -1716,10 +1716,9 @@ module cte_tb;
       position = (q * 4660) >> 8;
       row = position >> 9;
       fraction = position % 512;
-      dv = longint'(signed'(table_image[(4 + 5 * lane) * 1024 + row][23:0]));
-      dv_next = longint'(signed'(table_image[(4 + 5 * lane) * 1024 + (row + 1) % 512][23:0]));
+      dv = longint'(signed'(table_image[(4 + 5 * lane) * 1024 + row][23:0])) >>> 6;
+      dv_next = longint'(signed'(table_image[(4 + 5 * lane) * 1024 + (row + 1) % 512][23:0])) >>> 6;
       dv = dv + (((dv_next - dv) * fraction) >>> 9);
-      dv = dv >>> 6;
       if (negative)
         dv = -dv;
       if (dv > 131071)

@@ -363,9 +363,47 @@ proc cte_eco_electrical_pins {} {
   return [lsort -unique $pins]
 }
 
+# SRAM output pins whose net's capacitance at any corner passes limit (pF),
+# as the timer reads it on the extracted wires, with that capacitance. The
+# SRAMs' limit is 0.064 pF, and sign-off's extraction read run 017's base
+# 0.7 fF over the flow's at one such pin, so the route ECO buffers them from
+# a margin below that limit (CTE_ECO_MACRO_CAP).
+proc cte_eco_macro_loads {limit} {
+  set loads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [[$iterm getNet] getName]
+      sta::redirect_string_begin
+      report_net -digits 4 $net
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "cte_eco_macro_loads: no total capacitance for net $net in: $text"
+      }
+      if {$high eq ""} {
+        set high $low
+      }
+      if {$high > $limit} {
+        set pin [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+        if {[llength $pin] != 1} {
+          error "cte_eco_macro_loads: net $net has [llength $pin] drivers"
+        }
+        lappend loads [get_full_name $pin] $high
+      }
+    }
+  }
+  return $loads
+}
+
 # Stronger drivers, decided on the extracted wires: each output pin on a
 # path under the setup margin whose slow-corner slew passes slew_limit (ns),
-# and the driver of each net with a pin over the slew or capacitance limit.
+# the driver of each net with a pin over the slew or capacitance limit, and
+# each SRAM output whose load passes CTE_ECO_MACRO_CAP.
 # A buffer or inverter takes twice its size, at least the buffer's size and
 # at most 16; any other driver gets the buffer beside its output pin,
 # driving the whole net. Returns the number of drivers changed.
@@ -393,6 +431,11 @@ proc cte_eco_strengthen {margin slew_limit buffer_cell} {
       if {[sta::sta_to_db_pin $driver] ne "NULL" && ![dict exists $drivers [get_full_name $driver]]} {
         dict set drivers [get_full_name $driver] "over the limit at $name"
       }
+    }
+  }
+  foreach {name load} [cte_eco_macro_loads [cte_env CTE_ECO_MACRO_CAP 0.064]] {
+    if {![dict exists $drivers $name]} {
+      dict set drivers $name [format "macro output driving %.4f pF" $load]
     }
   }
   # Larger buffers and inverters first. replace_cell leaves the parasitics
