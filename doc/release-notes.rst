@@ -42,9 +42,11 @@ These changes are on the main line and are in no release yet.
   module under a hierarchical name, so that the extracted parasitics keep
   their wires (commit 3ea5079). It reruns the route ECO of both revisions.
 * The geometry unit interpolates the volume derivative *dV* inside its table
-  row, as it does the reciprocal volume. It reads the geometry table twice
-  for each slot, the row and then the next row, and row 0's ``dV_word``
-  must be zero, because it also ends row 511. The model, the table
+  row, as it does the reciprocal volume, at the step's resolution:
+  dV = wr + (((wn - wr) * fr9) >> 9) with w = ``dV_word`` >> 6. It reads the
+  geometry table twice for each slot, the next row and then the row, and
+  one 19 by 10 product serves both interpolations on alternate cycles. Row
+  0's ``dV_word`` must be zero, because it also ends row 511. The model, the table
   generator, the cases and the RTL of both revisions change with it, so
   release 1.1's netlists and layouts no longer match the RTL. The
   floating-point check holds the pressure within 1 % at every step of the
@@ -62,10 +64,11 @@ These changes are on the main line and are in no release yet.
   SRAM input take its old or its new input at a reset edge, bit by bit.
 * CI runs the function checks (lock, design, bench, mutants, coverage) of
   the diesel revision as well, in its own sign-off configuration.
-* With these changes the diesel places at 56.6 % utilization at floorplan
-  in the base outline, over the floorplan check's 56 % for the planned
-  "about 54 %" (run 017). ``CTE_CHECK_KEEP_GOING=1`` lets its layout go on
-  past that check, and ``make signoff REVISION=diesel`` fails on it.
+* With these changes the diesel reads 55.85 % utilization at floorplan in
+  the base outline, under the floorplan check's 56 % for the planned "about
+  54 %", and the base 51.08 % (run 018). A first form of the interpolation,
+  with a product of its own for *dV*, had taken the diesel to 56.6 %
+  (run 017).
 
 Release 1.1
 ===========
