@@ -59,9 +59,10 @@ CTE_GRT_INPUTS = $(CTE_ROOT)/flow/routing.mk $(addprefix $(CTE_ROOT)/flow/script
   global_route_repair.tcl congestion_image.tcl)
 CTE_ROUTE_INPUTS = $(CTE_ROOT)/flow/detail_route.mk \
   $(addprefix $(CTE_ROOT)/flow/scripts/,route_repair.tcl extract_corners.tcl cte_pnr.tcl cte_util.tcl)
-# The diesel revision takes the base revision's pins in its route ECO
+# Both revisions take the committed pins of release 1.1's base in their
+# route ECO, so that a new layout shows the chip the pins it already has
 CTE_PIN_MAP = $(CTE_ROOT)/flow/constraints/pin_map.tcl
-CTE_ECO_PIN_MAP = $(if $(filter diesel,$(REVISION)),$(CTE_PIN_MAP))
+CTE_ECO_PIN_MAP = $(CTE_PIN_MAP)
 CTE_ECO_INPUTS = $(CTE_ROOT)/flow/route_eco.mk $(CTE_ECO_PIN_MAP) \
   $(addprefix $(CTE_ROOT)/flow/scripts/,route_eco.tcl extract_corners.tcl cte_pnr.tcl cte_util.tcl) \
   $(addprefix $(CTE_ROOT)/flow/constraints/,cte_common.sdc cte_shift.sdc)

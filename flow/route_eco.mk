@@ -29,8 +29,7 @@ CTE_ECO_CLOCK_BUFFER = sg13g2_buf_4
 # beside its pin. The limit is 0.064 pF; run 017's base read 0.0648 pF at
 # two of its 640 SRAM outputs after its last ECO round, and 11 over 0.056.
 CTE_ECO_MACRO_CAP = 0.056
-# CTE_ECO_PIN_MAP (flow.mk) names the pin map that a revision takes, empty
-# for the base.
+# CTE_ECO_PIN_MAP (flow.mk) names the pin map that both revisions take.
 # Buffers that the resizer's slew and capacitance repair may not add
 # (route_eco.tcl): it sizes them from placement estimates
 CTE_ECO_DESIGN_DONT_USE = sg13g2_buf_1 sg13g2_buf_2

@@ -29,9 +29,9 @@
 # writes 5_route.odb and marks 5_4_eco_done. Its figures go to
 # 5_4_eco_summary.txt.
 #
-# A revision that must show the chip another's pins (the diesel takes the
-# base's, CTE_ECO_PIN_MAP) gets its pins moved to that map in the first
-# round, and their nets routed again with the rest.
+# Both revisions must show the chip the pins of the committed pin map
+# (CTE_ECO_PIN_MAP): pins placed elsewhere are moved to that map in the
+# first round, and their nets routed again with the rest.
 #
 # Clock sinks: a register's clock pin whose slew at the slow corner passes
 # CTE_ECO_CLOCK_SLEW gets a buffer of its own (CTE_ECO_CLOCK_BUFFER) beside
@@ -211,8 +211,8 @@ proc cte_eco_clock_buffers {round} {
   return $count
 }
 
-# The pin map that this revision must take (CTE_ECO_PIN_MAP, the base
-# revision's pins, written by scripts/views/pin_map.tcl): each pin's shapes,
+# The pin map that this revision must take (CTE_ECO_PIN_MAP, a base
+# layout's pins, written by scripts/views/pin_map.tcl): each pin's shapes,
 # as {layer xmin ymin xmax ymax} in database units
 proc cte_eco_read_pin_map {path} {
   set map [dict create]
@@ -594,7 +594,7 @@ set ::env(CTE_FLOW_SDC) 1
 read_sdc $::env(CTE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# The pin map, for a revision that takes another's pins
+# The pin map, when one is given
 if {[cte_env CTE_ECO_PIN_MAP ""] ne ""} {
   set ::cte_eco_pin_map [cte_eco_read_pin_map $::env(CTE_ECO_PIN_MAP)]
   cte_eco_note "pin map [file tail $::env(CTE_ECO_PIN_MAP)]: [dict size $::cte_eco_pin_map] pins,\

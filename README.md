@@ -223,8 +223,8 @@ standalone SDC per mode, in `build/views/NAME/`, with their checks; on run
 `make view-faults` (each view check on its planted fault), `make
 outline-pins` (the outline and pin comparison of the two revisions, written
 to `doc/outline_pins.rst`), `make pin-map` (the base's pins from its
-final database, written to `flow/constraints/pin_map.tcl`, which the
-diesel's route ECO moves its pins to), `make fill REVISION=NAME` (metal
+final database, written to `flow/constraints/pin_map.tcl`, which both
+revisions' route ECO moves their pins to), `make fill REVISION=NAME` (metal
 fill of the final layout, written to `6_final_fill.gds`; about 33 minutes on
 one core and 10.7 GB, run 016; sign-off does not read it yet) and `make
 fill-fault` (the merge of the fill stops on a fill file that is the layout
