@@ -1011,8 +1011,10 @@ edge. Three rules keep such an edge from doing harm:
   when its own handshake accepts a command, and the core side ignores the
   request level for 16 cycles after its reset, longer than the host's
   three-cycle decision after an acknowledge. A reset of either side can
-  therefore not change a bus while the other side samples it. What you see at the
-ports in each case is given in Templemore-CTE interface, Resets.
+  therefore not change a bus while the other side samples it.
+
+What you see at the ports in each case is given in Templemore-CTE
+interface, Resets.
 
 Scan and clock gating
 ---------------------

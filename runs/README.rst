@@ -173,6 +173,15 @@ corner in the functional mode unless a record says otherwise.
      - 0
      - base 0 (main rules), LVS passes; diesel 0 routing violations (flow)
      - base final: bands 57.0 %, 57.4 %, west part 65.0 % (check fails at 65 %); diesel utilization at floorplan 56.6 % (check 56 %)
+   * - 018
+     - 1ed1a5d (RTL and the flow through the route stage)
+     - geometry unit with one shared interpolation product; both revisions from synthesis through global routing, detailed routing and their route stage's first repair round (base), stopped inside the repair rounds with the session
+     - base met after repair round 1; diesel -3.284 after detailed routing, before repair (flow's figures)
+     - base 0 after round 1; diesel -43.339 after detailed routing (flow's figures)
+     - base met after round 1 (flow's figure)
+     - 0 (both)
+     - 0 routing violations after detailed routing (flow, both)
+     - utilization at floorplan: diesel 55.85 % (check 56 % passes), base 51.08 %; after legalization bands base 51.8 %, 51.3 %, west 57.9 %; diesel 59.7 %, 60.5 %, west 61.6 %
 
 Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``003-operand-selection.rst``, ``004-placement-density.rst``, ``005-placed-timing-met.rst``, ``006-clock-tree.rst``, ``007-first-routing.rst``,
@@ -180,7 +189,8 @@ Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``010-routed-repair-from-copies.rst``, ``011-route-eco.rst``,
 ``012-eco-both-modes-and-pins.rst``, ``013-clock-sinks.rst``,
 ``014-views-netlist.rst``, ``015-diesel-density.rst``,
-``016-diesel-final-fill.rst``, ``017-rtl-mends.rst``.
+``016-diesel-final-fill.rst``, ``017-rtl-mends.rst``,
+``018-shared-product.rst``.
 WNS is the flow's figure after detailed placement up to run 005 and the
 sign-off figure from run 007 on, except where the row says otherwise; TNS is
 at the slow corner in ``func``.

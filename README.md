@@ -9,9 +9,9 @@ hardened block in IHP SG13G2 with ten single-port SRAMs, a 117.5 MHz core
 clock and a 50 MHz register port, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed base revision of the mended RTL, run 017 (not signed off): SRAMs orange, integrators dark blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-route-17.png)
+![Routed base revision of this RTL after its route stage's first repair round, run 018 (not finished or signed off): SRAMs orange, integrators dark blue, geometry units light blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-route-18.png)
 
-![Routed diesel revision, run 013 (RTL before the mends), same colours](runs/img/diesel-route-13.png)
+![Diesel revision of this RTL at global routing, run 018, same colours](runs/img/diesel-grt-18.png)
 
 ## Status
 
@@ -24,43 +24,47 @@ The RTL of both revisions was mended after release 1.1, in three places
 - the geometry unit interpolates the volume derivative inside its table
   row, from a second read of the geometry table.
 
+The first form of the interpolation had a product of its own and took the
+diesel to 56.6 % utilization at floorplan, over the floorplan check's 56 %
+(run 017). One 19 by 10 product now serves the reciprocal volume and the
+volume derivative on alternate cycles, and the derivative is taken at the
+step's resolution (`runs/018-shared-product.rst`, RTL of commit 1ed1a5d).
+The diesel reads 55.9 % and the base 51.1 % at floorplan, and the floorplan
+check after placement passes in both (run 018).
+
 The specification, the interface, the model and the cases say the same. On
-this RTL every function check passes in both revisions: the bench, mutants
-and coverage through sign-off, the four-state check, the reset skew check,
-and sign-off's gate-level simulation of the synthesis netlist and of the
-netlist after the clock tree (run 017).
+this RTL these pass in both revisions (run 018): the bench, mutants and
+coverage through sign-off, the geometry unit check, the four-state check
+and the reset skew check. Sign-off's gate-level simulation of the synthesis
+netlist and of the netlist after the clock tree also passes, 24 of 24 runs
+in each revision.
 
 Release 1.1 (`doc/release-notes.rst`), its layouts (run 013), the views
-under `views/` and every sign-off figure below that names run 013 come from
-the RTL before the mends. They no longer match the RTL, so neither revision
-is signed off on this commit, and those rows are open until new layouts are
-signed off. Run 017 lays both revisions out anew from this RTL (RTL of
-commit d51645f):
-- base: laid out to the end (route stage taken up after its first repair
-  round, route ECO of two rounds, finish, views; flow of commit 60aaddb).
-  `make signoff` gives SIGNOFF FAIL with 27 checks passed and 3 failed:
-  setup -0.068 ns on 2 clock-gate enables at slow in `func`, one SRAM
-  output at 64.79 fF against 64 fF, and the committed views, which are
-  still run 013's. DRC, LVS, antennas, routing, IR drop, clocks, hold at
-  every corner and the gate-level simulation of the final netlist pass.
-  The floorplan check of the final layout fails one line: the west part at
-  65.0 % against at most 65 %.
-  The four-state, reset skew and scan shift checks pass on it.
-- diesel: its route stage was taken up before any repair and its first
-  repair round routed (setup -0.083 ns on 5 endpoints, hold met, flow's
-  figures); the second round was stopped for memory. Route ECO, finish,
-  views and sign-off have not run.
+under `views/` and every sign-off figure below that names run 013 or 017
+come from earlier RTL: run 013 from the RTL before the mends, run 017 from
+the first form of the interpolation (RTL of commit d51645f). They no longer
+match the RTL, so neither revision is signed off on this commit, and those
+rows are open until new layouts are signed off. Run 017's base was signed
+off with SIGNOFF FAIL: setup -0.068 ns on 2 clock-gate enables, one SRAM
+output at 64.79 fF against 64 fF, and the committed views.
 
-The route ECO was changed after the base's layout (commit 4d29534): it
-now strengthens drivers on failing paths from 0.6 ns of slew and keeps the
-smallest buffers from the resizer's repair, which had put weak buffers on
-the bank clock gates' enables in the base's first ECO round.
+Run 018 lays both revisions out anew from this RTL, the base at 8 threads
+and the diesel at 6. Both met setup and hold after repair at global routing
+(flow's figures), with no overflow. After detailed routing the base read
+setup -1.986 ns and the diesel -3.284 ns, on the register port's read data
+multiplexer. The base's first repair round met setup and hold, with 5
+capacitance misses left (flow's figures). The diesel's first round was
+still in its antenna rounds. The route stages were stopped with this
+session, inside their repair rounds, and nothing after them has run.
 
-The diesel now misses the planned "about 54 %" utilization in the base
-outline: it places at 56.6 % at floorplan, over the floorplan check's 56 %
-(run 017). Every density limit passes at placement. `CTE_CHECK_KEEP_GOING=1`
-lets its layout go on past that check, and `make signoff REVISION=diesel`
-fails on it.
+The route ECO that both layouts will take differs from run 017's in three
+ways, none of which has run on a layout yet:
+- it strengthens drivers on failing paths from 0.6 ns of slew and keeps the
+  smallest buffers out of the resizer's repair (commit 4d29534);
+- it buffers each SRAM output whose net reads over 0.056 pF, a margin
+  under the SRAMs' 0.064 pF limit (commit 072c201);
+- it moves both revisions' pins to the committed pin map, release 1.1's
+  base pins (commit a4856c9).
 
 Metal fill: `make fill` (run 016) writes `6_final_fill.gds`, the final GDS
 with the fill cells of `flow/scripts/metal_fill.drc` in its top cell (the
@@ -72,36 +76,37 @@ itself reads the unfilled GDS and keeps `density = false`, since TM2.c
 would fail it on a rule that only the chip can meet.
 
 Figures below name their run. Runs up to 016 used the RTL before the
-mends; the flow of run 013 is commit aad798e.
+mends, run 017 the RTL of commit d51645f, and run 018 the RTL of commit
+1ed1a5d; the flow of run 013 is commit aad798e.
 
 | Target (specification) | Measured | Status |
 |---|---|---|
-| 128 cycles per crank step, sustained | 128 in both revisions (bench run `workload`; sign-off `bench`, run 017) | met |
-| Bit-exact against the reference model | bench: base 12 of 12 runs pass, diesel 12 of 12 (15 tests), 0 mismatches (run 017); sign-off `gatesim` on the synthesis netlist and the netlist after the clock tree: base 24 of 24, diesel 24 of 24, and on the base's final netlist 24 of 24 (run 017) | met (RTL, synthesis, base final netlist); diesel final netlist open |
-| Fixed point against floating point over an engine cycle | pressure at every step of the cycle within 1 % (`model/float_check.py`): base worst -0.656 % motored and -0.644 % fired, both at phi 1299, peak pressure -0.133 %, peak temperatures within 0.06 %; diesel pilot-and-main cycle worst -0.712 % at phi 1299, peak pressure -0.160 %, peak temperatures within 0.07 %, each burned fraction within 0.1 % | met |
+| 128 cycles per crank step, sustained | 128 in both revisions (bench run `workload`; sign-off `bench`, run 018) | met |
+| Bit-exact against the reference model | bench: base 12 of 12 runs pass, diesel 12 of 12 (15 tests), 0 mismatches (run 018); sign-off `gatesim` on the synthesis netlist and the netlist after the clock tree: base 24 of 24 and diesel 24 of 24 (run 018) | met (RTL, synthesis and tree netlists); final netlists open |
+| Fixed point against floating point over an engine cycle | pressure at every step of the cycle within 1 % (`model/float_check.py`, run 018): base worst -0.656 % motored and -0.642 % fired, both at phi 1299, peak pressure -0.133 %, peak temperatures within 0.06 %; diesel pilot-and-main cycle worst -0.710 % at phi 1299, peak pressure -0.160 %, peak temperatures within 0.07 %, each burned fraction within 0.1 % | met |
 | Zone masses moved every sub-step | growing zone within 3.8 % of the exact release at a doubling step (44 % before) | met |
 | First step of a run | within 0.03 % of a run passing the same angle (3.7 % before the priming step) | met |
-| A reset at any moment leaves only complete accesses | reset skew check with the SRAM input flops taking their old or new input at a reset edge: 460 trials and 0 failures in each revision (run 017, `scripts/reset_skew.sh`); the same check failed on the RTL before the mends | met |
-| Mutants: 26 of 30, 14 of 20 in control | run 017: 28 of 30 and 19 of 20 in each revision; the 3 survivors change no port and are listed in `tb/README.rst` | met |
-| Coverage: 90 % of lines and branches | run 017: base 98.30 % lines, 96.72 % branches; diesel 98.26 % and 96.55 % | met |
-| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | run 017, sign-off of the base's final layout: setup -0.068 ns in `func` (2 of 45,488 endpoints, clock-gate enables) and +0.337 ns in `shift` at slow; diesel not laid out to the end. Run 013 (old RTL), signed off: base +0.135 ns, diesel +0.223 ns | missed (base, by 0.068 ns); diesel open |
-| Hold at every corner | run 017, base's sign-off: met in both modes at every corner (+0.146, +0.095 and +0.037 ns at slow, typical and fast). Run 013: base +0.023 ns, diesel +0.031 ns at fast | met (base); diesel open |
-| Recovery and removal of the resets | run 017, base's sign-off: met in both modes (worst: `shift` recovery of `rst_n` +0.337 ns at slow). Run 013: met in both revisions | met (base); diesel open |
-| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | run 017, base's sign-off: `clocks` passes, clock slew 105 ps at typical, spread 0.755 ns at the flops (slow, routed), port skew 0.135 ns; SRAM clocks lead the flops by 1.253 ns at slow (flow's clock report). Run 013: diesel clock slew 122 ps, spread 0.67 ns | met (base); diesel open |
-| About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | run 017: base 155,996 cells synthesized, 206,347 in the final layout; run 013: 202,360 | met |
+| A reset at any moment leaves only complete accesses | reset skew check with the SRAM input flops taking their old or new input at a reset edge: 460 trials and 0 failures in each revision (run 018, `scripts/reset_skew.sh`); the same check failed on the RTL before the mends | met |
+| Mutants: 26 of 30, 14 of 20 in control | run 018: 28 of 30 and 19 of 20 in each revision; the 3 survivors change no port and are listed in `tb/README.rst` | met |
+| Coverage: 90 % of lines and branches | run 018: base 98.47 % lines, 97.09 % branches; diesel 98.40 % and 96.89 % | met |
+| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | run 018: met in both revisions after repair at global routing (flow's figures), not yet routed or signed off. Run 017 (RTL of d51645f), base signed off: -0.068 ns in `func` on 2 clock-gate enables. Run 013 (old RTL), signed off: base +0.135 ns, diesel +0.223 ns | open |
+| Hold at every corner | run 018: met in both revisions after repair at global routing (flow's figures). Run 017's base, signed off: +0.146, +0.095 and +0.037 ns at slow, typical and fast. Run 013: base +0.023 ns, diesel +0.031 ns at fast | open |
+| Recovery and removal of the resets | run 017's base, signed off: met in both modes. Run 013: met in both revisions | open |
+| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | run 018 after the tree (placement estimate, slow): spread at the flops 0.402 ns (base) and 1.107 ns (diesel); SRAM clocks lead the flops by 1.063 and 1.058 ns. Run 017's base, signed off: clock slew 105 ps at typical, port skew 0.135 ns. Run 013: diesel clock slew 122 ps | open |
+| About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | run 018: base 152,492 cells synthesized, diesel 165,214; run 017's final base layout 206,347 | met |
 | Die at most 6,443,300 um2, both revisions | 4,721.76 x 1,364.58 um, 6,443,219 um2, fixed in the flow | met |
-| Outline about 3.5:1 at 50 % utilization | core 4,701.6 x 1,341.9 um; base 51.9 % at floorplan (run 017) | met |
-| Diesel near 54 % in the base outline | 56.6 % at floorplan (run 017; 55.6 % before the mends), over the floorplan check's 56 % | missed |
-| Ten SRAMs in three rows, pins facing the bands | placed and checked in both (run 017 floorplan check); sign-off `macros` passes on the base's final layout (run 017) | met (base); diesel sign-off open |
-| Pins: inputs north, results south, register port and scan west; one pin placement for both revisions | sides placed and checked in both (run 017 floorplan check); the diesel's 237 pins equal the base's in run 013 (sign-off `frozen` and `doc/outline_pins.rst`) | open (met in run 013) |
-| Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | run 017, base: these layers, sign-off `routing` passes (0 opens, shorts or rule violations). Run 013: both revisions | met (base); diesel open |
-| Band density at most about 65 % | run 017, base's final layout: lane bands 57.0 % and 57.4 %, west part 65.0 %, which fails the floorplan check's 65 % (58.5 % after placement); diesel after placement 61.1 %, 61.0 % and 61.9 %. Run 013's diesel: 70.0 % west | missed (base west part, at the limit); diesel open |
+| Outline about 3.5:1 at 50 % utilization | core 4,701.6 x 1,341.9 um; base 51.1 % at floorplan (run 018) | met |
+| Diesel near 54 % in the base outline | 55.9 % at floorplan (run 018; 56.6 % in run 017, 55.6 % before the mends), under the floorplan check's 56 % | met |
+| Ten SRAMs in three rows, pins facing the bands | placed and checked in both (run 018 floorplan check); sign-off `macros` not yet run on run 018's layouts | met (placement); sign-off open |
+| Pins: inputs north, results south, register port and scan west; one pin placement for both revisions | sides placed and checked in both (run 018 floorplan check); the route ECO moves both revisions' pins to the committed pin map of release 1.1 (not yet run); the diesel's 237 pins equal the base's in run 013 (sign-off `frozen` and `doc/outline_pins.rst`) | open (met in run 013) |
+| Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | run 018 floorplan check passes in both (routing layers, grid, nothing on TopMetal2); sign-off `routing` on run 017's base and run 013's both | open (routing not yet done) |
+| Band density at most about 65 % | run 018 after legalization: base bands 51.8 % and 51.3 %, west part 57.9 %; diesel 59.7 %, 60.5 % and 61.6 %. Run 017's final base: west part 65.0 %, which failed the floorplan check's 65 %; run 013's diesel: 70.0 % west | open (final layouts) |
 | Scan chains shift | 8 chains, every flop, shift on the final netlists of run 013 (`scripts/scan_shift.sh`, SCAN PASS); the check fails on a cut chain (`make scan-shift-fault`) | open (met in run 013) |
-| Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | run 017, base: VSS 0.084 %, VDD 0.072 %. Run 013: diesel 0.10 % | met (base); diesel open |
-| Antennas | sign-off `antenna` passes (run 017, base; run 013, both) | met (base); diesel open |
-| Slew and capacitance limits | run 017, base's sign-off: one SRAM output over, `lanes[0].u_lane/u_geometry_table.u_macro/A_DOUT[2]` at 64.79 fF against 64 fF at slow; no slew over. Run 013: none over in either revision | missed (base, one pin); diesel open |
-| DRC and LVS | run 017, base: 0 DRC errors on the kit's main rules, LVS passes (sign-off `drc`, `lvs`). Run 013, both: the same; the kit's density rules fail without fill (run 015) and, with `make fill`, fail only TM2.c on the base (run 016, a copy of sign-off's configuration; not signed off); extra rules not judged | main rules met (base); diesel open; density and extra rules open |
-| Sign-off (`signoff run signoff/cte.toml`) | run 017, base's final layout: SIGNOFF FAIL, 27 passed, failed `slack`, `electrical` and `rebuilt` (committed views still run 013's); diesel not run. Run 013's layouts (old RTL): both SIGNOFF PASS with `--release` | open |
+| Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | run 017's base: VSS 0.084 %, VDD 0.072 %. Run 013: diesel 0.10 % | open |
+| Antennas | sign-off `antenna` passes on run 017's base and run 013's both | open |
+| Slew and capacitance limits | run 017's base, signed off: one SRAM output over, `lanes[0].u_lane/u_geometry_table.u_macro/A_DOUT[2]` at 64.79 fF against 64 fF at slow; the route ECO now buffers SRAM outputs from 0.056 pF (commit 072c201, not yet run). Run 013: none over in either revision | open |
+| DRC and LVS | run 017's base: 0 DRC errors on the kit's main rules, LVS passes (sign-off `drc`, `lvs`). Run 013, both: the same; the kit's density rules fail without fill (run 015) and, with `make fill`, fail only TM2.c on the base (run 016, a copy of sign-off's configuration; not signed off); extra rules not judged | open; density and extra rules open |
+| Sign-off (`signoff run signoff/cte.toml`) | run 018: not yet run on either layout. Run 017's base: SIGNOFF FAIL (`slack`, `electrical`, `rebuilt`). Run 013's layouts (old RTL): both SIGNOFF PASS with `--release` | open |
 | Hand-off views | both revisions from run 013 under `views/`, of the RTL before the mends; every check of `make views` passed in both with the scripts of ead4498 (run 014) | open |
 
 Run 013's sign-off figures come from its layouts, signed off again in run
@@ -115,33 +120,33 @@ from run 017's sign-off (which failed) and the diesel's from run 013.
 Closed: specification, interface and review tables for both revisions
 (`doc/`), reference model and bench cases for both, RTL of every unit at
 full size (diesel behind `CTE_DIESEL`), the three RTL mends of run 017 with
-their tests, self-checking bench with mutant and coverage checks, reset
-skew and scan shift checks, constraints for both modes, flow to GDS with
-its floorplan check and its repairs, IR-drop feed points, CI with the
-function checks of both revisions; releases 1.0 and 1.1 (RTL before the
-mends).
+their tests, the geometry unit's shared interpolation product of run 018
+with its check, the diesel's utilization at floorplan, self-checking bench
+with mutant and coverage checks, reset skew and scan shift checks,
+constraints for both modes, flow to GDS with its floorplan check and its
+repairs, IR-drop feed points, CI with the function checks of both
+revisions; releases 1.0 and 1.1 (RTL before the mends).
 
 Open:
-- The base's layout of the mended RTL (run 017) misses sign-off by setup
-  -0.068 ns on 2 clock-gate enables and one SRAM output at 64.79 fF over
-  64 fF. It needs a route ECO with the ECO of commit 4d29534, then sign-off
-  again and its views committed. Since commit a894fba changed the route
-  stage's script, `make` would now route the base again from global
-  routing; `make route-resume CTE_ROUTE_RESUME=1 CTE_ROUTE_RESUME_REPAIR=0`
-  takes the stage up from the same round-1 database instead. The ECO buffers an SRAM output only when the flow's timer
-  reads it over the limit, with no margin, and the flow's timer read this
-  one under it.
-- The diesel's layout of the mended RTL: route ECO (from its first repair
-  round's database, `make route-resume CTE_ROUTE_RESUME=1
-  CTE_ROUTE_RESUME_REPAIR=0`), finish, views, sign-off, gate-level
-  simulation of its final netlist, and `doc/outline_pins.rst`. Then a
-  release of both. Until then the views and release are 1.1's, of the old
-  RTL.
-- The base's west part reads 65.0 % in its final layout against the
-  floorplan check's 65 % (58.5 % after placement; the route stage's repair
-  and the route ECO add the rest), run 017.
-- The diesel's utilization at floorplan, 56.6 % against the planned about
-  54 % (floorplan check 56 %), run 017.
+- Both revisions' layouts of this RTL (run 018): the rest of each route
+  stage, from its last saved repair round (`make route-resume
+  REVISION=NAME CTE_ROUTE_RESUME=N`, in the same worktree path, since the
+  stage hashes hold the input files' paths; base at 8 threads, diesel at
+  6). Then the route ECO, finish, views, sign-off (`make signoff REVISION=NAME`),
+  the gate-level simulation of the final netlists, `doc/outline_pins.rst`,
+  and a release of both. Until then the views and release are 1.1's, of
+  the old RTL.
+- The I/O placer puts each pin inside its side's region from the cells'
+  places, and the route ECO then moves it to the committed pin map. On the
+  base's global routing of run 018, 214 of 235 signal pins lie off the
+  map, up to 732 um. Placing the pins from the map before placement would
+  avoid that move.
+- Run 017's base layout (RTL of d51645f) missed sign-off by setup
+  -0.068 ns on 2 clock-gate enables, fed from `u_regfile/run_start`, and
+  one SRAM output at 64.79 fF over 64 fF. Its final west part read 65.0 %
+  against the floorplan check's 65 % (58.5 % after placement; the route
+  stage's repair and the route ECO added the rest). Run 018 shows whether
+  the route ECO's changes meet these.
 - The diesel's west part density in its final layout: 70.0 % in run 013,
   against 65 %. With a lower target density and smaller gated subtrees
   (run 015) it read 64.3 % after the route stage (run 016, old RTL), and
@@ -184,6 +189,7 @@ It runs, in this order:
 | Step | Base | Diesel |
 |---|---|---|
 | Model's floating-point check (`model/float_check.py`) | both revisions' cases, in one run | |
+| Geometry unit check and its fault test (`make geometry-check`, `make geometry-check-fault`) | the unit, which both revisions share | |
 | Four-state check (`scripts/xcheck.sh`) | yes | no |
 | Reset skew check (`scripts/reset_skew.sh`) | yes | no |
 | `signoff run --only lock,design,bench,mutants,coverage` (`make function-revisions`) | `signoff/cte.toml` | `signoff/cte-diesel.toml` |
