@@ -56,7 +56,7 @@ CTE_DETAIL_INPUTS = $(CTE_ROOT)/flow/clock_tree.mk \
   $(addprefix $(CTE_ROOT)/flow/scripts/,gate_split.tcl cte_pnr.tcl resize_report.tcl detail_place_report.tcl)
 CTE_CTS_INPUTS = $(CTE_ROOT)/flow/clock_tree.mk $(addprefix $(CTE_ROOT)/flow/scripts/,cte_pnr.tcl pre_cts.tcl post_cts.tcl)
 CTE_GRT_INPUTS = $(CTE_ROOT)/flow/routing.mk $(addprefix $(CTE_ROOT)/flow/scripts/,pre_global_route.tcl post_global_route.tcl \
-  clock_drivers.tcl global_route_repair.tcl congestion_image.tcl)
+  clock_drivers.tcl global_route_repair.tcl grt_drivers.tcl buffer_net.tcl congestion_image.tcl)
 CTE_ROUTE_INPUTS = $(CTE_ROOT)/flow/detail_route.mk \
   $(addprefix $(CTE_ROOT)/flow/scripts/,route_repair.tcl extract_corners.tcl cte_pnr.tcl cte_util.tcl)
 # Both revisions take the committed pins of release 1.1's base, drawn before
@@ -177,7 +177,8 @@ global-route: cts
 	$(call cte_stage,global-route,$(CTE_STAMPS)/cts,$(CTE_GRT_INPUTS),,$(CTE_RESULTS)/5_1_grt.odb, \
 	  $(CTE_GRT_ROUTER) && \
 	  $(CTE_RUN)$(CTE_ROOT)/flow/scripts/clock_drivers.tcl RUN_LOG_NAME_STEM=5_1_clock_drivers && \
-	  $(CTE_RUN)$(CTE_ROOT)/flow/scripts/global_route_repair.tcl RUN_LOG_NAME_STEM=5_1_global_route_repair)
+	  $(CTE_RUN)$(CTE_ROOT)/flow/scripts/global_route_repair.tcl RUN_LOG_NAME_STEM=5_1_global_route_repair && \
+	  $(CTE_RUN)$(CTE_ROOT)/flow/scripts/grt_drivers.tcl RUN_LOG_NAME_STEM=5_1_grt_drivers)
 	@overflow=$$(awk '/Final congestion report/ { report = 1; total = "" } \
 	  report && /^Total +[0-9]+ +[0-9]+ / { total = $$NF; report = 0 } END { print total }' $(CTE_LOGS)/5_1_grt.log); \
 	if [ "$$overflow" != 0 ]; then \

@@ -21,6 +21,15 @@ export CTE_GRT_SETUP_PASSES = 200
 # The route ECO's limit for a register's clock pin is 0.19 ns at slow, which
 # keeps it under 135 ps at typical against sign-off's 150 ps.
 export CTE_GRT_CLOCK_SLEW = 0.19
+# After the repair, each output pin whose slew at slow passes
+# CTE_GRT_DRIVER_SLEW (ns, the route ECO's driver limit) on a path under
+# CTE_GRT_DRIVER_MARGIN (ns) gets a stronger driver (grt_drivers.tcl), since
+# a weak driver gains much of its load on the routed wires: run 019's base
+# lost 1.6 ns between global routing and extraction on one
+# sg13g2_nand2b_1 at 1.77 ns of slew.
+export CTE_GRT_DRIVER_SLEW = 0.6
+export CTE_GRT_DRIVER_MARGIN = 0.3
+export CTE_GRT_DRIVER_BUFFER = sg13g2_buf_8
 
 # Finishing, with fill cells only. Decap cells are left out.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
