@@ -11,9 +11,15 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Repair on the global routes, in a session after the global router's:
 # slew and capacitance with a margin in percent, then setup with a margin in
-# ns, then hold at both corners with HOLD_SLACK_MARGIN
-export CTE_GRT_SLEW_MARGIN = 10
-export CTE_GRT_CAP_MARGIN = 10
+# ns, then hold at both corners with CTE_GRT_HOLD_MARGIN (ns). Run 019's
+# base, repaired here with margins of 10 % and the tree's hold margin of
+# 0.05 ns, read 9 slew and 23 capacitance misses once routed and extracted,
+# and its worst hold went from -0.074 to -0.188 ns at fast; the margins are
+# now those of the repair on the routed database for slew and capacitance,
+# and 0.1 ns for hold.
+export CTE_GRT_SLEW_MARGIN = 20
+export CTE_GRT_CAP_MARGIN = 20
+export CTE_GRT_HOLD_MARGIN = 0.1
 export CTE_GRT_SETUP_MARGIN = 0.05
 export CTE_GRT_SETUP_PASSES = 200
 # Clock-tree buffers whose net reaches a pin over this slew (ns, slow corner)

@@ -39,7 +39,7 @@ cte_timing_summary "slew, capacitance and setup repair at global routing" $summa
 
 # Repair hold at both corners with the routed parasitics
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+repair_timing -hold -hold_margin $::env(CTE_GRT_HOLD_MARGIN) -allow_setup_violations -verbose
 cte_route_changes hold
 
 # Time again and write the database back
