@@ -272,10 +272,11 @@ proc cte_repair_round {round} {
     error "global routing overflows after the route repair, see $congestion"
   }
 
-  # Route the changes, and repair the antennas that they and the router's
-  # first run left
+  # Route the changes. The antennas are repaired once, after the last round
+  # (below): each antenna round routes again, and run 019's base spent about
+  # an hour on a repair round's routing and its antenna rounds, which a
+  # further round then changed again.
   detailed_route {*}$::all_args
-  cte_antenna_rounds $::antenna_limit
 }
 
 # Keep the database as routed, before the repair, then repair in rounds until
@@ -296,9 +297,6 @@ cte_electrical_note
 for {set round $first} {$round <= $rounds} {incr round} {
   if {![cte_repair_needed]} {
     cte_repair_note "round $round: nothing to repair"
-    if {$round == 1} {
-      cte_antenna_rounds $::antenna_limit
-    }
     break
   }
   cte_repair_round $round
@@ -306,6 +304,10 @@ for {set round $first} {$round <= $rounds} {incr round} {
   cte_timing_summary "route repair round $round and its routing, extracted" $::cte_repair_summary
   cte_electrical_note
 }
+# The antennas of the router's first run and of every round's routing. The
+# diodes' wires are extracted and timed in the route ECO, which repairs
+# what they change.
+cte_antenna_rounds $::antenna_limit
 
 # Taken up: close as the flow's detailed routing step does
 if {$::cte_route_resume ne ""} {
