@@ -35,9 +35,14 @@ proc cte_route_changes {name} {
 # 0.616 ns of slew, and the flops behind it were clocked up to 1.5 ns after
 # their neighbours: hold missed by 0.954 ns on a scan hop into them, and the
 # hold repair's delay cells took a setup path into the same flop to
-# -1.048 ns. A buffer that has no larger size is kept, and so is a net whose
-# slew comes from its wire: that buffer read 0.675 ns still as sg13g2_buf_16
-# in the first run of this step.
+# -1.048 ns. That buffer read 0.675 ns still as sg13g2_buf_16 in the first
+# run of this step: its net of 0.414 pF is about 2 mm of Metal4 and Metal5
+# (1.2 kOhm), and its slew comes from the wire. A buffer over the limit that
+# has no larger size is therefore split: its sinks are halved at the median
+# along the wider side of their extent, a copy of the buffer on the same
+# input drives the second half, and each buffer stands at the centre of its
+# half, so that each drives about half the wire. The next pass judges the
+# net above, which has gained a pin.
 proc cte_clock_driver_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -51,11 +56,60 @@ proc cte_clock_driver_slew {net} {
   return $worst
 }
 
+set ::cte_clock_splits 0
+proc cte_split_clock_buffer {inst} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  set out [$inst findITerm X]
+  set net [$out getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [cte_centre $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2 || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lrange $sorted 0 [expr {$half - 1}]]
+  set second [lrange $sorted $half end]
+  set index $::cte_clock_splits
+  while {[$block findInst cte_clock_split_$index] ne "NULL" || [$block findNet cte_clock_split_net_$index] ne "NULL"} {
+    incr index
+  }
+  set name cte_clock_split_$index
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  set new_net [odb::dbNet_create $block cte_clock_split_net_$index]
+  $new_net setSigType CLOCK
+  foreach sink $second {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$clone findITerm A] connect [$input getNet]
+  [$clone findITerm X] connect $new_net
+  foreach {buffer group} [list $inst $first $clone $second] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    $buffer setLocation [cte_dbu $x] [cte_dbu $y]
+    $buffer setPlacementStatus PLACED
+  }
+  return $name
+}
+
 proc cte_upsize_clock_drivers {limit passes summary} {
   set next {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set lines {}
   set total 0
   set kept 0
+  set kept_names [dict create]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     global_route -start_incremental
     set count 0
@@ -77,9 +131,19 @@ proc cte_upsize_clock_drivers {limit passes summary} {
         continue
       }
       if {![dict exists $next $master]} {
-        if {$pass == 1 || $count == 0} {
-          lappend lines [format "  pass %d: %s (%s, %.3f ns) kept: no larger size" $pass [$inst getName] $master $slew]
-          incr kept
+        set clone [cte_split_clock_buffer $inst]
+        if {$clone eq ""} {
+          if {![dict exists $kept_names [$inst getName]]} {
+            lappend lines [format "  pass %d: %s (%s, %.3f ns) kept: no larger size, fewer than 2 sinks" \
+              $pass [$inst getName] $master $slew]
+            dict set kept_names [$inst getName] 1
+            incr kept
+          }
+        } else {
+          lappend lines [format "  pass %d: %s (%s, %.3f ns): split, %s drives half its sinks" \
+            $pass [$inst getName] $master $slew $clone]
+          incr count
+          incr ::cte_clock_splits
         }
         continue
       }
@@ -95,16 +159,16 @@ proc cte_upsize_clock_drivers {limit passes summary} {
     }
   }
   set report [open [file join $::env(REPORTS_DIR) $summary] w]
-  puts $report [format "Clock drivers over %.3f ns at slow on the global routes: %d made stronger, %d kept" \
-    $limit $total $kept]
+  puts $report [format "Clock drivers over %.3f ns at slow on the global routes: %d changed (%d of them split), %d kept" \
+    $limit $total $::cte_clock_splits $kept]
   foreach line $lines {
     puts $report $line
   }
   close $report
-  puts [format "Clock drivers: %d made stronger, %d kept (limit %.3f ns)" $total $kept $limit]
+  puts [format "Clock drivers: %d changed, %d split, %d kept (limit %.3f ns)" $total $::cte_clock_splits $kept $limit]
 }
 
 estimate_parasitics -global_routing
-cte_upsize_clock_drivers $::env(CTE_GRT_CLOCK_SLEW) 3 $summary
+cte_upsize_clock_drivers $::env(CTE_GRT_CLOCK_SLEW) 5 $summary
 cte_timing_summary "the clock-driver swaps at global routing" $summary
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
