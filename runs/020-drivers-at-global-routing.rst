@@ -112,3 +112,26 @@ endpoints, hold -0.188 ns at fast on 55, 9 slew and 23 capacitance
 misses). Repair round 1 added, resized or moved 329 cells (run 019:
 1,687); after its routing, extracted: setup and hold met at both corners,
 no slew miss, 3 capacitance misses. Round 2 changed one cell.
+Antenna rounds after the last round: 2 (68, then 11 nets found). The
+route stage took 10,256 s.
+
+Diesel: detailed routing ended with 0 violations after its 4th
+optimization iteration. Extracted: setup -0.569 / -17.978 ns on 83
+endpoints, hold slow -0.864 / -7.369 ns, fast -0.484 / -15.111 ns (141
+endpoints), 2 slew and 40 capacitance misses. Hold was -0.300 ns at slow
+after the repair at global routing. Repair round 1 added, resized or moved
+1,520 cells and dropped the wires of 2,273 nets.
+
+Base route ECO
+--------------
+
+Figures from ``5_4_eco_summary.txt``. The route ECO judges with the flow's
+constraints, with the test controls free, so that the shift mode's paths
+are timed too; the route stage's repair judges the functional mode as
+sign-off holds it. The pin check found all 235 pins on the pin map.
+
+On the route stage's database, extracted: setup -0.353 / -10.969 ns on 85
+endpoints, hold met at both corners, 3 capacitance misses, no clock sink
+over 0.19 ns (worst 0.145 ns). Round 1: 20 drivers made stronger, 10 of
+them SRAM outputs driving 0.056 to 0.063 pF; 432 cells added, resized or
+moved, wires dropped on 741 nets.

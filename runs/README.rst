@@ -191,6 +191,15 @@ corner in the functional mode unless a record says otherwise.
      - 0 (both)
      - base 0 routing violations after detailed routing (flow)
      - utilization at floorplan as run 018; after legalization bands base 52.0 %, 51.4 %, west 57.9 %; diesel 59.5 %, 59.9 %, west 61.8 %
+   * - 020
+     - 1ed1a5d (RTL), 5d9e160 (flow)
+     - both revisions again from synthesis; at global routing stronger drivers on paths under 0.3 ns, repair margins of 20 % and 0.1 ns hold, split clock buffers; antennas once after the route stage's repair. Base in its route ECO, diesel in its route stage's repair (see the record)
+     - base met in the functional mode after its route stage, -0.353 with the test controls free at its route ECO; diesel -0.569 after detailed routing, extracted (flow's figures)
+     - base -10.969 at its route ECO; diesel -17.978 after detailed routing (flow's figures)
+     - base met after its route stage; diesel -0.864 slow after detailed routing (flow's figures)
+     - 0 (both)
+     - 0 routing violations after detailed routing (both, flow)
+     - after legalization as run 019
 
 Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``003-operand-selection.rst``, ``004-placement-density.rst``, ``005-placed-timing-met.rst``, ``006-clock-tree.rst``, ``007-first-routing.rst``,
@@ -199,7 +208,8 @@ Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``012-eco-both-modes-and-pins.rst``, ``013-clock-sinks.rst``,
 ``014-views-netlist.rst``, ``015-diesel-density.rst``,
 ``016-diesel-final-fill.rst``, ``017-rtl-mends.rst``,
-``018-shared-product.rst``, ``019-pins-from-map.rst``.
+``018-shared-product.rst``, ``019-pins-from-map.rst``,
+``020-drivers-at-global-routing.rst``.
 WNS is the flow's figure after detailed placement up to run 005 and the
 sign-off figure from run 007 on, except where the row says otherwise; TNS is
 at the slow corner in ``func``.

@@ -11,7 +11,7 @@ project's own Tcl hooks.
 
 ![Finished base revision of this RTL after its route ECO, run 018 (sign-off fails by 0.003 ns of setup): SRAMs orange, integrators dark blue, geometry units light blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-final-18.png)
 
-![Diesel revision of this RTL at global routing, run 019, same colours](runs/img/diesel-grt-19.png)
+![Diesel revision of this RTL at global routing, run 020, same colours](runs/img/diesel-grt-20.png)
 
 ## Status
 
@@ -66,22 +66,30 @@ ECO's first round buffered 221 clock sinks and read -0.855 ns on 54
 endpoints. Run 018's layouts were not kept: their build folders did not
 survive into the next session.
 
-Run 019 (`runs/019-pins-from-map.rst`) lays both revisions out again from
-synthesis, on the same RTL, with two flow changes. Placement now draws
-every pin from the committed pin map (commit 156a86e), so that the route
-ECO no longer moves them. The global-route stage now gives each clock-tree
-buffer whose net reaches a pin over 0.19 ns at slow the next drive
-strength before its repair (`flow/scripts/clock_drivers.tcl`, commit
-9381a6d): in the diesel, whose trees are built of `sg13g2_buf_4` at their
-tops, 129 buffers, which took its worst hold at global routing before the
-repair from -0.954 to -0.602 ns and its setup after the repair from
--1.048 to -0.347 ns. The base's clock buffers read at most 0.162 ns there, so the
-step finds nothing in it; the base runs with the flow of commit 156a86e.
-At this commit's stop the base was in its route stage (repair round 1
-routed, antenna rounds running; after detailed routing, extracted: setup
--1.683 ns on 27 endpoints of the register port's table read, hold -0.188 ns
-at fast) and the diesel in its detailed routing. Neither layout has reached
-its route ECO, and the flow's figures below are the last each reached.
+Run 019 (`runs/019-pins-from-map.rst`) laid both revisions out again from
+synthesis, on the same RTL, with the pins drawn from the committed pin map
+before placement (commit 156a86e) and clock-tree buffers over 0.19 ns made
+stronger at global routing (commit 9381a6d). Its layouts stopped in their
+route stages and were not kept.
+
+Run 020 (`runs/020-drivers-at-global-routing.rst`) lays both revisions
+out again from synthesis with the flow of commit 5d9e160, which adds, at
+global routing: stronger drivers for stages over 0.6 ns of slew on paths
+under 0.3 ns after the repair (`flow/scripts/grt_drivers.tcl`), the routed
+repair's slew and capacitance margins and a hold margin of 0.1 ns in the
+repair, and a split of any clock buffer that stays over 0.19 ns at its
+largest size; the route stage now repairs antennas once, after its last
+round. The base's register-port read path that lost 1.6 ns between global
+routing and extraction in run 019 now reads met: after detailed routing,
+extracted, the base missed setup by 0.018 ns on 1 endpoint and met hold,
+and after its route stage's first repair round met setup and hold at both
+corners in the functional mode, with 3 capacitance misses. Its route ECO,
+which judges with the test controls free, found -0.353 ns on 85 endpoints
+and is in its first round at this commit. The diesel met setup at global
+routing and read hold -0.300 ns at slow (run 019: -0.603 ns); once routed
+and extracted it read setup -0.569 ns on 83 endpoints and hold -0.864 ns
+at slow, and is in its route stage's repair. The flow's figures below are
+the last each layout reached.
 
 Metal fill: `make fill` (run 016) writes `6_final_fill.gds`, the final GDS
 with the fill cells of `flow/scripts/metal_fill.drc` in its top cell (the
@@ -95,7 +103,8 @@ would fail it on a rule that only the chip can meet.
 Figures below name their run. Runs up to 016 used the RTL before the
 mends, run 017 the RTL of commit d51645f, and runs 018 and 019 the RTL of
 commit 1ed1a5d; the flow of run 013 is commit aad798e, that of run 018
-a4856c9, and that of run 019 156a86e (base) and 9381a6d (diesel).
+a4856c9, that of run 019 156a86e (base) and 9381a6d (diesel), and that of
+run 020 5d9e160.
 
 | Target (specification) | Measured | Status |
 |---|---|---|
@@ -107,24 +116,24 @@ a4856c9, and that of run 019 156a86e (base) and 9381a6d (diesel).
 | A reset at any moment leaves only complete accesses | reset skew check with the SRAM input flops taking their old or new input at a reset edge: 460 trials and 0 failures in each revision (run 018, `scripts/reset_skew.sh`); the same check failed on the RTL before the mends | met |
 | Mutants: 26 of 30, 14 of 20 in control | run 018: 28 of 30 and 19 of 20 in each revision; the 3 survivors change no port and are listed in `tb/README.rst` | met |
 | Coverage: 90 % of lines and branches | run 018: base 98.47 % lines, 97.09 % branches; diesel 98.40 % and 96.89 % | met |
-| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | run 019 (flow's figures): base after detailed routing -1.683 ns on 27 endpoints (register port's table read), its route stage's repair running at the stop; diesel after repair at global routing -0.347 ns on 1 endpoint, in detailed routing at the stop. Run 018, base signed off: -0.003 ns in `func` on 1 endpoint (`u_regfile/param_wdata[24]` to `lanes[1].u_lane/u_state_unburned.wdata_q[56]`, through two delay cells used as fanout buffers); diesel after its route stage -0.590 ns on 3 endpoints and after route ECO round 1 -0.855 ns on 54 (flow's figures). Run 017 (RTL of d51645f), base signed off: -0.068 ns in `func` on 2 clock-gate enables. Run 013 (old RTL), signed off: base +0.135 ns, diesel +0.223 ns | open |
-| Hold at every corner | run 019 (flow's figures): base after detailed routing -0.188 ns at fast on 55 endpoints; diesel after repair at global routing -0.603 ns at slow on 41. Run 018: base met at every corner in sign-off; diesel after route ECO round 1 -0.021 ns on 3 endpoints at slow (flow's figure). Run 017's base, signed off: +0.146, +0.095 and +0.037 ns at slow, typical and fast. Run 013: base +0.023 ns, diesel +0.031 ns at fast | open |
+| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | run 020 (flow's figures): base after its route stage met in the functional mode, and -0.353 ns on 85 endpoints with the test controls free at the start of its route ECO; diesel after detailed routing, extracted, -0.569 ns on 83 endpoints. Run 019: base after detailed routing -1.683 ns on 27 endpoints. Run 018, base signed off: -0.003 ns in `func` on 1 endpoint (`u_regfile/param_wdata[24]` to `lanes[1].u_lane/u_state_unburned.wdata_q[56]`, through two delay cells used as fanout buffers); diesel after its route stage -0.590 ns on 3 endpoints and after route ECO round 1 -0.855 ns on 54 (flow's figures). Run 017 (RTL of d51645f), base signed off: -0.068 ns in `func` on 2 clock-gate enables. Run 013 (old RTL), signed off: base +0.135 ns, diesel +0.223 ns | open |
+| Hold at every corner | run 020 (flow's figures): base met at both corners after detailed routing and after its route stage; diesel after repair at global routing -0.300 ns at slow on 40 endpoints (run 019: -0.603 ns), after detailed routing, extracted, -0.864 ns at slow and -0.484 ns at fast (141). Run 018: base met at every corner in sign-off; diesel after route ECO round 1 -0.021 ns on 3 endpoints at slow (flow's figure). Run 017's base, signed off: +0.146, +0.095 and +0.037 ns at slow, typical and fast. Run 013: base +0.023 ns, diesel +0.031 ns at fast | open |
 | Recovery and removal of the resets | run 018's base, signed off: met in both modes (recovery +2.368 ns in `func` and +0.238 ns in `shift` at slow, removal +0.250 ns at fast). Run 017's base: met in both modes. Run 013: met in both revisions | open |
-| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | run 019 after the tree (placement estimate, slow): base spread at the flops 0.433 ns, SRAM lead 1.048 ns; diesel 0.808 ns and 0.983 ns; at global routing the diesel's 129 clock buffers over 0.19 ns were made stronger and 3 stay over. Run 018, base routed (`6_clock_report.txt`, slow): spread at the flops 0.559 ns, SRAM clocks lead the flops by 1.233 ns; diesel after the tree (placement estimate): spread 1.107 ns, SRAM lead 1.058 ns. Run 018's base, signed off: clock slew 91 ps at typical, port skew 0.159 ns at slow. Run 017's base, signed off: clock slew 105 ps at typical, port skew 0.135 ns. Run 013: diesel clock slew 122 ps | open |
+| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | runs 019 and 020 after the tree (placement estimate, slow): base spread at the flops 0.433 ns, SRAM lead 1.048 ns; diesel 0.808 ns and 0.983 ns. Run 020 at global routing: the base's one clock buffer over 0.19 ns split; the diesel's 129 made stronger, 1 split, and 2 that drive one sink each stay over (`clkbuf_3_5_0_clk_regs` 0.478 ns, `sram_clkbuf_3_0` 0.192 ns). Run 018, base routed (`6_clock_report.txt`, slow): spread at the flops 0.559 ns, SRAM clocks lead the flops by 1.233 ns; diesel after the tree (placement estimate): spread 1.107 ns, SRAM lead 1.058 ns. Run 018's base, signed off: clock slew 91 ps at typical, port skew 0.159 ns at slow. Run 017's base, signed off: clock slew 105 ps at typical, port skew 0.135 ns. Run 013: diesel clock slew 122 ps | open |
 | About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | run 018: base 152,492 cells synthesized, diesel 165,214; run 017's final base layout 206,347 | met |
 | Die at most 6,443,300 um2, both revisions | 4,721.76 x 1,364.58 um, 6,443,219 um2, fixed in the flow | met |
 | Outline about 3.5:1 at 50 % utilization | core 4,701.6 x 1,341.9 um; base 51.1 % at floorplan (run 018) | met |
 | Diesel near 54 % in the base outline | 55.9 % at floorplan (run 018; 56.6 % in run 017, 55.6 % before the mends), under the floorplan check's 56 % | met |
 | Ten SRAMs in three rows, pins facing the bands | placed and checked in both (run 018 floorplan check); sign-off `macros` not yet run on run 018's layouts | met (placement); sign-off open |
-| Pins: inputs north, results south, register port and scan west; one pin placement for both revisions | run 019: both revisions draw their 235 signal pins from the committed pin map of release 1.1 before placement, and the floorplan check passes their sides; in run 018 the route ECO moved both revisions' pins to that map, and run 018's final base abstract equals release 1.1's base `cte.lef`; the diesel's is not yet written; the diesel's 237 pins equal the base's in run 013 (sign-off `frozen` and `doc/outline_pins.rst`) | open (met in run 013) |
+| Pins: inputs north, results south, register port and scan west; one pin placement for both revisions | runs 019 and 020: both revisions draw their 235 signal pins from the committed pin map of release 1.1 before placement, and the floorplan check passes their sides; run 020's base route ECO found all 235 on the map; in run 018 the route ECO moved both revisions' pins to that map, and run 018's final base abstract equals release 1.1's base `cte.lef`; the diesel's is not yet written; the diesel's 237 pins equal the base's in run 013 (sign-off `frozen` and `doc/outline_pins.rst`) | open (met in run 013) |
 | Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | run 018 floorplan check passes in both (routing layers, grid, nothing on TopMetal2); sign-off `routing` on run 017's base and run 013's both | open (routing not yet done) |
-| Band density at most about 65 % | run 019 after legalization: base bands 52.0 % and 51.4 %, west part 57.9 %; diesel bands 59.5 % and 59.9 %, west part 61.8 %. Run 018's final base (floorplan check on `6_final.odb`): bands 56.4 % and 55.9 %, west part 64.0 %, passes. Run 018 after legalization: base bands 51.8 % and 51.3 %, west part 57.9 %; diesel 59.7 %, 60.5 % and 61.6 %. Run 017's final base: west part 65.0 %, which failed the floorplan check's 65 %; run 013's diesel: 70.0 % west | open (final layouts) |
+| Band density at most about 65 % | runs 019 and 020 after legalization: base bands 52.0 % and 51.4 %, west part 57.9 %; diesel bands 59.5 % and 59.9 %, west part 61.8 %. Run 018's final base (floorplan check on `6_final.odb`): bands 56.4 % and 55.9 %, west part 64.0 %, passes. Run 018 after legalization: base bands 51.8 % and 51.3 %, west part 57.9 %; diesel 59.7 %, 60.5 % and 61.6 %. Run 017's final base: west part 65.0 %, which failed the floorplan check's 65 %; run 013's diesel: 70.0 % west | open (final layouts) |
 | Scan chains shift | 8 chains, every flop, shift on run 018's final base netlist and on the final netlists of run 013 (`scripts/scan_shift.sh`, SCAN PASS); the check fails on a cut chain (`make scan-shift-fault`) | open (met in run 013) |
 | Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | run 018's base: VSS 0.113 %, VDD 0.067 %. Run 017's base: VSS 0.084 %, VDD 0.072 %. Run 013: diesel 0.10 % | open |
 | Antennas | sign-off `antenna` passes on run 018's and run 017's base and run 013's both | open |
 | Slew and capacitance limits | run 018's base, signed off: none over at any corner (worst SRAM output 50.2 fF at typical against 64 fF; worst capacitance at slow 297.7 fF against 300 fF). Run 017's base, signed off: one SRAM output over, `lanes[0].u_lane/u_geometry_table.u_macro/A_DOUT[2]` at 64.79 fF against 64 fF at slow; the route ECO now buffers SRAM outputs from 0.056 pF (commit 072c201, not yet run). Run 013: none over in either revision | open |
 | DRC and LVS | run 018's and run 017's base: 0 DRC errors on the kit's main rules, LVS passes (sign-off `drc`, `lvs`). Run 013, both: the same; the kit's density rules fail without fill (run 015) and, with `make fill`, fail only TM2.c on the base (run 016, a copy of sign-off's configuration; not signed off); extra rules not judged | open; density and extra rules open |
-| Sign-off (`signoff run signoff/cte.toml`) | run 019: not yet reached in either revision. Run 018's base: SIGNOFF FAIL, 29 checks passed, `slack` failed by 0.003 ns on one setup endpoint; `make signoff`'s own steps (floorplan check, four-state, reset skew, scan shift) pass. Diesel: not yet run. Run 017's base: SIGNOFF FAIL (`slack`, `electrical`, `rebuilt`). Run 013's layouts (old RTL): both SIGNOFF PASS with `--release` | open |
+| Sign-off (`signoff run signoff/cte.toml`) | run 020: not yet reached in either revision. Run 018's base: SIGNOFF FAIL, 29 checks passed, `slack` failed by 0.003 ns on one setup endpoint; `make signoff`'s own steps (floorplan check, four-state, reset skew, scan shift) pass. Diesel: not yet run. Run 017's base: SIGNOFF FAIL (`slack`, `electrical`, `rebuilt`). Run 013's layouts (old RTL): both SIGNOFF PASS with `--release` | open |
 | Hand-off views | both revisions from run 013 under `views/`, of the RTL before the mends; every check of `make views` passed in both with the scripts of ead4498 (run 014) | open |
 
 Run 013's sign-off figures come from its layouts, signed off again in run
@@ -146,32 +155,27 @@ repairs, IR-drop feed points, CI with the function checks of both
 revisions; releases 1.0 and 1.1 (RTL before the mends).
 
 Open:
-- Both revisions' layouts of this RTL (run 019): the route stages, then
-  the route ECO (with the delay cells kept out of its slew and capacitance
-  repair, and clock buffers made stronger before clock sinks are buffered
-  alone, neither yet run on a layout), finish, views and sign-off of each
-  (`make signoff REVISION=base` and `REVISION=diesel`). Then the
-  gate-level simulation of the diesel's final netlist,
-  `doc/outline_pins.rst`, the views under `views/` and a release of both.
-  Until then the views and release are 1.1's, of the old RTL. The stage
-  hashes hold the input files' paths, so a layout is taken up in the
-  worktree path that began it; a stopped route ECO is taken up after its
-  last written round whose hash equals the stage's, and a stopped
-  global-route stage at its repair (`CTE_GRT_RESUME=1`).
-- Both revisions draw their pins from the committed pin map before
-  placement (since run 019); no such layout has reached its route ECO,
-  whose pin check then confirms the map, nor sign-off's `frozen` check.
-- The base ran its global routing without the clock-driver step (flow of
-  commit 156a86e); a rebuild from this commit runs the step, which finds no
-  clock net over its limit in the base's global routes of run 019.
-- The register port's table read (`u_regfile/table_select` to
-  `u_regfile/acknowledge_rdata`) loses 1.6 ns between global routing and
-  extraction in run 019's base (-0.092 to -1.683 ns): the repair at global
-  routing leaves an `sg13g2_nand2b_1` driving 0.189 pF there behind two
-  `sg13g2_buf_1` fanout buffers, and the route stage's repair takes it up.
-- The diesel's `clkbuf_6_40__f_clk_regs` stays at 0.675 ns of slew as
-  `sg13g2_buf_16` at global routing (run 019): its slew comes from its
-  wire, which no step yet buffers.
+- Both revisions' layouts of this RTL (run 020): the base's route ECO,
+  then finish, views and sign-off; the diesel's route stage, route ECO,
+  finish, views and sign-off (`make signoff REVISION=base` and
+  `REVISION=diesel`). Then the gate-level simulation of the diesel's
+  final netlist, `doc/outline_pins.rst`, the views under `views/` and a
+  release of both. Until then the views and release are 1.1's, of the old
+  RTL, and hold the three faults that the mends repair. The stage hashes
+  hold the input files' paths, so a layout is taken up in the worktree
+  path that began it; a stopped route ECO is taken up after its last
+  written round whose hash equals the stage's, and a stopped global-route
+  stage at its repair (`CTE_GRT_RESUME=1`).
+- The diesel's hold after detailed routing (run 020): -0.864 ns at slow on
+  141 endpoints, where global routing read -0.300 ns after its repair;
+  its route stage's repair is the next step.
+- The diesel's `clkbuf_3_5_0_clk_regs` drives one sink at 0.478 ns of
+  slew as `sg13g2_buf_16` at global routing (run 020); a split can't
+  serve a net of one sink, and no step buffers its wire.
+- The flow's `flow/scripts/buffer_net.tcl` puts a buffer in by database
+  edits because the resizer's `insert_buffer` crashed in a trial on a
+  small block of the platform; the route ECO still uses `insert_buffer`,
+  which added 17 buffers on run 020's base without a fault.
 - Run 017's base layout (RTL of d51645f) missed sign-off by setup
   -0.068 ns on 2 clock-gate enables, fed from `u_regfile/run_start`, and
   one SRAM output at 64.79 fF over 64 fF. Its final west part read 65.0 %
