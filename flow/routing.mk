@@ -27,6 +27,12 @@ export CTE_GRT_SETUP_PASSES = 200
 # The route ECO's limit for a register's clock pin is 0.19 ns at slow, which
 # keeps it under 135 ps at typical against sign-off's 150 ps.
 export CTE_GRT_CLOCK_SLEW = 0.19
+# A clock buffer still over that slew at its largest size with one sink
+# further than this (um) gets a copy of itself halfway along its wire
+# (clock_drivers.tcl): run 020's diesel kept clkbuf_3_5_0_clk_regs at
+# 0.478 ns as sg13g2_buf_16 on a net of one sink. Nearer sinks are kept, as
+# their slew comes from their load rather than the wire.
+export CTE_GRT_CLOCK_REPEAT_LENGTH = 200
 # After the repair, each output pin whose slew at slow passes
 # CTE_GRT_DRIVER_SLEW (ns, the route ECO's driver limit) on a path under
 # CTE_GRT_DRIVER_MARGIN (ns) gets a stronger driver (grt_drivers.tcl), since

@@ -104,6 +104,61 @@ proc cte_split_clock_buffer {inst} {
   return $name
 }
 
+# A buffer over the limit at its largest size that drives one sink can't be
+# split. In run 020's diesel, clkbuf_3_5_0_clk_regs stayed at 0.478 ns as
+# sg13g2_buf_16 with one sink: the slew comes from its long wire. A copy of
+# the buffer goes halfway along the wire, from the driver's output pin to
+# the sink, and drives the sink; each buffer then drives half the wire.
+# The next pass judges both nets. Only a wire longer than min_length (um,
+# driver pin to sink pin, Manhattan) gets one: on a shorter net the slew
+# comes from the sink's load, which a repeater only passes on (a trial on a
+# small block with a limit of 0.03 ns chained repeaters on short nets).
+# An SRAM's clock net is left as it is: the SRAM clocks hang on an early
+# branch of their own, whose lead the flow sets (CTE_SRAM_CLOCK_LEAD). On
+# run 021's diesel at global routing, a repeater on sram_clkbuf_3_0's net
+# (0.192 ns, SRAM clock pin 230 um away) was legalized 64 um from the
+# driver and left the SRAM's pin at 0.369 ns.
+set ::cte_clock_repeaters 0
+proc cte_repeat_clock_wire {inst min_length} {
+  set block [ord::get_db_block]
+  set out [$inst findITerm X]
+  set net [$out getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] != 1 || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set sink [lindex $sinks 0]
+  if {[[[$sink getInst] getMaster] isBlock]} {
+    return ""
+  }
+  lassign [cte_centre $out] x0 y0
+  lassign [cte_centre $sink] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) < $min_length} {
+    return ""
+  }
+  set index $::cte_clock_repeaters
+  while {[$block findInst cte_clock_repeater_$index] ne "NULL" || [$block findNet cte_clock_repeater_net_$index] ne "NULL"} {
+    incr index
+  }
+  set name cte_clock_repeater_$index
+  set repeater [odb::dbInst_create $block [$inst getMaster] $name]
+  set new_net [odb::dbNet_create $block cte_clock_repeater_net_$index]
+  $new_net setSigType CLOCK
+  $sink disconnect
+  $sink connect $new_net
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $new_net
+  $repeater setLocation [cte_dbu [expr {($x0 + $x1) / 2.0}]] [cte_dbu [expr {($y0 + $y1) / 2.0}]]
+  $repeater setPlacementStatus PLACED
+  incr ::cte_clock_repeaters
+  return $name
+}
+
 proc cte_upsize_clock_drivers {limit passes summary} {
   set next {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set lines {}
@@ -133,9 +188,15 @@ proc cte_upsize_clock_drivers {limit passes summary} {
       if {![dict exists $next $master]} {
         set clone [cte_split_clock_buffer $inst]
         if {$clone eq ""} {
-          if {![dict exists $kept_names [$inst getName]]} {
-            lappend lines [format "  pass %d: %s (%s, %.3f ns) kept: no larger size, fewer than 2 sinks" \
-              $pass [$inst getName] $master $slew]
+          set repeater [cte_repeat_clock_wire $inst $::env(CTE_GRT_CLOCK_REPEAT_LENGTH)]
+          if {$repeater ne ""} {
+            lappend lines [format "  pass %d: %s (%s, %.3f ns, one sink): %s halfway along its wire drives the sink" \
+              $pass [$inst getName] $master $slew $repeater]
+            incr count
+          } elseif {![dict exists $kept_names [$inst getName]]} {
+            lappend lines [format "  pass %d: %s (%s, %.3f ns) kept: no larger size, not split and no repeater\
+ (one sink, an SRAM or under %s um away, or a port on its net)" $pass [$inst getName] $master $slew \
+              $::env(CTE_GRT_CLOCK_REPEAT_LENGTH)]
             dict set kept_names [$inst getName] 1
             incr kept
           }
@@ -159,13 +220,14 @@ proc cte_upsize_clock_drivers {limit passes summary} {
     }
   }
   set report [open [file join $::env(REPORTS_DIR) $summary] w]
-  puts $report [format "Clock drivers over %.3f ns at slow on the global routes: %d changed (%d of them split), %d kept" \
-    $limit $total $::cte_clock_splits $kept]
+  puts $report [format "Clock drivers over %.3f ns at slow on the global routes: %d changed (%d of them split, %d repeated), %d kept" \
+    $limit $total $::cte_clock_splits $::cte_clock_repeaters $kept]
   foreach line $lines {
     puts $report $line
   }
   close $report
-  puts [format "Clock drivers: %d changed, %d split, %d kept (limit %.3f ns)" $total $::cte_clock_splits $kept $limit]
+  puts [format "Clock drivers: %d changed, %d split, %d repeated, %d kept (limit %.3f ns)" $total $::cte_clock_splits \
+    $::cte_clock_repeaters $kept $limit]
 }
 
 estimate_parasitics -global_routing
