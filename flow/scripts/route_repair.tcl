@@ -171,11 +171,16 @@ if {![cte_env CTE_ROUTE_REPAIR 0]} {
   return
 }
 
-# Repair against the functional mode as sign-off constrains it, with the test
-# controls held. The flow's own constraints leave them free, which adds
-# paths from scan_en that sign-off never times.
+# Repair against the flow's constraints, as the repairs before and the route
+# ECO after it do: the functional mode with the test controls free, so that
+# the shift mode's paths are repaired too. The test controls themselves are
+# bounded by the shift period there. Judged in the functional mode alone,
+# with the test controls held, run 021's base met setup after round 1, and
+# the same database read -0.315 ns with the test controls free, on the shift
+# mode's reset bypass from rst_n to the flops' reset pins, under the 8.5 ns
+# bound of both modes (scripts/worst_paths.tcl).
 set ::clock_tree_built 1
-set ::env(CTE_FLOW_SDC) 0
+set ::env(CTE_FLOW_SDC) 1
 read_sdc $::env(CTE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
