@@ -7,6 +7,18 @@ After release 1.1 (not released)
 
 These changes are on the main line and are in no release yet.
 
+* The base revision of the mended RTL (commit 1ed1a5d) is laid out and
+  signed off (run 021): SIGNOFF PASS at commit b25870e, setup +0.128 ns,
+  hold +0.037 ns, and every step of ``make signoff REVISION=base``. Its
+  views replace run 013's under ``views/base``; the abstract is unchanged.
+  The diesel of the mended RTL has no finished layout yet, so no release
+  is made, and release 1.1 (both revisions) and ``views/diesel`` still hold
+  the three faults that the mends below repair.
+* At global routing, a clock buffer over the slew limit at its largest
+  size that drives one sink at least 200 um away gets a copy of itself
+  halfway along its wire (commit 337711a), and the route stage's repair
+  judges against the flow's constraints, with the test controls free
+  (commit 4155aef). Neither has yet made a finished layout.
 * ``flow/flow.mk`` reads the settings in which a revision departs from the
   shared flow from ``flow/revision_REVISION.mk``, and hashes that file into
   the revision's stages from placement on. The base has no such file, and

@@ -200,6 +200,15 @@ corner in the functional mode unless a record says otherwise.
      - 0 (both)
      - 0 routing violations after detailed routing (both, flow)
      - after legalization as run 019
+   * - 021
+     - 1ed1a5d (RTL), eb88be7 (base flow; sign-off at b25870e), 4155aef (diesel flow from the tree on)
+     - both revisions again from synthesis. Base laid out to the end (route ECO of one round) and signed off: SIGNOFF PASS, 30 checks, and every step of ``make signoff``. Diesel: a repeater on its long one-sink clock wire at global routing, then in its route stage (see the record)
+     - base +0.128 signed off; diesel met after the repair at global routing (flow's figure)
+     - base 0 signed off
+     - base +0.037 fast, signed off; diesel -0.002 slow, -0.034 fast after the repair at global routing (flow's figures; run 020: -0.300, -0.246)
+     - 0 (both)
+     - base 0 (main rules), LVS passes
+     - base final: bands 56.6 %, 56.2 %, west part 64.2 %; 202,930 cells
 
 Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``003-operand-selection.rst``, ``004-placement-density.rst``, ``005-placed-timing-met.rst``, ``006-clock-tree.rst``, ``007-first-routing.rst``,
@@ -209,7 +218,7 @@ Records: ``001-first-synthesis.rst``, ``002-first-placement.rst``,
 ``014-views-netlist.rst``, ``015-diesel-density.rst``,
 ``016-diesel-final-fill.rst``, ``017-rtl-mends.rst``,
 ``018-shared-product.rst``, ``019-pins-from-map.rst``,
-``020-drivers-at-global-routing.rst``.
+``020-drivers-at-global-routing.rst``, ``021-layouts-from-synthesis.rst``.
 WNS is the flow's figure after detailed placement up to run 005 and the
 sign-off figure from run 007 on, except where the row says otherwise; TNS is
 at the slow corner in ``func``.

@@ -9,211 +9,160 @@ hardened block in IHP SG13G2 with ten single-port SRAMs, a 117.5 MHz core
 clock and a 50 MHz register port, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Finished base revision of this RTL after its route ECO, run 018 (sign-off fails by 0.003 ns of setup): SRAMs orange, integrators dark blue, geometry units light blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-final-18.png)
+![Finished base revision of this RTL, run 021 (signed off): SRAMs orange, integrators dark blue, geometry units light blue, burn-rate units green, wall-heat units yellow-green, result FIFO red](runs/img/base-final-21.png)
 
-![Diesel revision of this RTL at global routing, run 020, same colours](runs/img/diesel-grt-20.png)
+![Diesel revision of this RTL at global routing, run 021 (flow of 4155aef), same colours](runs/img/diesel-grt-21.png)
 
 ## Status
 
-The RTL of both revisions was mended after release 1.1, in three places
-(`runs/017-rtl-mends.rst`):
-- a combustion event is armed again when a halt cancels the step in which
-  its burn was to start (pilot events and the priming step too);
-- every multiplexer in front of an SRAM input is steered by flops without
-  reset, so that a core reset can only cancel a memory access;
-- the geometry unit interpolates the volume derivative inside its table
-  row, from a second read of the geometry table.
+**The base revision of this RTL is signed off (run 021); the diesel is
+not, and no release of this RTL is made.** The release that integration
+has, release 1.1 (`doc/release-notes.rst`), and the diesel's views under
+`views/diesel` come from run 013's layouts of the RTL before the mends,
+signed off (SIGNOFF PASS with `--release`, both revisions) on the tree of
+commit ead4498 with the flow of commit aad798e; run 013's diesel is the
+last finished and signed-off diesel layout. Release 1.1 and those diesel
+views hold three faults that the RTL of this commit mends:
 
-The first form of the interpolation had a product of its own and took the
-diesel to 56.6 % utilization at floorplan, over the floorplan check's 56 %
-(run 017). One 19 by 10 product now serves the reciprocal volume and the
-volume derivative on alternate cycles, and the derivative is taken at the
-step's resolution (`runs/018-shared-product.rst`, RTL of commit 1ed1a5d).
-The diesel reads 55.9 % and the base 51.1 % at floorplan, and the floorplan
-check after placement passes in both (run 018).
+1. A combustion event is lost across a halt: when `RUN` is cleared in the
+   step at whose start the event was applied, the cylinder never burns in
+   the next run, against the interface's rule that an armed event stays
+   armed until its `soc` is reached (pilot events, and an event applied at
+   a priming step that `RUN` cancels, the same). Mended in commit 157e694.
+2. A core reset during a run can move a state-memory write to another
+   word: the SRAM address, write-data and write multiplexers are steered
+   by valid bits that the reset clears, so an SRAM input flop can take the
+   old enable with a new address or data, against the specification's
+   Resets section. Mended in commits 61fc635 and d51645f.
+3. The geometry unit takes the volume derivative at the start of its table
+   row instead of interpolating it, which holds a motored compression's
+   pressure 1.1 % low near top dead centre. Mended in commits c5660b6 and
+   1ed1a5d.
 
-The specification, the interface, the model and the cases say the same. On
-this RTL these pass in both revisions (run 018): the bench, mutants and
-coverage through sign-off, the geometry unit check, the four-state check
-and the reset skew check. Sign-off's gate-level simulation of the synthesis
-netlist and of the netlist after the clock tree also passes, 24 of 24 runs
-in each revision.
+The RTL is that of commit 1ed1a5d, unchanged since. On it, in both
+revisions, the bench, mutants and coverage through sign-off, the geometry
+unit check, the four-state check, the reset skew check and sign-off's
+gate-level simulation of the synthesis and tree netlists pass (run 018).
+The diesel reads 55.9 % utilization at floorplan in the base outline.
 
-Release 1.1 (`doc/release-notes.rst`), its layouts (run 013), the views
-under `views/` and every sign-off figure below that names run 013 or 017
-come from earlier RTL: run 013 from the RTL before the mends, run 017 from
-the first form of the interpolation (RTL of commit d51645f). They no longer
-match the RTL, so neither revision is signed off on this commit, and those
-rows are open until new layouts are signed off. Run 017's base was signed
-off with SIGNOFF FAIL: setup -0.068 ns on 2 clock-gate enables, one SRAM
-output at 64.79 fF against 64 fF, and the committed views.
+Layouts of this RTL (run 021, `runs/021-layouts-from-synthesis.rst`):
+- **Base: signed off.** Laid out from synthesis to the end with the flow of
+  commit eb88be7, and signed off at commit b25870e (eb88be7 with its views
+  under `views/base`): `make signoff REVISION=base` passed every step,
+  SIGNOFF PASS with 30 checks passed (not applicable: frozen, levels,
+  faults, record), setup +0.128 ns and hold +0.037 ns, the floorplan check
+  on the final layout, the four-state, reset skew and scan shift checks.
+  That commit rebuilds it: the main line changed the clock-driver step
+  (337711a) and the route stage's judging (4155aef) after it, so a base
+  built from the head of the main line runs again from global routing and
+  is not the signed-off layout. A release of the base alone is not made:
+  both revisions ship in one outline with one pin placement.
+- **Diesel: not finished.** Its layout of this RTL is in its route stage
+  with the flow of commit 4155aef. Its last finished and signed-off layout
+  is run 013's (RTL before the mends, commit ead4498), which is what
+  `views/diesel` and release 1.1 hold.
 
-Run 018 lays both revisions out anew from this RTL, the base at 8 threads
-and the diesel at 6. The base went through its route stage, its route ECO
-(pins moved to the committed pin map, SRAM outputs over 0.056 pF
-buffered) and finish. Its sign-off fails on one item: setup in `func` at
-slow, -0.003 ns on 1 of 45,001 endpoints. The path runs through two delay
-cells that the route ECO's slew and capacitance repair had taken as fanout
-buffers, since it keeps only the two smallest buffers out. `flow/route_eco.mk`
-now keeps the delay cells out of that repair too; no layout has run that
-yet. The other 29 sign-off checks passed, gate-level simulation of the
-final netlist among them, and so did `make signoff`'s own steps
-(`runs/018-shared-product.rst`).
+The route ECO is a stage of the flow (`flow/scripts/route_eco.tcl`); no
+layout of any run was changed by a separate ECO or metal patch, so none
+is kept outside the flow.
 
-The diesel's route stage of run 018 ended at setup -0.590 ns on 3
-endpoints of the register port's table read (flow's figures). Its route
-ECO's first round buffered 221 clock sinks and read -0.855 ns on 54
-endpoints. Run 018's layouts were not kept: their build folders did not
-survive into the next session.
+The table gives each target's latest figure and the run that made it.
+Runs 013 and 014 used the RTL before the mends, runs 018 to 021 the RTL of
+commit 1ed1a5d. Flows: run 013 aad798e, run 018 a4856c9, run 021 eb88be7
+(base) and 4155aef (diesel from the tree on). `signoff/pending` lists what
+stays open on this line.
 
-Run 019 (`runs/019-pins-from-map.rst`) laid both revisions out again from
-synthesis, on the same RTL, with the pins drawn from the committed pin map
-before placement (commit 156a86e) and clock-tree buffers over 0.19 ns made
-stronger at global routing (commit 9381a6d). Its layouts stopped in their
-route stages and were not kept.
-
-Run 020 (`runs/020-drivers-at-global-routing.rst`) lays both revisions
-out again from synthesis with the flow of commit 5d9e160, which adds, at
-global routing: stronger drivers for stages over 0.6 ns of slew on paths
-under 0.3 ns after the repair (`flow/scripts/grt_drivers.tcl`), the routed
-repair's slew and capacitance margins and a hold margin of 0.1 ns in the
-repair, and a split of any clock buffer that stays over 0.19 ns at its
-largest size; the route stage now repairs antennas once, after its last
-round. The base's register-port read path that lost 1.6 ns between global
-routing and extraction in run 019 now reads met: after detailed routing,
-extracted, the base missed setup by 0.018 ns on 1 endpoint and met hold,
-and after its route stage's first repair round met setup and hold at both
-corners in the functional mode, with 3 capacitance misses. Its route ECO,
-which judges with the test controls free, found -0.353 ns on 85 endpoints
-and is in its first round at this commit. The diesel met setup at global
-routing and read hold -0.300 ns at slow (run 019: -0.603 ns); once routed
-and extracted it read setup -0.569 ns on 83 endpoints and hold -0.864 ns
-at slow, and is in its route stage's repair. The flow's figures below are
-the last each layout reached.
-
-Metal fill: `make fill` (run 016) writes `6_final_fill.gds`, the final GDS
-with the fill cells of `flow/scripts/metal_fill.drc` in its top cell (the
-database and the parasitics hold none). On run 013's base layout,
-sign-off's density deck, run with `[decks] density = true` on a copy of its
-configuration, then fails only TM2.c, the TopMetal2 minimum that only the
-chip can meet (Metal2 35.25 %, the closest to its 35 % minimum). Sign-off
-itself reads the unfilled GDS and keeps `density = false`, since TM2.c
-would fail it on a rule that only the chip can meet.
-
-Figures below name their run. Runs up to 016 used the RTL before the
-mends, run 017 the RTL of commit d51645f, and runs 018 and 019 the RTL of
-commit 1ed1a5d; the flow of run 013 is commit aad798e, that of run 018
-a4856c9, that of run 019 156a86e (base) and 9381a6d (diesel), and that of
-run 020 5d9e160.
-
-| Target (specification) | Measured | Status |
+| Target (specification) | Latest measure | Status |
 |---|---|---|
-| 128 cycles per crank step, sustained | 128 in both revisions (bench run `workload`; sign-off `bench`, run 018) | met |
-| Bit-exact against the reference model | bench: base 12 of 12 runs pass, diesel 12 of 12 (15 tests), 0 mismatches (run 018); sign-off `gatesim` on the synthesis netlist and the netlist after the clock tree: base 24 of 24 and diesel 24 of 24 (run 018); on the base's final netlists of run 018 with the synthesis netlist: 24 of 24 | met (RTL, synthesis and tree netlists, base final); diesel final open |
-| Fixed point against floating point over an engine cycle | pressure at every step of the cycle within 1 % (`model/float_check.py`, run 018): base worst -0.656 % motored and -0.642 % fired, both at phi 1299, peak pressure -0.133 %, peak temperatures within 0.06 %; diesel pilot-and-main cycle worst -0.710 % at phi 1299, peak pressure -0.160 %, peak temperatures within 0.07 %, each burned fraction within 0.1 % | met |
-| Zone masses moved every sub-step | growing zone within 3.8 % of the exact release at a doubling step (44 % before) | met |
-| First step of a run | within 0.03 % of a run passing the same angle (3.7 % before the priming step) | met |
-| A reset at any moment leaves only complete accesses | reset skew check with the SRAM input flops taking their old or new input at a reset edge: 460 trials and 0 failures in each revision (run 018, `scripts/reset_skew.sh`); the same check failed on the RTL before the mends | met |
-| Mutants: 26 of 30, 14 of 20 in control | run 018: 28 of 30 and 19 of 20 in each revision; the 3 survivors change no port and are listed in `tb/README.rst` | met |
-| Coverage: 90 % of lines and branches | run 018: base 98.47 % lines, 97.09 % branches; diesel 98.40 % and 96.89 % | met |
-| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | run 020 (flow's figures): base after its route stage met in the functional mode, and -0.353 ns on 85 endpoints with the test controls free at the start of its route ECO; diesel after detailed routing, extracted, -0.569 ns on 83 endpoints. Run 019: base after detailed routing -1.683 ns on 27 endpoints. Run 018, base signed off: -0.003 ns in `func` on 1 endpoint (`u_regfile/param_wdata[24]` to `lanes[1].u_lane/u_state_unburned.wdata_q[56]`, through two delay cells used as fanout buffers); diesel after its route stage -0.590 ns on 3 endpoints and after route ECO round 1 -0.855 ns on 54 (flow's figures). Run 017 (RTL of d51645f), base signed off: -0.068 ns in `func` on 2 clock-gate enables. Run 013 (old RTL), signed off: base +0.135 ns, diesel +0.223 ns | open |
-| Hold at every corner | run 020 (flow's figures): base met at both corners after detailed routing and after its route stage; diesel after repair at global routing -0.300 ns at slow on 40 endpoints (run 019: -0.603 ns), after detailed routing, extracted, -0.864 ns at slow and -0.484 ns at fast (141). Run 018: base met at every corner in sign-off; diesel after route ECO round 1 -0.021 ns on 3 endpoints at slow (flow's figure). Run 017's base, signed off: +0.146, +0.095 and +0.037 ns at slow, typical and fast. Run 013: base +0.023 ns, diesel +0.031 ns at fast | open |
-| Recovery and removal of the resets | run 018's base, signed off: met in both modes (recovery +2.368 ns in `func` and +0.238 ns in `shift` at slow, removal +0.250 ns at fast). Run 017's base: met in both modes. Run 013: met in both revisions | open |
-| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | runs 019 and 020 after the tree (placement estimate, slow): base spread at the flops 0.433 ns, SRAM lead 1.048 ns; diesel 0.808 ns and 0.983 ns. Run 020 at global routing: the base's one clock buffer over 0.19 ns split; the diesel's 129 made stronger, 1 split, and 2 that drive one sink each stay over (`clkbuf_3_5_0_clk_regs` 0.478 ns, `sram_clkbuf_3_0` 0.192 ns). Run 018, base routed (`6_clock_report.txt`, slow): spread at the flops 0.559 ns, SRAM clocks lead the flops by 1.233 ns; diesel after the tree (placement estimate): spread 1.107 ns, SRAM lead 1.058 ns. Run 018's base, signed off: clock slew 91 ps at typical, port skew 0.159 ns at slow. Run 017's base, signed off: clock slew 105 ps at typical, port skew 0.135 ns. Run 013: diesel clock slew 122 ps | open |
-| About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | run 018: base 152,492 cells synthesized, diesel 165,214; run 017's final base layout 206,347 | met |
+| 128 cycles per crank step, sustained | 128 in both revisions (sign-off `bench`; base run 021, diesel run 018) | met |
+| Bit-exact against the reference model | bench: 0 mismatches in both revisions (run 018); `gatesim` 24 of 24 on the base's synthesis and final netlists (run 021) and on the diesel's synthesis and tree netlists (run 018); diesel final netlist not yet made | met (base); open (diesel final) |
+| Fixed point against floating point over an engine cycle | pressure within 1 % at every step (`model/float_check.py`, run 018): base worst -0.656 % motored, -0.642 % fired; diesel -0.710 % | met |
+| Zone masses moved every sub-step | growing zone within 3.8 % of the exact release at a doubling step | met |
+| First step of a run | within 0.03 % of a run passing the same angle | met |
+| A reset at any moment leaves only complete accesses | reset skew check: RESET PASS on the base (run 021) and 460 trials, 0 failures in each revision (run 018); fails on the RTL before the mends | met (RTL, base layout); release 1.1 holds the fault |
+| Mutants: 26 of 30, 14 of 20 in control | base 28 of 30 and 19 of 20 (run 021); diesel the same (run 018); survivors in `tb/README.rst` | met |
+| Coverage: 90 % of lines and branches | base 98.47 % and 97.09 % (run 021); diesel 98.40 % and 96.89 % (run 018) | met |
+| Core clock 8.51 ns at slow, 1.08 V, 125 C, 5 % OCV | base signed off (run 021): setup +0.128 ns in `func`, +0.176 ns in `shift` at slow; diesel: no finished layout | met (base); open (diesel) |
+| Hold at every corner | base signed off (run 021): +0.037 ns at fast, +0.086 ns at typical, +0.113 ns at slow; diesel: no finished layout | met (base); open (diesel) |
+| Recovery and removal of the resets | base signed off (run 021), both modes | met (base); open (diesel) |
+| Clock tree: fanout 8, SRAM clocks early, clock slew 150 ps at typical | base signed off (run 021): clock slew 103 ps at typical, port skew 0.180 ns at slow, spread at the flops 0.569 ns at slow, SRAM clocks 1.208 ns ahead of the flops at slow | met (base); open (diesel) |
+| About 150,000 cells, corrected at RTL freeze (ceiling 300,000) | base 152,463 logic cells (run 021), diesel 165,214 synthesized (run 018) | met |
 | Die at most 6,443,300 um2, both revisions | 4,721.76 x 1,364.58 um, 6,443,219 um2, fixed in the flow | met |
-| Outline about 3.5:1 at 50 % utilization | core 4,701.6 x 1,341.9 um; base 51.1 % at floorplan (run 018) | met |
-| Diesel near 54 % in the base outline | 55.9 % at floorplan (run 018; 56.6 % in run 017, 55.6 % before the mends), under the floorplan check's 56 % | met |
-| Ten SRAMs in three rows, pins facing the bands | placed and checked in both (run 018 floorplan check); sign-off `macros` not yet run on run 018's layouts | met (placement); sign-off open |
-| Pins: inputs north, results south, register port and scan west; one pin placement for both revisions | runs 019 and 020: both revisions draw their 235 signal pins from the committed pin map of release 1.1 before placement, and the floorplan check passes their sides; run 020's base route ECO found all 235 on the map; in run 018 the route ECO moved both revisions' pins to that map, and run 018's final base abstract equals release 1.1's base `cte.lef`; the diesel's is not yet written; the diesel's 237 pins equal the base's in run 013 (sign-off `frozen` and `doc/outline_pins.rst`) | open (met in run 013) |
-| Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | run 018 floorplan check passes in both (routing layers, grid, nothing on TopMetal2); sign-off `routing` on run 017's base and run 013's both | open (routing not yet done) |
-| Band density at most about 65 % | runs 019 and 020 after legalization: base bands 52.0 % and 51.4 %, west part 57.9 %; diesel bands 59.5 % and 59.9 %, west part 61.8 %. Run 018's final base (floorplan check on `6_final.odb`): bands 56.4 % and 55.9 %, west part 64.0 %, passes. Run 018 after legalization: base bands 51.8 % and 51.3 %, west part 57.9 %; diesel 59.7 %, 60.5 % and 61.6 %. Run 017's final base: west part 65.0 %, which failed the floorplan check's 65 %; run 013's diesel: 70.0 % west | open (final layouts) |
-| Scan chains shift | 8 chains, every flop, shift on run 018's final base netlist and on the final netlists of run 013 (`scripts/scan_shift.sh`, SCAN PASS); the check fails on a cut chain (`make scan-shift-fault`) | open (met in run 013) |
-| Static IR drop 3 % per rail, fed where the chip's TopMetal2 straps cross | run 018's base: VSS 0.113 %, VDD 0.067 %. Run 017's base: VSS 0.084 %, VDD 0.072 %. Run 013: diesel 0.10 % | open |
-| Antennas | sign-off `antenna` passes on run 018's and run 017's base and run 013's both | open |
-| Slew and capacitance limits | run 018's base, signed off: none over at any corner (worst SRAM output 50.2 fF at typical against 64 fF; worst capacitance at slow 297.7 fF against 300 fF). Run 017's base, signed off: one SRAM output over, `lanes[0].u_lane/u_geometry_table.u_macro/A_DOUT[2]` at 64.79 fF against 64 fF at slow; the route ECO now buffers SRAM outputs from 0.056 pF (commit 072c201, not yet run). Run 013: none over in either revision | open |
-| DRC and LVS | run 018's and run 017's base: 0 DRC errors on the kit's main rules, LVS passes (sign-off `drc`, `lvs`). Run 013, both: the same; the kit's density rules fail without fill (run 015) and, with `make fill`, fail only TM2.c on the base (run 016, a copy of sign-off's configuration; not signed off); extra rules not judged | open; density and extra rules open |
-| Sign-off (`signoff run signoff/cte.toml`) | run 020: not yet reached in either revision. Run 018's base: SIGNOFF FAIL, 29 checks passed, `slack` failed by 0.003 ns on one setup endpoint; `make signoff`'s own steps (floorplan check, four-state, reset skew, scan shift) pass. Diesel: not yet run. Run 017's base: SIGNOFF FAIL (`slack`, `electrical`, `rebuilt`). Run 013's layouts (old RTL): both SIGNOFF PASS with `--release` | open |
-| Hand-off views | both revisions from run 013 under `views/`, of the RTL before the mends; every check of `make views` passed in both with the scripts of ead4498 (run 014) | open |
+| Outline about 3.5:1 at 50 % utilization | core 4,701.6 x 1,341.9 um; base 51.1 % at floorplan (run 021) | met |
+| Diesel near 54 % in the base outline | 55.9 % at floorplan (run 018), under the floorplan check's 56 % | met at floorplan; final layout open |
+| Ten SRAMs in three rows, pins facing the bands | base: sign-off `macros` and the floorplan check on the final layout pass (run 021); diesel: floorplan check after legalization (runs 018 to 021) | met (base); open (diesel) |
+| Pins: inputs north, results south, register port and scan west; one pin placement for both revisions | both revisions draw their 235 signal pins from the committed pin map before placement; run 021's base abstract equals release 1.1's base `cte.lef`; `doc/outline_pins.rst` is of run 013 | open (comparison on this RTL) |
+| Metal2 to Metal5 for signals, grid on Metal5 and TopMetal1, nothing on TopMetal2 | base: sign-off `routing` and the floorplan check pass (run 021) | met (base); open (diesel) |
+| Band density at most about 65 % | base final (run 021): bands 56.6 % and 56.2 %, west part 64.2 %; diesel after legalization 59.5 %, 59.9 %, west part 61.8 % (runs 020, 021); run 013's final diesel west part 70.0 % | met (base); open (diesel final) |
+| Scan chains shift | 8 chains, every flop: SCAN PASS on run 021's final base netlist; the check fails on a cut chain | met (base); open (diesel) |
+| Static IR drop 3 % per rail | base (run 021): 0.114 % | met (base); open (diesel) |
+| Antennas | sign-off `antenna` passes on run 021's base | met (base); open (diesel) |
+| Slew and capacitance limits | base signed off (run 021): `electrical` passes, none over | met (base); open (diesel) |
+| DRC and LVS | base (run 021): 0 errors on the kit's main rules, LVS passes; density and extra rules below | met (base, main rules); open |
+| Sign-off (`signoff run signoff/cte.toml`) | base: SIGNOFF PASS, 30 passed (run 021, commit b25870e); diesel: not reached on this RTL | met (base); open (diesel) |
+| Hand-off views | `views/base` from run 021 (every check of `make views` passes); `views/diesel` run 013's, of the RTL before the mends | met (base); open (diesel) |
 
-Run 013's sign-off figures come from its layouts, signed off again in run
-014 on the tree of commit ead4498 with `--release` (base SIGNOFF PASS, 31
-passed; diesel SIGNOFF PASS, 32 passed), with the flow of aad798e. `make
-signoff REVISION=base` from a clean checkout later made the same base
-layout and passed (run 015). `runs/signoff.csv` holds the base's figures
-from run 018's sign-off (which failed) and the diesel's from run 013.
-`signoff/pending` is empty.
+`runs/signoff.csv` holds the base's figures from run 021's sign-off and
+the diesel's from run 013.
 
 Closed: specification, interface and review tables for both revisions
 (`doc/`), reference model and bench cases for both, RTL of every unit at
-full size (diesel behind `CTE_DIESEL`), the three RTL mends of run 017 with
-their tests, the geometry unit's shared interpolation product of run 018
-with its check, the diesel's utilization at floorplan, self-checking bench
-with mutant and coverage checks, reset skew and scan shift checks,
-constraints for both modes, flow to GDS with its floorplan check and its
-repairs, IR-drop feed points, CI with the function checks of both
-revisions; releases 1.0 and 1.1 (RTL before the mends).
+full size (diesel behind `CTE_DIESEL`) with the three mends and their
+tests, self-checking bench with mutant and coverage checks, reset skew and
+scan shift checks, constraints for both modes, flow to GDS with its
+floorplan check and repairs, IR-drop feed points, CI with the function
+checks of both revisions; releases 1.0 and 1.1 (RTL before the mends).
 
 Open:
-- Both revisions' layouts of this RTL (run 020): the base's route ECO,
-  then finish, views and sign-off; the diesel's route stage, route ECO,
-  finish, views and sign-off (`make signoff REVISION=base` and
-  `REVISION=diesel`). Then the gate-level simulation of the diesel's
-  final netlist, `doc/outline_pins.rst`, the views under `views/` and a
-  release of both. Until then the views and release are 1.1's, of the old
-  RTL, and hold the three faults that the mends repair. The stage hashes
-  hold the input files' paths, so a layout is taken up in the worktree
-  path that began it; a stopped route ECO is taken up after its last
-  written round whose hash equals the stage's, and a stopped global-route
+- The diesel's layout of this RTL: route stage, route ECO, finish, views
+  and `make signoff REVISION=diesel` (sign-off with the gate-level
+  simulation of its final netlist, the floorplan check on the final
+  layout, four-state, reset skew and scan shift); then the outline and pin
+  comparison (`doc/outline_pins.rst`) and a release of both revisions.
+  Until then integration has only release 1.1, with the three faults
+  above. The stage hashes hold the input files' paths and the thread
+  count, so a layout is taken up in the worktree path and at the
+  `NUM_CORES` that began it: a stopped route stage by `make route-resume`,
+  a stopped route ECO after its last written round, a stopped global-route
   stage at its repair (`CTE_GRT_RESUME=1`).
-- The diesel's hold after detailed routing (run 020): -0.864 ns at slow on
-  141 endpoints, where global routing read -0.300 ns after its repair;
-  its route stage's repair is the next step.
-- The diesel's `clkbuf_3_5_0_clk_regs` drives one sink at 0.478 ns of
-  slew as `sg13g2_buf_16` at global routing (run 020); a split can't
-  serve a net of one sink, and no step buffers its wire.
-- The flow's `flow/scripts/buffer_net.tcl` puts a buffer in by database
-  edits because the resizer's `insert_buffer` crashed in a trial on a
-  small block of the platform; the route ECO still uses `insert_buffer`,
-  which added 17 buffers on run 020's base without a fault.
-- Run 017's base layout (RTL of d51645f) missed sign-off by setup
-  -0.068 ns on 2 clock-gate enables, fed from `u_regfile/run_start`, and
-  one SRAM output at 64.79 fF over 64 fF. Its final west part read 65.0 %
-  against the floorplan check's 65 % (58.5 % after placement; the route
-  stage's repair and the route ECO added the rest). Run 018's final base
-  met those two (worst SRAM output 50.2 fF at typical) and read 64.0 % in
-  its west part, 1 point under the check's limit: the final west part of
-  each new layout stays to be checked.
-- The diesel's west part density in its final layout: 70.0 % in run 013,
-  against 65 %. With a lower target density and smaller gated subtrees
-  (run 015) it read 64.3 % after the route stage (run 016, old RTL), and
-  61.9 % after placement in run 017.
-- The route ECO renames cells and nets that the resizer cloned into the top
-  module under a hierarchical name (commit 3ea5079), so that the extracted
-  parasitics keep their wires. The base's route ECO of run 017 ran it and
-  found no such clone; it has not met one yet (run 016's diesel had four).
-  The route stage's own repair still judges without those wires.
-- In run 016's diesel route ECO, the flow's setup figure got worse after its
-  first round; the paths that sign-off's functional mode failed there ran
-  from `u_regfile/table_req[9]` to three clock-gate enables.
-- The base's routed clock spread: 1.26 ns in run 013, within sign-off's
-  checks but above the 0.4 ns aimed at.
+- The diesel's hold once routed: with the flow of eb88be7, run 021 read
+  -0.864 ns at slow after detailed routing, which the route stage's repair
+  met in its first round. With the repeater of commit 337711a the diesel
+  read -0.002 ns at slow and -0.034 ns at fast after the repair at global
+  routing (against -0.300 and -0.246 ns); its routed figures are in run
+  021's record.
+- `flow/scripts/buffer_net.tcl` inserts buffers at global routing by
+  database edits, because the resizer's `insert_buffer` crashed in a trial
+  on a small block of the platform; the route ECO still uses
+  `insert_buffer`, which added 17 buffers on run 020's base without a
+  fault.
+- The diesel's final west part density: run 013's read 70.0 % against
+  the floorplan check's 65 % (run 021's base: 64.2 %).
+- The route stage's own repair judges without the wires of cells that the
+  resizer cloned into the top module under a hierarchical name; the route
+  ECO renames them first (commit 3ea5079). No layout of this RTL has had
+  such a clone yet.
+- The base's routed clock spread: 0.569 ns at slow in run 021, within
+  sign-off's checks but above the 0.4 ns aimed at.
 - The reset skew check finds the address fault of the old RTL in only 1 to
-  3 of the 24 trials of its scenario b per seed, and mixes the inputs of the
-  SRAM wrappers' flops only, not of flops without reset further back.
-- The kit's density rules. Without fill they fail (run 015). With `make
-  fill` (run 016) they fail only TM2.c on the base, which falls to the
-  chip. Still to do: sign-off's main rules and LVS on the filled GDS for
-  both revisions, the diesel's fill, the fill's effect on timing, and
-  TopMetal1 obstructions in the LEF.
+  3 of the 24 trials of its scenario b per seed, and mixes the inputs of
+  the SRAM wrappers' flops only, not of flops without reset further back.
+- The kit's density rules: without fill they fail (run 015); with `make
+  fill` (run 016, old RTL) only TM2.c fails on the base, which falls to
+  the chip. Sign-off reads the unfilled GDS with `density = false`. Not
+  run: sign-off's main rules and LVS on the filled GDS, the diesel's fill,
+  the fill's effect on timing, TopMetal1 obstructions in the LEF.
 - The kit's extra DRC rules: sign-off leaves them out at this size. In run
   015 five of their six decks found nothing on the base; the sixth (179
   rules from NW.a on) has not been judged.
-- Three nets that a stricter copy of the kit's antenna deck marks in run
-  013's base layout: ratios 246.2, 214.4 and 200.06 against 200, two of
-  them at gates inside SRAM outlines (run 014). Sign-off's `antenna` check
-  passes them; the 246.2 mark is above the 220 that 'signoff help closing'
-  allows this deck to read.
+- A stricter copy of the kit's antenna deck marks three nets in run 013's
+  base layout: ratios 246.2, 214.4 and 200.06 against 200, two at gates
+  inside SRAM outlines (run 014). Sign-off's `antenna` check passes them;
+  the 246.2 mark is above the 220 that 'signoff help closing' allows this
+  deck to read. Not run on any layout of this RTL.
+- The main line's flow after eb88be7 (337711a, 4155aef) has not yet made
+  a finished layout: the base signed off in run 021 is rebuilt at commit
+  b25870e.
 
 ## Testing
 
@@ -279,11 +228,12 @@ the stage is then stamped as done, so that `make` goes on with the route
 ECO; run 017) and
 `make signoff`, which rebuilds the revision to GDS, builds its views, runs
 `signoff` in full and the project's own checks (outside CI;
-`SIGNOFF_JOBS` sets sign-off's cores, 8 by default). In run 009,
-`make finish REVISION=base NUM_CORES=8` rebuilt the base revision from an
-empty `build/flow` in about 4 h 32 min (3 h 32 min of it in detailed
-routing, its antenna rounds and the routed repair), beside a diesel build
-at 6 threads; `make signoff` then ran its sign-off in 57 minutes. Keep
+`SIGNOFF_JOBS` sets sign-off's cores, 8 by default). In run 021,
+`make power-sources views REVISION=base NUM_CORES=10` built the base from an
+empty build folder to its final layout in about 3 h 40 min (1 h 45 min of
+it in the route stage and 1 h 3 min in the route ECO), beside a diesel
+build at 5 threads, and `make signoff` then ran sign-off with
+`SIGNOFF_JOBS=6` in 2,489 s. Keep
 `NUM_CORES` the same for every target on one build: the stages after
 sizing hash the thread count, so another count reruns the flow from the
 floorplan (`make views` takes `CTE_VIEW_THREADS` for its own tools).
