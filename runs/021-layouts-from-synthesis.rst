@@ -153,9 +153,16 @@ base's round-1 database above met setup in the functional mode and read
 -0.315 ns with the test controls free, on the reset bypass, which only the
 route ECO then treated, with a round of routing of its own (3,133 s).
 
-The diesel's route stage with the flow of 4155aef began after the
-global-route stage above, at 5 threads, and was in detailed routing when
-this record was written.
+The diesel's route stage with the flow of 4155aef (5 threads): detailed
+routing took 4,401 s and ended with 0 violations. Extracted, against the
+flow's constraints (test controls free): setup -0.647 / -38.437 ns on 247
+endpoints, hold -0.207 ns at slow and -0.120 ns at fast on 29 endpoints, 3
+slew and 43 capacitance misses. With the flow of eb88be7 the same point
+read hold -0.864 and -0.484 ns on 141 endpoints, judged in the functional
+mode alone; the setup figures of the two are not comparable, since only
+the new one times the shift mode's paths. The stage was in its first
+repair round when this record was written; its result, the route ECO,
+finish, views and sign-off are not run.
 
 .. image:: img/diesel-grt-21.png
    :alt: Diesel revision at global routing, run 021, flow of 4155aef: SRAMs orange, integrators dark blue, geometry units light blue, burn-rate units green, wall-heat units yellow-green, result FIFO red
@@ -163,7 +170,8 @@ this record was written.
 What was not run
 ----------------
 
-* The diesel's layout past the point above, its views and its sign-off.
+* The diesel's route stage past its detailed routing, its route ECO,
+  finish, views and sign-off.
 * The outline and pin comparison of the two revisions on this RTL
   (``doc/outline_pins.rst``), which needs the diesel's final layout.
 * A rebuild of the base from the head of the main line: the route stage's

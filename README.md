@@ -57,10 +57,12 @@ Layouts of this RTL (run 021, `runs/021-layouts-from-synthesis.rst`):
   built from the head of the main line runs again from global routing and
   is not the signed-off layout. A release of the base alone is not made:
   both revisions ship in one outline with one pin placement.
-- **Diesel: not finished.** Its layout of this RTL is in its route stage
-  with the flow of commit 4155aef. Its last finished and signed-off layout
-  is run 013's (RTL before the mends, commit ead4498), which is what
-  `views/diesel` and release 1.1 hold.
+- **Diesel: not finished.** Its layout of this RTL reached detailed
+  routing with the flow of commit 4155aef (0 routing violations; before
+  repair, setup -0.647 ns and hold -0.207 ns at slow, flow's figures).
+  Its last finished and signed-off layout is run 013's (RTL before the
+  mends, commit ead4498), which is what `views/diesel` and release 1.1
+  hold.
 
 The route ECO is a stage of the flow (`flow/scripts/route_eco.tcl`); no
 layout of any run was changed by a separate ECO or metal patch, so none
@@ -129,8 +131,10 @@ Open:
   -0.864 ns at slow after detailed routing, which the route stage's repair
   met in its first round. With the repeater of commit 337711a the diesel
   read -0.002 ns at slow and -0.034 ns at fast after the repair at global
-  routing (against -0.300 and -0.246 ns); its routed figures are in run
-  021's record.
+  routing (against -0.300 and -0.246 ns), and after detailed routing
+  -0.207 ns at slow and -0.120 ns at fast on 29 endpoints, with setup
+  -0.647 ns on 247 endpoints against the flow's constraints (run 021),
+  before the route stage's repair.
 - `flow/scripts/buffer_net.tcl` inserts buffers at global routing by
   database edits, because the resizer's `insert_buffer` crashed in a trial
   on a small block of the platform; the route ECO still uses
