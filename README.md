@@ -64,9 +64,9 @@ Layouts of this RTL (run 021, `runs/021-layouts-from-synthesis.rst`):
   mends, commit ead4498), which is what `views/diesel` and release 1.1
   hold.
 
-The route ECO is a stage of the flow (`flow/scripts/route_eco.tcl`); no
-layout of any run was changed by a separate ECO or metal patch, so none
-is kept outside the flow.
+The route ECO is a stage of the flow (`flow/scripts/route_eco.tcl`). The
+repository holds no ECO or metal-change script or patch outside the flow,
+so there is none to keep for an older layout.
 
 The table gives each target's latest figure and the run that made it.
 Runs 013 and 014 used the RTL before the mends, runs 018 to 021 the RTL of
